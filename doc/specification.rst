@@ -153,6 +153,10 @@ Code    Name      Result                      Unit        Latency
 9-15    reserved  executed as NOP             -           -
 ======  ========  ==========================  ==========  =========
 
+FP32 operations read bits 31:0 of a 40-bit operand, so an emitted t or y
+gives its bits 31:0. DIVT ignores source A, and INTEG and DERIV ignore source
+B.
+
 A divide ``q = a / b`` takes three issue slots: DIVT, DIVY and DIVQ. A program
 unrolled over three blocks (t0 t1 t2 y0 y1 y2 q0 q1 q2) issues without a stall,
 so divides sustain four results every three cycles.
@@ -191,9 +195,23 @@ micro-operation at T stalls while any of the following holds.
 * It has ``CONSUME`` set, the current record has not ended in this pass, and
   no aligned block is waiting.
 * It emits and the sequencer holds no egress credit.
+* It emits and an earlier emitting micro-operation writes back at or after
+  T + L.
 
 Write-back covers register, bank and egress destinations alike, so each cycle
-has at most one write-back. A squashed micro-operation reserves nothing.
+has at most one write-back. A squashed micro-operation reserves nothing. The
+egress is ordered like a register, so emitted beats reach the egress buffer
+in issue order even where their latencies differ.
+
+NOP and the reserved operations write and emit nothing, whatever their
+destination, and a ``CONSUME`` on them still takes a block. A program without
+``CONSUME`` squashes every micro-operation and keeps the sequencer busy until
+RUN is cleared.
+
+Register, slot and bank contents are not defined after reset. A program must
+write a register or bank word, and consume a slot in the current pass, before
+it reads them. A micro-operation that reads and writes one bank word reads
+the old value.
 
 3.6 Egress
 ----------
@@ -312,6 +330,12 @@ saturates once, so the result does not depend on the grouping of the sum. A
 saturation of F, of a lane output or of C(k+1) sets the sticky status bit
 ``STATUS.SAT``.
 
+A carry operation on the first block of a record clears the whole context
+first: its sum, its non-finite state and its previous sample. A lane output
+that overflows to infinity from finite operands leaves the context's
+non-finite state unchanged. A saturation sets ``STATUS.SAT`` even where the
+lane's output is replaced by an infinity or NaN.
+
 The non-finite state of a context is none, +infinity, -infinity or NaN. Two
 codes combine as IEEE 754 addition of infinities does (+infinity with
 -infinity gives NaN, and NaN absorbs all). Lane i's output combines the
@@ -327,7 +351,7 @@ context and lanes 0 to i-1.
 4.7 Derivative
 --------------
 
-DERIV gives ``A - P``. For lanes 1 to 3, P is the operand A of lane i-1 in the
+DERIV gives ``A - P`` by 4.1 and never uses the non-finite state. For lanes 1 to 3, P is the operand A of lane i-1 in the
 same block. For lane 0, P is lane 3's operand A from the previous block of the
 same context. In the first block of a record, lane 0's P is its own operand,
 so its first result is +0 for a finite operand.
@@ -452,7 +476,7 @@ Address     Name        Domain  Access  Contents
 0x010       CTRL        core    RW      bit 0: RUN
 0x014       STATUS      core    RO/W1C  bit 0: BUSY (RO), bit 1: SAT (W1C)
 0x018       PROG        core    RW      bits 7:0 START, bits 15:8 END
-0x01C       SKEW        core    RW      bits 10:0, signed skew d
+0x01C       SKEW        core    RW      bits 10:0, signed skew d, -1023 to +1023
 0x020       SEGLEN      core    RW      bits 7:0, segment length, 0 means 256
 0x800-FFF   OPLIST      core    RW      entry n low word at 0x800 + 8n, high at +4
 ==========  ==========  ======  ======  =================================================
@@ -460,6 +484,8 @@ Address     Name        Domain  Access  Contents
 Setting RUN starts the sequencer at ``START``. Clearing RUN stops issue at the
 end of the current pass. BUSY is set while a pass is in progress or results
 are in flight. Writes to PROG, SKEW, SEGLEN and OPLIST while RUN or BUSY is set
-complete with SLVERR and have no effect, and so do reads of OPLIST. A write of
+complete with SLVERR and have no effect, and so do reads of OPLIST. A write
+of -1024 to SKEW, or a write with a strobe other than all ones, completes with
+SLVERR and has no effect. A write of
 an entry's low word is held until the write of its high word, which writes
 both halves to the operation list.

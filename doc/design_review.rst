@@ -1,0 +1,176 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst
+.. Design review findings and their coverage
+.. ---------------------------------------------------------------------------
+
+====================================
+Baalbek-WME Design Review Findings
+====================================
+
+1 Findings
+==========
+
+The design was reviewed before any RTL was written, by reviewers who had no
+part in it, and again after the specification was complete. Each finding was
+shown with a concrete failing case. The findings, their fixes and the test or
+run that covers each are listed in the following table. Test names are the
+testbench runs (``+test=NAME``). A finding stays open until its test or run
+passes. Section 2 gives the state of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Carry contexts tied to the waveform tag. A second derivative on one tag
+       uses one context for two operations, so lane 0 receives the wrong
+       previous sample on every fourth sample.
+     - serious
+     - The context is a field of each integrate and derivative
+       micro-operation. Four contexts, each with a sum and a previous sample.
+     - ``carry`` (second derivative, double integral, across blocks and
+       records)
+   * - R2
+     - A beat followed by a gap, or the odd last beat of a record, waits in
+       the aligner for a partner beat, so its latency has no bound.
+     - serious
+     - The aligner never waits for a later beat and has a fixed latency.
+       ``in_last`` closes the record.
+     - ``latency`` (isolated beats, gaps of 1 to 300 cycles, odd-length
+       records, ``add_latency_cycles``)
+   * - R3
+     - The three divide slots form a dependent chain, so a one-block pass
+       needs seven issue cycles.
+     - serious
+     - A pass consumes up to four blocks into input slots. The program
+       unrolled over three blocks issues without a stall.
+     - ``divide`` (four results every three cycles)
+   * - R4
+     - A registered bank read makes bank-sourced adds write back one cycle
+       late, where they collide with the next register-only operation.
+     - moderate
+     - The bank address is sent one cycle ahead, so every add and multiply
+       writes back three cycles after issue.
+     - ``banks`` (alternating bank-sourced and register-sourced adds with no
+       stall cycle)
+   * - R5
+     - With FP32-rounded steps the divide misses one ulp on 1.3% of random
+       quotients, gives 0 for 2^127 / 2^127 and NaN for zero and infinite
+       divisors.
+     - moderate
+     - Mantissa-only seed with the exponent applied last. Special divisors
+       carried as a class in y. Guard bits in t and y (40-bit registers).
+     - ``divide``, ``divide_limits`` (against the exact quotient and the
+       model), reference model self-check
+   * - R6
+     - Fixed bank addresses make a pass write the same word for every block,
+       so a bank cannot hold a record segment.
+     - moderate
+     - Record-relative bank addressing with a segment length set over
+       AXI4-Lite.
+     - ``banks`` (segment stored by one program, read back by a second)
+   * - R7
+     - Ports accept transfers in reset. ``in_ready`` stays high at the edge
+       where ``rst_n`` falls, and with the PLL unlocked nothing is reset
+       because the clock is stopped.
+     - serious
+     - Handshake outputs cleared by each domain's combined reset. SLVERR for
+       core-domain addresses while the core is in reset. Minimum reset
+       lengths stated.
+     - ``resets``, ``pll``
+   * - R8
+     - The neighbors and the AXI4-Lite master have no clock of the engine's,
+       so the port budgets have no outside reference.
+     - serious
+     - Forwarded clocks ``clk_out`` and ``aclk_out``, their arrival given in
+       the integration notes, and ``pll_lock`` low resets the neighbors.
+     - sign-off timing run, forwarded-clock latency at both corners
+   * - R9
+     - With a skew of one sample a record boundary falls inside a block, or
+       the delayed channel reads stale words at the record start.
+     - serious
+     - The delay line restarts per record, the delayed channel reads zero
+       before the record start and its last samples are dropped, so N beats
+       give N blocks.
+     - ``deskew`` (skews 0, 1, 7, +1023 and -1023, odd and even records)
+   * - R10
+     - Integrator saturation depends on the order of the sum. C(k) = 2^63 - 11
+       with F = (+20, -20, 0, 0) overflows in lane 0 but not in the block
+       update.
+     - serious
+     - Three guard bits on the carry path, one saturation per lane output and
+       per block carry, sticky status bit, stated non-finite states.
+     - ``carry_limits``, reference model self-check
+   * - R11
+     - With the PLL bypassed and unlocked, the root gate and the resets block
+       every scan capture edge.
+     - moderate
+     - In test mode the root gate is forced on and the resets bypass the lock
+       term and the synchronizers.
+     - scan shift and capture simulation on the final netlist
+   * - R12
+     - The top cannot start at 54% utilization at 330 x 165 um. About 11,500
+       um2 are free for about 1,800 um2 of cells.
+     - serious
+     - The top's logic is placed in the channels and a west strip sized to its
+       macros, and the floorplan is reshaped until 54% holds.
+     - floorplan report of each level, floorplan check in CI
+   * - R13
+     - The central channel carries about 390 west-east nets at the cut east of
+       lane 0's carry pins, against about 330 usable tracks at 12 um.
+     - serious
+     - Lanes numbered by column, carry network split by column, net count per
+       cut against tracks in the floorplan report.
+     - global-route congestion map of the top with no overflow in the
+       channels
+   * - R14
+     - Bumps 40 um apart with one source point each project about 3.5% drop at
+       the top.
+     - serious
+     - VDD and VSS checkerboard at a pitch set by the IR analysis, sources
+       spread over each pad, 2% at the top and 1% in a lane.
+     - sign-off IR drop at both levels
+   * - R15
+     - A record whose length is not a multiple of the blocks per pass hangs.
+       On the divide program with a four-block record, t1 waits for a block
+       that never comes, and the next record's blocks join the pass.
+     - serious
+     - A pass never spans two records. Consumes after the record's last block
+       mark their slot empty, and operations on empty slots are squashed.
+     - ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)
+   * - R16
+     - A bank word can be read before its pending write-back. A multiply
+       issued one cycle after an add to bank 0 word 5 reads the old word.
+     - serious
+     - The scoreboard tracks pending bank writes by bank and holds the early
+       read until the write has landed in the SRAM.
+     - ``banks`` (write then read of the same word in consecutive
+       operations)
+   * - R17
+     - With a single-port aligner SRAM holding two beats a word, beats
+       accepted at cycles 0, 2, 3, 5 and 6 push one result to 17 cycles.
+     - serious
+     - The newest beats are served from flip-flops, the SRAM accesses always
+       have a free cycle, and the aligner's latency is fixed.
+     - ``latency`` (that pattern and random gaps)
+   * - R18
+     - Hold between the ``clk`` and ``aclk`` trees is not checked in scan
+       capture, where ``scan_clk`` bypasses the divider.
+     - serious
+     - A capture mode (test mode on, scan enable off) is timed for hold at the
+       slow and fast corners.
+     - sign-off timing in the capture mode
+   * - R19
+     - A pin reset alone clears the handshake outputs asynchronously while the
+       neighbors run, inside their setup and hold window.
+     - serious
+     - Pin resets are synchronized for assertion and release, and clear the
+       handshake registers at a clock edge. Only a loss of lock clears them at
+       once.
+     - ``resets`` (outputs change only at clock edges), reset structure in
+       the specification

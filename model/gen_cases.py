@@ -1,0 +1,492 @@
+# -----------------------------------------------------------------------------
+# gen_cases.py
+# Writes the testbench cases from the reference model
+# -----------------------------------------------------------------------------
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import wme_model as model
+from wme_model import BANK, TO_BANK, assemble, emit, imm, in_a, in_b, reg, to_reg
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+GENERATOR = "model/gen_cases.py"
+
+
+def fp(numerator, exponent=0):
+    return model.fp32_value(numerator, exponent)
+
+
+FP_ONE = fp(1)
+FP_TWO = fp(2)
+FP_HALF = fp(1, -1)
+
+
+# -----------------------------------------------------------------------------
+# Records
+# -----------------------------------------------------------------------------
+
+def random_sample(rng, specials=()):
+    if specials and rng.random() < 0.15:
+        return rng.choice(specials)
+    return rng.randint(-32768, 32767)
+
+
+def random_record(rng, length, specials=()):
+    beats = []
+    for index in range(length):
+        pairs = [(random_sample(rng, specials), random_sample(rng, specials)) for _ in range(4)]
+        beats.append((1 if index == length - 1 else 0, model.pack_beat(pairs)))
+    return beats
+
+
+def directed_record(blocks):
+    """A record from a list of blocks, each given as four (A, B) pairs."""
+    beats = []
+    for index, pairs in enumerate(blocks):
+        beats.append((1 if index == len(blocks) - 1 else 0, model.pack_beat(pairs)))
+    return beats
+
+
+def lanes(samples_a, samples_b):
+    return list(zip(samples_a, samples_b))
+
+
+def records(rng, lengths, specials=()):
+    beats = []
+    for length in lengths:
+        beats += random_record(rng, length, specials)
+    return beats
+
+
+class Phase:
+    def __init__(self, start, entries, beats, skew=0, seglen=0):
+        self.start = start
+        self.entries = entries
+        self.beats = beats
+        self.skew = skew
+        self.seglen = seglen
+
+    @property
+    def end(self):
+        return self.start + len(self.entries) - 1
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def case_workload():
+    rng = random.Random(101)
+    program = [
+        assemble("ADD", emit(0), a=in_a(0), b=in_b(0), consume=True, last=True, slot=0),
+        assemble("MUL", emit(1), a=in_a(1), b=in_b(1), consume=True, last=True, slot=1),
+    ]
+    return [Phase(0, program, records(rng, [256] * 8))]
+
+
+def case_latency():
+    rng = random.Random(102)
+    program = [assemble("ADD", emit(0), a=in_a(0), b=in_b(0), consume=True, last=True)]
+    lengths = list(range(1, 10)) + [rng.randint(1, 9) for _ in range(31)]
+    return [Phase(0, program, records(rng, lengths))]
+
+
+def divide_program():
+    entries = []
+    for slot in range(3):
+        entries.append(assemble("DIVT", to_reg(1 + slot), b=in_b(slot), consume=True, slot=slot))
+    for slot in range(3):
+        entries.append(assemble("DIVY", to_reg(4 + slot), a=reg(1 + slot), b=in_b(slot), slot=slot))
+    for slot in range(3):
+        entries.append(assemble("DIVQ", emit(2), a=in_a(slot), b=reg(4 + slot), last=True, slot=slot))
+    return entries
+
+
+def case_divide():
+    rng = random.Random(103)
+    specials = (0, 1, -1, 32767, -32767, -32768)
+    first = [
+        lanes((1, -5, 0, 0), (0, 0, 0, 7)),
+        lanes((0, 32767, -32767, -32768), (-7, 32767, 32767, -32768)),
+        lanes((-32768, 1, 32767, -32768), (1, -32768, -1, 32767)),
+        lanes((1, 2, -1, 0), (3, 3, 32767, -32768)),
+    ]
+    beats = directed_record(first)
+    beats += records(rng, [3, 1, 2, 7, 9, 30], specials)
+    return [Phase(16, divide_program(), beats)]
+
+
+class RegisterPool:
+    """Round-robin register numbers."""
+
+    def __init__(self, first, count):
+        self.numbers = list(range(first, first + count))
+        self.next = 0
+
+    def take(self):
+        number = self.numbers[self.next]
+        self.next = (self.next + 1) % len(self.numbers)
+        return number
+
+
+def case_divide_limits():
+    huge = fp(1, 127)
+    tiny = fp(1, -126)
+    limits = [
+        # a scale, b scale, b straight from the immediate
+        (huge,          huge,          False),
+        (huge,          huge,          True),
+        (FP_ONE,        0,             True),
+        (FP_ONE,        0x80000000,    True),
+        (FP_ONE,        0x00000001,    True),
+        (FP_ONE,        model.FP_PINF, True),
+        (model.FP_PINF, model.FP_PINF, False),
+        (model.FP_PINF, FP_ONE,        True),
+        (FP_ONE,        model.FP_QNAN, True),
+        (model.FP_QNAN, FP_ONE,        True),
+        (tiny,          huge,          True),
+        (fp(1, -100),   fp(1, 100),    False),
+        (huge,          tiny,          True),
+        (fp(1, 100),    fp(1, -30),    False),
+        (fp(3, -1),     FP_ONE,        True),
+        (fp(3, -1),     fp(-1),        True),
+        (fp(3),         tiny,          True),
+        (FP_ONE,        tiny,          False),
+        (fp(3, -127),   fp(3, -1),     True),
+        (FP_ONE,        fp(3, -127),   True),
+        (fp(7),         fp(3, 126),    True),
+        (model.FP_MAX,  FP_HALF,       True),
+        (model.FP_MAX,  FP_TWO,        True),
+        (model.FP_MAX,  model.FP_MAX,  True),
+        (FP_ONE,        fp(3),         False),
+    ]
+
+    registers = RegisterPool(1, 11)
+    program = []
+    for scale_a, scale_b, direct in limits:
+        register_a = registers.take()
+        program.append(assemble("MUL", to_reg(register_a), a=in_a(0), b=imm(scale_a), consume=not program))
+        register_t = registers.take()
+        register_y = registers.take()
+        if direct:
+            program.append(assemble("DIVT", to_reg(register_t), b=imm(scale_b)))
+            program.append(assemble("DIVY", to_reg(register_y), a=reg(register_t), b=imm(scale_b)))
+        else:
+            register_b = registers.take()
+            program.append(assemble("MUL", to_reg(register_b), a=in_b(0), b=imm(scale_b)))
+            program.append(assemble("DIVT", to_reg(register_t), b=reg(register_b)))
+            program.append(assemble("DIVY", to_reg(register_y), a=reg(register_t), b=reg(register_b)))
+        program.append(assemble("DIVQ", emit(2), a=reg(register_a), b=reg(register_y)))
+    program[-1] = assemble("DIVQ", emit(2), a=reg(register_a), b=reg(register_y), last=True)
+
+    beats = directed_record([lanes((1, -1, 1, -1), (1, 1, -1, -1))])
+    beats += directed_record([lanes((0, 1, 0, 3), (1, 0, 0, 3))])
+    beats += directed_record([lanes((2, 3, 32767, -32768), (3, 2, 7, 1))])
+    return [Phase(40, program, beats)]
+
+
+def case_banks():
+    rng = random.Random(105)
+
+    # Phase 0: preloads, write then read of one word, alternating adds
+    mixed = [
+        assemble("SUB", to_reg(10), a=in_a(0), b=in_a(0), consume=True),
+        assemble("MUL", TO_BANK, a=in_a(0), b=in_b(0), bank=1, offset=10),
+        assemble("SUB", TO_BANK, a=in_b(0), b=in_a(0), bank=2, offset=20),
+        assemble("ADD", to_reg(11), a=reg(10), b=imm(FP_TWO)),
+        assemble("ADD", to_reg(1), a=in_a(0), b=in_b(0)),
+        assemble("MUL", to_reg(2), a=in_a(0), b=imm(FP_HALF)),
+        assemble("ADD", TO_BANK, a=in_b(0), b=in_b(0), bank=3, offset=7),
+        assemble("ADD", TO_BANK, a=BANK, b=in_a(0), bank=3, offset=7),
+        assemble("ADD", TO_BANK, a=in_a(0), b=in_b(0), bank=0, offset=5),
+        assemble("MUL", emit(3), a=BANK, b=reg(11), bank=0, offset=5, last=True),
+        assemble("ADD", emit(0), a=BANK, b=in_a(0), bank=1, offset=10),
+        assemble("ADD", emit(1), a=in_a(0), b=in_b(0)),
+        assemble("ADD", emit(0), a=BANK, b=reg(1), bank=2, offset=20),
+        assemble("ADD", emit(1), a=reg(1), b=reg(2)),
+        assemble("ADD", emit(0), a=BANK, b=reg(10), bank=3, offset=7),
+        assemble("SUB", emit(1), a=in_b(0), b=reg(2)),
+        assemble("SUB", emit(0), a=BANK, b=in_b(0), bank=1, offset=10, last=True),
+        assemble("ADD", emit(1), a=reg(10), b=in_a(0), last=True),
+    ]
+    phase0 = Phase(0, mixed, records(rng, [1, 6, 3, 10, 2]))
+
+    # Phase 1: store a record segment with record-relative addressing
+    store = [
+        assemble("ADD", TO_BANK, a=in_a(0), b=in_b(0), consume=True, bank=1, relative=True, offset=0),
+        assemble("MUL", TO_BANK, a=in_a(0), b=in_b(0), bank=2, relative=True, offset=250),
+        assemble("ADD", emit(0), a=in_a(0), b=in_b(0), last=True),
+    ]
+    phase1 = Phase(100, store, records(rng, [21, 3]), seglen=16)
+
+    # Phase 2: read the segment back with a second program
+    load = [
+        assemble("SUB", to_reg(9), a=in_a(0), b=in_a(0), consume=True),
+        assemble("ADD", to_reg(8), a=reg(9), b=imm(FP_ONE)),
+        assemble("MUL", emit(0), a=BANK, b=reg(8), bank=1, relative=True, offset=0, last=True),
+        assemble("MUL", emit(1), a=BANK, b=reg(8), bank=2, relative=True, offset=250, last=True),
+    ]
+    phase2 = Phase(120, load, records(rng, [16, 5]), seglen=16)
+    return [phase0, phase1, phase2]
+
+
+def case_carry():
+    rng = random.Random(106)
+    lengths = [1, 2, 5, 8, 13, 3, 1]
+
+    # Phase 0: integrate at three scales and a derivative
+    single = [
+        assemble("MUL", to_reg(1), a=in_b(0), b=imm(fp(13, -7)), consume=True),
+        assemble("INTEG", emit(0), a=in_a(0), context=0, scale=0, last=True),
+        assemble("INTEG", emit(1), a=in_b(0), context=1, scale=-4, last=True),
+        assemble("DERIV", emit(2), a=in_a(0), context=2, last=True),
+        assemble("INTEG", emit(3), a=reg(1), context=3, scale=10, last=True),
+    ]
+    phase0 = Phase(0, single, records(rng, lengths))
+
+    # Phase 1: second derivative and double integral
+    second = [
+        assemble("DERIV", to_reg(1), a=in_a(0), context=0, consume=True),
+        assemble("INTEG", to_reg(2), a=in_b(0), context=1, scale=0),
+        assemble("DERIV", emit(0), a=reg(1), context=2, last=True),
+        assemble("INTEG", emit(1), a=reg(2), context=3, scale=-2, last=True),
+    ]
+    phase1 = Phase(8, second, records(rng, lengths))
+
+    # Phase 2: one context across two slots of a pass
+    unrolled = [
+        assemble("INTEG", emit(2), a=in_a(0), context=0, scale=0, slot=0, consume=True, last=True),
+        assemble("INTEG", emit(2), a=in_a(1), context=0, scale=0, slot=1, consume=True, last=True),
+        assemble("DERIV", emit(3), a=in_b(0), context=1, slot=0, last=True),
+        assemble("DERIV", emit(3), a=in_b(1), context=1, slot=1, last=True),
+    ]
+    phase2 = Phase(16, unrolled, records(rng, [1, 2, 5, 6, 9]))
+    return [phase0, phase1, phase2]
+
+
+def case_carry_limits():
+    rng = random.Random(107)
+
+    # Phase 0: saturation, and C(k) = 2^63 - 11 with F = (+20, -20, 0, 0)
+    saturating = [
+        assemble("MUL", to_reg(1), a=in_a(0), b=imm(fp(1, 48)), consume=True),
+        assemble("INTEG", emit(1), a=in_b(0), context=1, scale=47, last=True),
+        assemble("INTEG", emit(2), a=in_a(0), context=2, scale=127, last=True),
+        assemble("ADD", to_reg(2), a=reg(1), b=in_b(0)),
+        assemble("INTEG", emit(3), a=in_b(0), context=3, scale=-1, last=True),
+        assemble("INTEG", emit(0), a=reg(2), context=0, scale=0, last=True),
+    ]
+    # Operand of context 0 is A * 2^48 + B, so A builds large sums and B small ones
+    beats = directed_record([
+        lanes((16384, 16384, 16384, 0), (0, 0, 0, 0)),
+        lanes((0, 0, 0, 0), (-10, 0, 0, 0)),
+        lanes((0, 0, 0, 0), (20, -20, 0, 0)),
+        lanes((-32768, 0, 0, 0), (0, 0, 0, 0)),
+        lanes((0, 0, 0, 0), (11, 3, -5, 7)),
+    ])
+    beats += random_record(rng, 6)
+    beats += directed_record([
+        lanes((32767,) * 4, (32767,) * 4),
+        lanes((32767,) * 4, (32767,) * 4),
+        lanes((-32768,) * 4, (-32768,) * 4),
+        lanes((-32768,) * 4, (-32768,) * 4),
+    ])
+    beats += directed_record([lanes((1, 2, 3, 4), (5, -6, 7, -9))])
+    phase0 = Phase(64, saturating, beats)
+
+    # Phase 1: infinities and NaN from divides by zero
+    nonfinite = [
+        assemble("DIVT", to_reg(1), b=in_b(0), consume=True),
+        assemble("DIVY", to_reg(2), a=reg(1), b=in_b(0)),
+        assemble("DIVQ", to_reg(3), a=in_a(0), b=reg(2)),
+        assemble("INTEG", emit(0), a=reg(3), context=0, scale=8, last=True),
+        assemble("DERIV", to_reg(4), a=reg(3), context=1),
+        assemble("INTEG", emit(3), a=in_a(0), context=3, scale=4, last=True),
+        assemble("DERIV", emit(2), a=reg(4), context=2, last=True),
+        assemble("MUL", emit(1), a=reg(4), b=imm(FP_ONE), last=True),
+    ]
+    beats = directed_record([
+        lanes((3, -7, 5, 9), (2, 3, -4, 5)),
+        lanes((1, 5, 2, 3), (7, 0, 9, -2)),
+        lanes((-3, 4, 6, 8), (0, 5, 5, 5)),
+        lanes((1, 2, 3, 4), (1, 1, 1, 1)),
+    ])
+    beats += directed_record([lanes((4, 8, 12, 16), (4, 4, 4, 4)), lanes((5, 6, 7, 8), (2, 2, 2, 2))])
+    beats += directed_record([lanes((1, 2, 3, 0), (1, 1, 1, 0)), lanes((9, 9, 9, 9), (3, 3, 3, 3)),
+                              lanes((2, 4, 6, 8), (2, 2, 2, 2))])
+    beats += directed_record([lanes((10, 20, 30, 40), (10, 10, 10, 10))])
+    beats += directed_record([lanes((-1, 2, 3, 4), (0, 1, 1, 1)), lanes((6, 7, 8, 9), (3, 3, 3, 3))])
+    beats += directed_record([lanes((1, 1, -1, 1), (1, 0, 0, 1))])
+    beats += random_record(rng, 2, (0, 1, -1))
+    phase1 = Phase(0, nonfinite, beats)
+
+    # Phase 2: extreme scales, overflow and flush of lane outputs
+    extreme = [
+        assemble("MUL", to_reg(1), a=in_a(0), b=imm(fp(1, 112)), consume=True),
+        assemble("MUL", to_reg(2), a=in_b(0), b=imm(fp(1, -126))),
+        assemble("INTEG", emit(1), a=in_a(0), context=1, scale=-128, last=True),
+        assemble("INTEG", emit(0), a=reg(1), context=0, scale=-70, last=True),
+        assemble("MUL", to_reg(3), a=reg(2), b=imm(FP_HALF)),
+        assemble("DERIV", emit(3), a=reg(1), context=3, last=True),
+        assemble("INTEG", emit(2), a=reg(3), context=2, scale=127, last=True),
+    ]
+    beats = directed_record([
+        lanes((32767,) * 4, (3, -2, -2, 0)),
+        lanes((-32768,) * 4, (1, 1, 1, 1)),
+        lanes((100, -200, 300, -400), (2, 4, -8, 16)),
+    ])
+    beats += random_record(rng, 2)
+    beats += directed_record([lanes((1, 0, -1, 0), (0, 2, 0, -3))])
+    phase2 = Phase(128, extreme, beats)
+    return [phase0, phase1, phase2]
+
+
+def passthrough_program():
+    return [
+        assemble("MUL", emit(0), a=in_a(0), b=imm(FP_ONE), consume=True, last=True),
+        assemble("MUL", emit(1), a=in_b(0), b=imm(FP_ONE), last=True),
+    ]
+
+
+def deskew_case(seed, skew, lengths):
+    def build():
+        rng = random.Random(seed)
+        return [Phase(0, passthrough_program(), records(rng, lengths), skew=skew)]
+    return build
+
+
+SHORT_RECORDS = [1, 2, 3, 4, 7, 10, 33]
+LONG_RECORDS = [1, 2, 5, 300, 258, 3]
+
+CASES = [
+    ("workload", case_workload,
+     "Add and multiply on two slots, 8 records of 256 beats"),
+    ("latency", case_latency,
+     "Single add with LAST, 40 records of 1 to 9 beats"),
+    ("divide", case_divide,
+     "Unrolled three-block divide, records of 4, 3, 1, 2, 7, 9 and 30 blocks"),
+    ("divide_limits", case_divide_limits,
+     "Directed divides at the exponent limits and special divisors"),
+    ("banks", case_banks,
+     "Bank and register adds, write then read, record segment store and load"),
+    ("carry", case_carry,
+     "Integrals at three scales, derivatives, second derivative, double integral"),
+    ("carry_limits", case_carry_limits,
+     "Integrator saturation, non-finite operands, extreme scales"),
+    ("deskew_p0", deskew_case(108, 0, SHORT_RECORDS),
+     "Pass-through of A and B at a skew of 0"),
+    ("deskew_p1", deskew_case(109, 1, SHORT_RECORDS),
+     "Pass-through of A and B at a skew of +1"),
+    ("deskew_p7", deskew_case(110, 7, SHORT_RECORDS),
+     "Pass-through of A and B at a skew of +7"),
+    ("deskew_p1023", deskew_case(111, 1023, LONG_RECORDS),
+     "Pass-through of A and B at a skew of +1023"),
+    ("deskew_m1023", deskew_case(112, -1023, LONG_RECORDS),
+     "Pass-through of A and B at a skew of -1023"),
+]
+
+
+# -----------------------------------------------------------------------------
+# Output
+# -----------------------------------------------------------------------------
+
+def write_lines(path, lines):
+    with open(path, "w", newline="\n") as handle:
+        handle.write("".join(line + "\n" for line in lines))
+
+
+def write_case(name, phases):
+    folder = os.path.join(CASES_DIR, name)
+    os.makedirs(folder, exist_ok=True)
+    for old in os.listdir(folder):
+        if old.endswith(".hex"):
+            os.remove(os.path.join(folder, old))
+
+    engine = model.Engine()
+    ingress_total = 0
+    egress_total = 0
+    for number, phase in enumerate(phases):
+        engine.load_program(phase.start, phase.entries)
+        egress = engine.run(phase.start, phase.end, phase.skew, phase.seglen, phase.beats)
+        if len(phase.beats) > 0xFFFF or len(egress) > 0xFFFF:
+            raise ValueError(f"{name} phase {number} is too long for its count file")
+
+        prefix = os.path.join(folder, f"p{number}_")
+        write_lines(prefix + "cfg.hex", [
+            f"{phase.start:02X}",
+            f"{phase.end:02X}",
+            f"{phase.skew & 0x7FF:03X}",
+            f"{phase.seglen & 0xFF:02X}",
+        ])
+        write_lines(prefix + "prog.hex", [f"{entry:016X}" for entry in phase.entries])
+        write_lines(prefix + "in.hex", [f"{last:01X}{data:032X}" for last, data in phase.beats])
+        write_lines(prefix + "out.hex", [f"{(last << 3) | tag:01X}{data:032X}" for last, tag, data in egress])
+        write_lines(prefix + "count.hex", [f"{len(phase.beats):04X}", f"{len(egress):04X}"])
+        ingress_total += len(phase.beats)
+        egress_total += len(egress)
+    return ingress_total, egress_total
+
+
+def simple_table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
+
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+def write_readme(rows):
+    files = [
+        ("``pN_cfg.hex``", "``START``, ``END``, ``SKEW`` (11 bits), ``SEGLEN``"),
+        ("``pN_prog.hex``", "operation list entries ``START`` to ``END``, 64 bits each"),
+        ("``pN_in.hex``", "ingress beats, ``in_last`` then ``in_data[127:0]``"),
+        ("``pN_out.hex``", "egress beats, ``{out_last, 0, out_tag}`` then ``out_data``"),
+        ("``pN_count.hex``", "number of ingress beats, number of egress beats"),
+    ]
+    lines = [
+        ".. " + "-" * 75,
+        ".. README.rst",
+        f".. Test cases generated by {GENERATOR}",
+        ".. " + "-" * 75,
+        "",
+        "==========",
+        "Test cases",
+        "==========",
+        "",
+        f"Every file in this folder is written by ``{GENERATOR}`` from the reference",
+        "model ``model/wme_model.py``, with fixed seeds, and must not be edited by",
+        f"hand. Run ``python3 {GENERATOR}`` from the repository root to write them",
+        "again. A case folder holds one or more phases, which the testbench runs in",
+        "order without a reset in between, so register and bank contents carry over.",
+        "",
+        "The files of phase N are listed in the following table. Every line is a",
+        "hexadecimal number for ``$readmemh``.",
+        "",
+    ]
+    lines += simple_table(("File", "Lines"), files)
+    lines += ["", "The cases are listed in the following table.", ""]
+    lines += simple_table(("Case", "Phases", "Ingress", "Egress", "Contents"), rows)
+    write_lines(os.path.join(CASES_DIR, "README.rst"), lines)
+
+
+def main():
+    os.makedirs(CASES_DIR, exist_ok=True)
+    rows = []
+    for name, build, text in CASES:
+        phases = build()
+        ingress, egress = write_case(name, phases)
+        rows.append((name, len(phases), ingress, egress, text))
+        print(f"{name:14s} phases {len(phases)}  ingress {ingress:5d}  egress {egress:5d}")
+    write_readme(rows)
+    print(f"total ingress beats {sum(row[2] for row in rows)}")
+
+
+if __name__ == "__main__":
+    main()
