@@ -1,0 +1,115 @@
+// -----------------------------------------------------------------------------
+// wme_egress.sv
+// Egress buffer and east port registers
+// -----------------------------------------------------------------------------
+module wme_egress #(
+  parameter int DEPTH = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         result_valid,
+  input  logic [127:0] result_data,
+  input  logic [1:0]   result_tag,
+  input  logic         result_last,
+  output logic         out_valid,
+  input  logic         out_ready,
+  output logic [127:0] out_data,
+  output logic         out_last,
+  output logic [1:0]   out_tag,
+  output logic         credit_return
+);
+
+  // The east port register is one of the DEPTH places that the credits count,
+  // so the buffer behind it holds one entry less.
+  localparam int ENTRIES       = DEPTH - 1;
+  localparam int POINTER_WIDTH = $clog2(ENTRIES);
+  localparam int COUNT_WIDTH   = $clog2(ENTRIES + 1);
+  localparam int WIDTH         = 131;
+
+  // ---------------------------------------------------------------------------
+  // Channel pipeline register
+  // ---------------------------------------------------------------------------
+  logic             channel_valid;
+  logic [WIDTH-1:0] channel_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_valid <= 1'b0;
+    end else begin
+      channel_valid <= result_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_beat <= {result_last, result_tag, result_data};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Buffer
+  // ---------------------------------------------------------------------------
+  logic [WIDTH-1:0]         buffer_entry [ENTRIES];
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   buffer_count;
+  logic                     buffer_empty;
+  logic                     port_load;
+  logic                     push;
+  logic                     pop;
+
+  assign buffer_empty = buffer_count == '0;
+  assign port_load    = ~out_valid | out_ready;
+  assign pop          = port_load & ~buffer_empty;
+  assign push         = channel_valid & ~(port_load & buffer_empty);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      buffer_count  <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_WIDTH'(ENTRIES - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      buffer_count <= buffer_count + COUNT_WIDTH'(push) - COUNT_WIDTH'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (push && write_pointer == POINTER_WIDTH'(i)) begin
+        buffer_entry[i] <= channel_beat;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // East port registers
+  // ---------------------------------------------------------------------------
+  // An empty buffer is bypassed, so a lone beat reaches the port one cycle
+  // after the channel register.
+  logic [WIDTH-1:0] port_beat;
+
+  assign port_beat = buffer_empty ? channel_beat : buffer_entry[read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid     <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      if (port_load) begin
+        out_valid <= channel_valid | ~buffer_empty;
+      end
+      credit_return <= out_valid & out_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      {out_last, out_tag, out_data} <= port_beat;
+    end
+  end
+
+endmodule
