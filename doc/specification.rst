@@ -178,25 +178,29 @@ words and immediates are read as 40-bit values with the upper bits zero.
 
 The sequencer issues in program order. Cycle numbers below count clock edges
 at the lane. A micro-operation issued at T enters the lane input register at
-edge T, reads its registers in the following cycle, and writes back at edge
-T + L, where L is its latency from 3.3. Its bank read address enters the lane
-input register at T - 1, and the SRAM reads it at edge T, so the bank word
-joins the other operands in the operand register at T + 1. A bank write lands
-in the SRAM at T + L + 1, one edge after write-back. Issue of a
-micro-operation at T stalls while any of the following holds.
+edge T, reads its registers in the following cycle and loads its operand
+registers at T + 1. Its result is written at edge T + L + 1, where L is its
+latency from 3.3, and the same edge loads the result into the operand
+register of a micro-operation issued at T + L, which therefore reads it
+without a stall. Its bank read address enters the lane input register at
+T - 1, and the SRAM reads it at edge T, so the bank word joins the other
+operands in the operand register at T + 1. A bank write lands in the SRAM at
+T + L + 2, one edge after the result is written. Issue of a micro-operation
+at T stalls while any of the following holds.
 
-* It reads a register whose pending write-back lands after T.
-* It writes a register that an earlier micro-operation writes back at or
-  after T + L.
-* Its write-back cycle T + L is already reserved by an earlier
-  micro-operation with a destination.
+* It reads a register that an earlier micro-operation issued after T - L'
+  writes, where L' is that operation's latency.
+* It writes a register that an earlier micro-operation writes at or after
+  its own write edge.
+* Its write edge is already reserved by an earlier micro-operation with a
+  destination.
 * It reads a bank in which an earlier micro-operation's write lands at or
   after T.
 * It has ``CONSUME`` set, the current record has not ended in this pass, and
   no aligned block is waiting.
 * It emits and the sequencer holds no egress credit.
-* It emits and an earlier emitting micro-operation writes back at or after
-  T + L.
+* It emits and an earlier emitting micro-operation writes at or after its
+  own write edge.
 
 Write-back covers register, bank and egress destinations alike, so each cycle
 has at most one write-back. A squashed micro-operation reserves nothing. The
@@ -386,10 +390,10 @@ Aligner, including the SRAM read               2
 Sequencer issue register                       1
 Lane input register                            1
 Operand crossbar with sample conversion        1
-FP32 adder                                     2
+FP32 adder                                     3
 Top pipeline register in the channel           1
 Egress buffer and east port register           1
-Total                                          10
+Total                                          11
 =============================================  ======
 
 7 Clocks, modes and resets

@@ -45,10 +45,12 @@ package wme_pkg;
   localparam int OFFSET_LSB  = 21;
   localparam int SCALE_LSB   = 13;
 
-  // Write-back latency from issue, in cycles
+  // Issue distance at which a result can be read, in cycles. The result is
+  // written one edge later and forwarded into the reader's operand register.
   localparam int LAT_ARITH = 3;
   localparam int LAT_DERIV = 7;
   localparam int LAT_INTEG = 8;
+  localparam int WRITE_DELAY = 1;
 
   // Carry network timing at the lane boundary
   localparam int CARRY_OUT_CYCLE = 2;

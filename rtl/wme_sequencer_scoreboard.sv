@@ -21,10 +21,12 @@ module wme_sequencer_scoreboard
   output logic   [1:0] read_bank
 );
 
-  localparam int PIPE_DEPTH = 8;
+  localparam int PIPE_DEPTH = 9;
 
-  // Entry j holds the write-back at lane edge T + j, where T is the lane edge
-  // of the head that is being decided in this cycle.
+  // Entry j holds the result write at lane edge T + j, where T is the lane
+  // edge of the head that is being decided in this cycle. A result is written
+  // one edge after its latency and forwarded to a reader issued at the latency,
+  // and a bank write lands in the SRAM one edge later still.
   logic       pipe_valid [PIPE_DEPTH];
   logic [6:0] pipe_key   [PIPE_DEPTH];
 
@@ -58,7 +60,7 @@ module wme_sequencer_scoreboard
       pending_a    = inserted[c] && (head.dest_key == key_a);
       pending_b    = inserted[c] && (head.dest_key == key_b);
       pending_bank = inserted[c] && (head.dest_key == key_bank);
-      for (int j = 2; j < PIPE_DEPTH; j++) begin
+      for (int j = 3; j < PIPE_DEPTH; j++) begin
         pending_a = pending_a || (pipe_valid[j] && (pipe_key[j] == key_a));
         pending_b = pending_b || (pipe_valid[j] && (pipe_key[j] == key_b));
       end
@@ -66,13 +68,13 @@ module wme_sequencer_scoreboard
         pending_bank = pending_bank || (pipe_valid[j] && (pipe_key[j] == key_bank));
       end
 
-      // Latency 3 checks entries 4 to 7, latency 7 only the head's latency 8
-      // write-back, and latency 8 nothing, since earlier write-backs land sooner.
+      // Latency 3 checks entries 5 to 8, latency 7 only the head's latency 8
+      // write, and latency 8 nothing, since earlier writes land sooner.
       pending_dest = inserted[c] && (head.latency_7 || head.latency_8) && (head.dest_key == candidate[c].dest_key);
-      for (int j = 4; j < PIPE_DEPTH; j++) begin
+      for (int j = 5; j < PIPE_DEPTH; j++) begin
         pending_dest = pending_dest || (pipe_valid[j] && (pipe_key[j] == candidate[c].dest_key));
       end
-      slot_taken = (candidate[c].latency_3 && (pipe_valid[4] || pending_dest))
+      slot_taken = (candidate[c].latency_3 && (pipe_valid[5] || pending_dest))
                 || (candidate[c].latency_7 && inserted[c] && head.latency_8);
 
       bank_free[c] = !pending_bank;
@@ -113,9 +115,9 @@ module wme_sequencer_scoreboard
       end
       pipe_valid[PIPE_DEPTH - 1] <= 1'b0;
       if (issue && head.has_dest) begin
-        pipe_valid[LAT_ARITH - 1] <= pipe_valid[LAT_ARITH] || head.latency_3;
-        pipe_valid[LAT_DERIV - 1] <= pipe_valid[LAT_DERIV] || head.latency_7;
-        pipe_valid[LAT_INTEG - 1] <= head.latency_8;
+        pipe_valid[LAT_ARITH] <= pipe_valid[LAT_ARITH + 1] || head.latency_3;
+        pipe_valid[LAT_DERIV] <= pipe_valid[LAT_DERIV + 1] || head.latency_7;
+        pipe_valid[LAT_INTEG] <= head.latency_8;
       end
     end
   end
@@ -126,10 +128,10 @@ module wme_sequencer_scoreboard
     end
     pipe_key[PIPE_DEPTH - 1] <= head.dest_key;
     if (issue && head.latency_3) begin
-      pipe_key[LAT_ARITH - 1] <= head.dest_key;
+      pipe_key[LAT_ARITH] <= head.dest_key;
     end
     if (issue && head.latency_7) begin
-      pipe_key[LAT_DERIV - 1] <= head.dest_key;
+      pipe_key[LAT_DERIV] <= head.dest_key;
     end
   end
 

@@ -168,15 +168,15 @@ module tb_sequencer;
       // Register read after write
       if (e.word[53:52] == DST_REG) begin
         if (uses_a(w) && w[46:45] == 2'd0 && w[44:40] == e.word[51:47] && e.cycle + le > now.cycle)
-          fail($sformatf("source A r%0d read errors_at_start its write-back", w[44:40]));
+          fail($sformatf("source A r%0d read before its write-back", w[44:40]));
         if (uses_b(w) && w[39:37] == 3'd0 && w[36:32] == e.word[51:47] && e.cycle + le > now.cycle)
-          fail($sformatf("source B r%0d read errors_at_start its write-back", w[36:32]));
+          fail($sformatf("source B r%0d read before its write-back", w[36:32]));
       end
-      // Bank read after write: the write must land errors_at_start the SRAM read
+      // Bank read after write: the write must land before the SRAM read
       if (e.word[53:52] == DST_BANK &&
           ((uses_a(w) && w[46:45] == 2'd3) || (uses_b(w) && w[39:37] == 3'd3)) &&
-          e.word[31:30] == w[31:30] && e.cycle + le + 1 >= now.cycle)
-        fail("bank read errors_at_start the pending write landed");
+          e.word[31:30] == w[31:30] && e.cycle + le + 2 >= now.cycle)
+        fail("bank read before the pending write landed");
       if (executes(w) && w[53:52] != DST_NONE) begin
         if (e.cycle + le == now.cycle + l)
           fail("write-back cycle already reserved");
@@ -186,7 +186,7 @@ module tb_sequencer;
     end
     if ((uses_a(w) && w[46:45] == 2'd3) || (uses_b(w) && w[39:37] == 3'd3)) begin
       if (!previous_rd_en || previous_rd_bank != w[31:30] || previous_rd_addr != now.address)
-        fail("early bank read missing in the cycle errors_at_start issue");
+        fail("early bank read missing in the cycle before issue");
     end
   endtask
 
@@ -497,7 +497,7 @@ module tb_sequencer;
     write_entry(8, entry(OP_ADD, 0, 0, 0, 0, EMIT, 1, 3, 0, 1, 0, bank_field(1, 1, 9)));
     add_record(1, 7);
     run_program(6, 8, 400);
-    expect_gaps("bank", 0, '{5, 1, 1, 5, 1});
+    expect_gaps("bank", 0, '{6, 1, 1, 6, 1});
     report("bank", errors_at_start);
     seglen = 8'd0;
 
