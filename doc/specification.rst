@@ -137,21 +137,21 @@ The operations, their sources and their write-back latency are listed in the
 following table. Latency counts cycles from issue to write-back, and a
 micro-operation issued that many cycles after another can read its result.
 
-======  ========  ==========================  ==========  =========
-Code    Name      Result                      Unit        Latency
-======  ========  ==========================  ==========  =========
-0       NOP       none                        none        -
-1       ADD       A + B                       adder       3
-2       SUB       A - B                       adder       3
-3       MUL       A * B                       multiplier  3
-4       DIVT      t = b * seed(b), B is b     multiplier  3
-5       DIVY      y = seed(b) * (2 - t),      multiplier  3
+======  ========  ==========================  ===========  =======
+Code    Name      Result                      Unit         Latency
+======  ========  ==========================  ===========  =======
+0       NOP       none                        none         -
+1       ADD       A + B                       adder        3
+2       SUB       A - B                       adder        3
+3       MUL       A * B                       multiplier   3
+4       DIVT      t = b * seed(b), B is b     multiplier   3
+5       DIVY      y = seed(b) * (2 - t),      multiplier   3
                   A is t, B is b
-6       DIVQ      q = a * y, A is a, B is y   multiplier  3
-7       INTEG     running sum of A            accumulator 8
-8       DERIV     A minus previous sample     adder       7
-9-15    reserved  executed as NOP             -           -
-======  ========  ==========================  ==========  =========
+6       DIVQ      q = a * y, A is a, B is y   multiplier   3
+7       INTEG     running sum of A            accumulator  8
+8       DERIV     A minus previous sample     adder        7
+9-15    reserved  executed as NOP             -            -
+======  ========  ==========================  ===========  =======
 
 FP32 operations read bits 31:0 of a 40-bit operand, so an emitted t or y
 gives its bits 31:0. DIVT ignores source A, and INTEG and DERIV ignore source
@@ -232,10 +232,100 @@ Beats leave in issue order.
 Integrate and derivative micro-operations carry state across lanes and blocks
 through the carry network at the top. The network holds four contexts, named
 by ``CTX``. Each context holds a 64-bit sum C, a non-finite state and a
-previous sample. A context is cleared when a carry operation on it works on
-the first block of a record. The operations on one context must appear in
+previous sample. An integrate on the first block of a record starts the
+context's sum afresh, and a derivative on it starts the previous sample
+afresh, as 3.9 states. The operations on one context must appear in
 block order in the program, so a program holds at most four carry operations
 on different contexts, or several on one context in block order.
+
+3.8 Sequencer
+-------------
+
+The sequencer reads the operation list ahead into a four-entry buffer, which
+lets it issue one micro-operation per cycle. The entry after ``END`` is
+``START`` again, and passes follow each other without a gap while RUN is set.
+Where ``START`` is greater than ``END`` the program runs from ``START`` to 255
+and continues at 0 up to ``END``.
+
+Each entry spends at least one cycle at the head of the buffer, and a
+squashed micro-operation therefore takes one issue cycle. The hazard checks
+of 3.5 are made one cycle ahead and registered, and the decision for the next
+head is ready at the start of its cycle. The scoreboard compares all 32
+register numbers, including those at or above ``RF_DEPTH``. The
+write-after-write rule of 3.5 applies to all destinations, as follows.
+
+* A register destination is matched by its register number.
+* A bank destination is matched by its bank, whatever the word.
+* Emits are matched with each other, whatever the tag.
+
+An add that emits right after an integrate that emits therefore waits until
+its write-back comes after the integrate's. NOP and the reserved operations
+have no destination, reserve no write-back cycle and take no credit.
+
+The record-relative block index k is kept modulo ``SEGLEN`` as blocks are
+consumed, and it returns to 0 after the last block of a record.
+
+Setting RUN starts a pass at ``START`` when no pass is active. Clearing RUN
+lets the current pass run to ``END``, after which issue stops. A pass that
+has not consumed a block yet and waits at a consume for input is dropped at
+once when RUN is clear, since it has had no effect. A pass that waits for
+input in the middle of a record keeps the sequencer busy until the input
+arrives or the core domain is reset.
+
+BUSY is set while any of the following holds.
+
+* A pass is in progress.
+* A micro-operation was issued in the last 12 cycles.
+* An egress credit is outstanding, which includes the cycle in which a
+  credit returns.
+
+The 12 cycles span the last effect of an integrate, which is STATUS.SAT at
+T + 8 (see 6.3).
+
+3.9 Carry network structure
+---------------------------
+
+The network is split into two columns. The west column serves lanes 0 and 1
+and the east column lanes 2 and 3. Each column sits between the carry pins
+of its two lanes. The stages of a carry operation are listed in the
+following table, in lane clock edges from the edge T defined in 3.5.
+
+=====  ==================================================================
+Edge   Register
+=====  ==================================================================
+T + 2  lane ``carry_out``: F(i) for an integrate, operand A for a derivative
+T + 3  column sum of each column's two lanes, lower lane's operand, base
+T + 4  ``carry_in`` of all four lanes, context state
+T + 5  lane carry input register
+=====  ==================================================================
+
+The base is the context's sum C(k) for an integrate, zero for an integrate on
+the first block of a record, and the context's previous sample for a
+derivative. Where the operation before works on the same context, its result
+is forwarded into the base. The network thus accepts one carry operation per
+cycle on any mix of contexts. Only the west column's sum and the base
+cross from the west column to the east column.
+
+For an integrate, lane 0 receives the base, lane 1 the base plus F(0), lane 2
+the base plus the west column's sum, and lane 3 the base plus the west
+column's sum plus F(2). The new context sum is the saturated sum of the base
+and both column sums, and a saturation there gives a one-cycle pulse that sets
+``STATUS.SAT``. Non-finite codes combine as the bitwise OR of the 2-bit codes
+(0 none, 1 +infinity, 2 -infinity, 3 NaN), which gives the result of 4.6.
+
+For a derivative, each column passes its upper lane's operand to the next
+column, and lane i receives lane i-1's operand. Lane 0 receives the context's
+previous sample, or its own operand on the first block of a record. Lane 3's
+operand becomes the context's previous sample. Bits 66:32 of ``carry_in`` and
+the codes are zero for a derivative, and a derivative never sets
+``STATUS.SAT``.
+
+The sum and the non-finite state of a context are written only by
+integrates, and the previous sample only by derivatives. An integrate on the
+first block of a record starts from a zero sum and no non-finite state, and a
+derivative on the first block uses lane 0's operand as its previous sample.
+Neither reads state from an earlier record. The context state is not reset.
+
 
 A lane registers its converted operand on ``carry_out`` at T + 2 and receives
 ``carry_in`` in its input register at T + 5. The network has two register
@@ -334,8 +424,8 @@ saturates once, so the result does not depend on the grouping of the sum. A
 saturation of F, of a lane output or of C(k+1) sets the sticky status bit
 ``STATUS.SAT``.
 
-A carry operation on the first block of a record clears the whole context
-first: its sum, its non-finite state and its previous sample. A lane output
+An integrate on the first block of a record starts from a zero sum and no
+non-finite state, as 3.9 states. A lane output
 that overflows to infinity from finite operands leaves the context's
 non-finite state unchanged. A saturation sets ``STATUS.SAT`` even where the
 lane's output is replaced by an infinity or NaN.
@@ -355,13 +445,17 @@ context and lanes 0 to i-1.
 4.7 Derivative
 --------------
 
-DERIV gives ``A - P`` by 4.1 and never uses the non-finite state. For lanes 1 to 3, P is the operand A of lane i-1 in the
-same block. For lane 0, P is lane 3's operand A from the previous block of the
-same context. In the first block of a record, lane 0's P is its own operand,
-so its first result is +0 for a finite operand.
+DERIV gives ``A - P`` by 4.1 and never uses the non-finite state. For lanes
+1 to 3, P is the operand A of lane i-1 in the same block. For lane 0, P is
+lane 3's operand A from the previous block of the same context. In the first
+block of a record, lane 0's P is its own operand, so its first result is +0
+for a finite operand.
 
 5 Aligner
 =========
+
+5.1 Deskew
+----------
 
 The aligner removes a skew of d samples between the channels, where d is the
 signed register ``SKEW`` in -1023 to +1023. Output sample pair n of a record is
@@ -375,12 +469,58 @@ number of cycles after its beat was accepted, whatever the skew and the gaps
 between beats. The delay line is held in the two 256x128 SRAMs, and the newest
 beats are kept in flip-flops, so that every SRAM access has a free cycle.
 
-6 Latency
-=========
+The skew is decoded from ``SKEW`` in each cycle, and a change applies at once
+to all beats in the aligner. ``SKEW`` must therefore be written only while no
+beat of a record is in the aligner or still to come. A value of -1024 in the
+register behaves as a skew of 0.
+
+5.2 Delay line
+--------------
+
+The magnitude of the skew is split into a delay of D beats and a shift of r
+samples, ``|d| = 4D + r``. The delayed channel of output beat k is taken from
+beats k - D and k - D - 1 of the record through a funnel shift by r samples.
+The delayed samples of beat k - D - 1 are kept in a register from the previous
+beat, and beat k - D is read from the delay line. With D = 0 the delay line is
+not used and beat k - D is the beat itself.
+
+The delay line holds one beat in each SRAM word. Beat j of a record is written
+to SRAM ``j[0]`` at word ``j[8:1]``. Even beats go to one SRAM and odd beats
+to the other, and each beat is written once and read once. For an odd D the read
+of beat k - D goes to the other SRAM than beat k, and beat k is written in the
+same cycle from the ingress register. For an even D both fall in one SRAM, so
+beat k is written one cycle later from the stage register, when the read of
+beat k + 1 - D goes to the other SRAM. No SRAM takes a read and a write in one
+cycle.
+
+The beat index restarts at 0 after the beat with ``in_last``. Beats before the
+record start are marked absent and read as zero, and no word of an earlier
+record is used. A record longer than 512 beats reuses the SRAM words, which is
+safe since D is at most 255.
+
+5.3 Block queue
+---------------
+
+A block takes a fixed latency of 3 cycles from acceptance to the head of
+the block queue: the ingress register, the stage register with the SRAM read,
+and the queue entry. The pipeline ahead of the queue never stalls. The queue
+holds 4 blocks.
+
+``in_ready`` is a register. It is cleared when the blocks accepted and not yet
+taken by the sequencer would fill the queue. At most 4 such blocks exist,
+and the queue cannot overflow. A sequencer that takes one block per cycle
+keeps ``in_ready`` high. ``in_ready`` is low while the core domain is in reset
+and for one cycle after.
+
+6 Pipelines and latency
+=======================
+
+6.1 West to east
+----------------
 
 A single add without contention reaches the east port at most 16 cycles after
 its beat is accepted at the west port. The stages of that path are listed in
-the following table.
+the following table, one cycle for each register.
 
 =============================================  ======
 Stage                                          Cycles
@@ -390,11 +530,70 @@ Aligner, including the SRAM read               2
 Sequencer issue register                       1
 Lane input register                            1
 Operand crossbar with sample conversion        1
-FP32 adder                                     3
+FP32 adder                                     2
 Top pipeline register in the channel           1
 Egress buffer and east port register           1
-Total                                          11
+Total                                          10
 =============================================  ======
+
+The ingress register loads at the edge at which the beat is accepted, so
+``out_valid`` rises at the ninth clock edge after that edge.
+
+6.2 Lane units
+--------------
+
+The lane's units are listed in the following table with the edge at which
+each register loads, counted from the edge T at which the micro-operation
+enters the lane input register. All units read their operands from the operand
+registers, which load at T + 1. The bank read address enters the lane at
+T - 1, and the SRAM reads it at T.
+
+==============  ====================  =================================================  =======
+Unit            Operations            Registers                                          Latency
+==============  ====================  =================================================  =======
+Adder           ADD, SUB              T + 2 aligned sum, T + 3 rounded result            3
+Multiplier      MUL, DIVQ             T + 2 carry-save product, T + 3 rounded result     3
+Multiplier      DIVT, DIVY            T + 2 seed and digits, T + 3 seed product          3
+Accumulator     INTEG                 T + 2 F(i), T + 5 carry input, T + 6 saturated     8
+                                      sum, T + 7 leading zeros, T + 8 result
+Derivative      DERIV                 T + 2 operand, T + 5 carry input, T + 6 aligned    7
+                                      difference, T + 7 result
+==============  ====================  =================================================  =======
+
+The result register of each unit is the lane's write-back register, which
+also drives the result port. The register file and the banks are written from
+it one edge later, at T + L + 1. A read of the register file in the cycle
+between takes the pending value through a bypass. An adder or multiplier
+operation without a destination is dropped at the lane input, while a carry
+operation always runs, since the carry network needs its operand.
+
+6.3 Top units
+-------------
+
+The pipelines at the top are listed in the following table. Edges are counted
+from the acceptance edge A for the aligner and from the lane edge T for the
+rest. The sequencer's issue register loads at T - 1.
+
+===============  ===========================================================
+Unit             Registers
+===============  ===========================================================
+Aligner          A ingress, A + 1 stage and SRAM read, A + 2 queue entry
+Sequencer        entry buffer, hazard decision, T - 1 issue register
+Carry network    T + 3 column sums, T + 4 ``carry_in`` and context state
+Egress           T + L + 1 channel register, T + L + 2 east port at the earliest
+STATUS.SAT       T + 4 for a saturated F, T + 5 for a context sum, T + 8 for a
+                 lane output
+===============  ===========================================================
+
+6.4 Egress buffer
+-----------------
+
+The egress buffer holds 15 beats behind the east port register. The credits
+count 16 places, the buffer entries and the port register, and the sequencer
+starts with 16 credits. An empty buffer is bypassed, and a lone beat reaches
+the port one cycle after the channel register. A credit returns one cycle
+after its beat leaves the east port, and it can be used by the issue decision
+in the cycle after that. No beat is dropped when ``out_ready`` is low.
 
 7 Clocks, modes and resets
 ==========================
@@ -419,7 +618,9 @@ lock and is forced on in test mode. The ``aclk`` divider is a toggle register
 on the gated clock, and in test mode a second test multiplexer puts
 ``scan_clk`` on the ``aclk`` tree. The rising edges of ``aclk`` coincide with
 every other rising edge of ``clk``, and paths between the two are fully timed.
-``clk_out`` and ``aclk_out`` forward both clocks to the neighbors.
+The divider restarts low at each lock, and the first rising edge of ``aclk``
+falls on the second edge of the gated clock. ``clk_out`` and ``aclk_out``
+forward both clocks to the neighbors, and they stop with the gated clock.
 
 7.2 Modes
 ---------
@@ -434,62 +635,226 @@ The sign-off modes are ``func`` (``test_mode`` = 0, ``scan_enable`` = 0) and
 ``rst_n`` resets the core domain, ``axi_rst_n`` the AXI domain and
 ``pll_reset`` the PLL. Each pin reset passes through a two-stage synchronizer
 in its own domain, for assertion and release alike, and is registered once
-more before it fans out. A domain is in reset from the clock edge at which its
-synchronized reset is asserted. The PLL lock flag passes through a lock
-synchronizer whose output falls at once when lock is lost and rises two
-cycles after lock. A domain's combined reset is its synchronized pin reset or
-the lock synchronizer's output being low. Functional registers use
-synchronous resets.
+more before it fans out. A domain's combined reset is its synchronized pin
+reset or the lock synchronizer's output being low (see 7.4). Functional
+registers use synchronous resets.
 
-The handshake outputs (``in_ready``, ``out_valid`` and the AXI4-Lite ready and
-valid outputs) are registers that the combined reset clears at a clock edge,
-so they change only in time with the clock. They are also gated by the lock
-synchronizer's output, so they fall at once when lock is lost and the clock
-stops. In test mode the lock term is removed, the root gate is on, and each
-domain's reset comes from its pin past the synchronizers.
+The path of a pin reset into its domain is listed in the following table, in
+clock edges of the domain counted from the first edge that samples the pin.
+Release follows the same path.
 
-The minimum lengths of the resets are listed in the following table.
+=====  ====================================================================
+Edge   Event
+=====  ====================================================================
+1      first synchronizer stage
+2      second synchronizer stage
+3      fan-out register, the domain's reset is asserted
+4      the top registers of the domain take their reset values
+5      the lane registers take their reset values (core domain only)
+=====  ====================================================================
 
-==============  =============================================================
-Reset           Minimum asserted length
-==============  =============================================================
-``rst_n``       16 ``clk`` cycles with the PLL locked
-``axi_rst_n``   8 ``aclk`` cycles with the PLL locked
-``pll_reset``   4 reference clock cycles
-==============  =============================================================
+A domain is in reset from the edge at which its reset is asserted (edge 3)
+until the edge at which it is released. The handshake outputs (``in_ready``,
+``out_valid`` and the AXI4-Lite ready and valid outputs) are registers that
+take their reset value at edge 4, so they change only in time with the clock.
+A beat or access that completes at edge 4 is discarded with the rest of the
+domain's work. The handshake outputs are also gated by the lock synchronizer's
+output, so they fall at once when lock is lost and the clock stops. In test
+mode the lock term is removed, the root gate is on, and each domain's reset
+comes from its pin past the synchronizers.
+
+The minimum lengths of the resets are listed in the following table, with the
+least length that the logic itself needs.
+
+==============  =====================================  ===================
+Reset           Minimum asserted length                Needed by the logic
+==============  =====================================  ===================
+``rst_n``       16 ``clk`` cycles with the PLL locked  2 ``clk`` cycles
+``axi_rst_n``   8 ``aclk`` cycles with the PLL locked  1 ``aclk`` cycle
+``pll_reset``   4 reference clock cycles               none in the model
+==============  =====================================  ===================
+
+The core reset must be seen by at least one ``aclk`` edge, which takes two
+``clk`` cycles. The AXI4-Lite slave then ends a forwarded access with SLVERR.
+With a shorter reset the core-domain registers would drop the access, and the
+slave would offer it again after the reset, and it would act twice. The AXI
+domain takes its reset in one edge. An access in flight then gets no
+response, and its effect in the core may already have taken place. The PLL model stops its output at the rising edge of
+RESET, and the lock synchronizer clears at once. The PLL reset length is
+therefore a requirement of the macro. The stated lengths keep a margin over these
+needs, and the 16 ``clk`` cycles and the 8 ``aclk`` cycles are the same time.
+Both pin resets are sampled by the gated clocks and act only while the PLL
+is locked or in test mode.
+
+7.4 Lock synchronizer
+---------------------
+
+The PLL's ``LOCK`` flag enters a 7-stage chain on the ungated root clock.
+All stages fall at once when ``LOCK`` falls, and stage n rises at the
+(n + 1)th root clock edge after ``LOCK`` rises. The stages are used as listed
+in the following table.
+
+=====  ==================  ======================================================
+Stage  Rises at root edge  Use
+=====  ==================  ======================================================
+1      2                   root clock gate opens, first gated edge at root edge 3
+2      3                   ``aclk`` divider restarts, first ``aclk`` edge at 4
+3      4                   core reset released at root edge 5
+4      5                   AXI reset released at the ``aclk`` edge at root edge 6
+6      7                   handshake outputs open
+=====  ==================  ======================================================
+
+The core domain takes its reset at root edges 4 and 5 and the AXI domain at
+root edge 6. Both domains thus take a reset edge before any handshake output
+can rise. The first edge after lock of each domain (root edge 3 for the core,
+root edge 4 for the AXI domain) and the first two edges of the lanes still see
+the reset from before the clock stopped, and they run with the state held
+since then. A pending
+operation-list or bank write can land at that edge. Nothing reaches a port,
+since the handshake outputs are still closed.
+
+When ``LOCK`` falls, the root gate closes without a glitch and both clocks
+stop. The registers keep their state until the clock returns, and the
+handshake outputs fall at once.
+
+7.5 Reset of one domain
+-----------------------
 
 A reset of the core domain alone clears the aligner, the sequencer, the carry
 network, the egress buffer, the lanes and the core-domain registers. The
-operation list keeps its contents. While the core domain is in reset, AXI4-Lite
-accesses to core-domain addresses complete with SLVERR. A reset of the AXI
-domain alone clears the AXI4-Lite slave and its registers, and the core keeps
-running its program. A PLL reset or a loss of lock resets both domains.
+beats in the aligner and the egress buffer and the issued micro-operations
+are lost. The operation list keeps its contents. While the core domain is in
+reset, AXI4-Lite accesses to core-domain addresses complete with SLVERR, and
+the AXI-domain registers answer. A reset of the AXI domain alone clears the
+AXI4-Lite slave, and the core keeps running its program. A PLL reset or a loss
+of lock resets both domains as described in 7.4.
 
 8 Register map
 ==============
 
-The AXI4-Lite slave has a 12-bit byte address and 32-bit data. The registers
-are listed in the following table. Accesses to addresses not listed complete
-with SLVERR.
+The AXI4-Lite slave has a 12-bit byte address and 32-bit data. Its registers,
+their fields, reset values and access rules are given in Baalbek-WME
+Interfaces, section 4.
 
-==========  ==========  ======  ======  =================================================
-Address     Name        Domain  Access  Contents
-==========  ==========  ======  ======  =================================================
-0x000       ID          AXI     RO      0x574D4501
-0x004       RSTAT       AXI     RO      bit 0: core domain in reset
-0x010       CTRL        core    RW      bit 0: RUN
-0x014       STATUS      core    RO/W1C  bit 0: BUSY (RO), bit 1: SAT (W1C)
-0x018       PROG        core    RW      bits 7:0 START, bits 15:8 END
-0x01C       SKEW        core    RW      bits 10:0, signed skew d, -1023 to +1023
-0x020       SEGLEN      core    RW      bits 7:0, segment length, 0 means 256
-0x800-FFF   OPLIST      core    RW      entry n low word at 0x800 + 8n, high at +4
-==========  ==========  ======  ======  =================================================
+9 Floorplan
+===========
 
-Setting RUN starts the sequencer at ``START``. Clearing RUN stops issue at the
-end of the current pass. BUSY is set while a pass is in progress or results
-are in flight. Writes to PROG, SKEW, SEGLEN and OPLIST while RUN or BUSY is set
-complete with SLVERR and have no effect, and so do reads of OPLIST. A write
-of -1024 to SKEW, or a write with a strobe other than all ones, completes with
-SLVERR and has no effect. A write of
-an entry's low word is held until the write of its high word, which writes
-both halves to the operation list.
+9.1 Outline and regions
+-----------------------
+
+The die is a rectangle of about 2:1, long side west to east. The utilization
+of a level is its standard-cell area divided by the core area less the
+footprints and halos of partitions and macros, and it starts at 54% in each
+partition and at the top. The channels count as top area.
+
+The four lanes form a 2 x 2 cluster east of a west strip, numbered by column.
+The placement of the lanes is listed in the following table.
+
+=============  ===========  ===========
+Instance       Position     Orientation
+=============  ===========  ===========
+``u_lane0``    north-west   R0
+``u_lane1``    south-west   MX
+``u_lane2``    north-east   R0
+``u_lane3``    south-east   MX
+=============  ===========  ===========
+
+All lane pins lie on the lane's south edge, which faces the central
+horizontal channel in both rows. Sample pins are at the west end, result pins
+at the east end, and the clock, micro-operation and carry pins in the middle,
+and data flows west to east through each lane. The horizontal and vertical
+channels between the lanes are at most 12 um wide. They hold routing,
+repeaters, the top's pipeline registers and the carry network, whose west
+column lies between the carry pins of lanes 0 and 1 and whose east column
+between those of lanes 2 and 3.
+
+The west strip holds the PLL in the south-west corner against the south edge,
+the two aligner SRAMs side by side above it with their pins facing east, the
+operation-list SRAM, the ingress registers along the west edge, and the
+sequencer and AXI4-Lite registers next to the cluster. A narrow east strip
+holds the egress buffer and the east port registers.
+
+9.2 Pins and keep-outs
+----------------------
+
+The ingress pins are on the west edge and the egress pins on the east edge.
+The AXI4-Lite, PLL, reset, test and forwarded-clock pins are on the south
+edge, with the PLL pins next to the PLL. The PLL blocks M1 to M5 over its
+area, and a 5 um halo around it is kept free of cells. Its supply pins are
+fed from separate bumps and not tied to the core grid. The lanes route on M1
+to M6, the top on M1 to M7, and M8 and M9 carry power.
+
+Inside a lane the four banks stand in a row along the edge away from the
+channel, as two face-to-face pairs centered on the quarter points of the
+lane. The pins of each pair face a gap that holds the bank registers. The
+register file and the operand crossbar sit between the banks and the units,
+and the units lie along the channel side.
+
+9.3 Figures
+-----------
+
+The floorplan figures are listed in the following table, with the run that
+gives each.
+
+====================================================  =================  ==================================
+Figure                                                Run                Value
+====================================================  =================  ==================================
+Lane core size (um)                                   lane floorplan     from the first floorplan run
+Lane starting utilization                             lane floorplan     from the first floorplan run
+Die and core size (um)                                top floorplan      from the first floorplan run
+West strip width (um)                                 top floorplan      from the first floorplan run
+East strip width (um)                                 top floorplan      from the first floorplan run
+Horizontal and vertical channel width (um)            top floorplan      from the first floorplan run
+Top starting utilization                              top floorplan      from the first floorplan run
+West-east nets against usable tracks, busiest cut     top floorplan      from the first floorplan run
+PLL origin and halo (um)                              top floorplan      from the first floorplan run
+====================================================  =================  ==================================
+
+10 Clock tree
+=============
+
+The clock root is the PLL output in the south-west corner, off center from
+all four lanes. The test multiplexer and the root clock gate sit next to the
+PLL. A trunk on upper layers runs from the root gate to the center of the lane
+cluster, and a balanced branch from there feeds the four lane ``clk`` pins,
+which are equidistant from the center. The top's register groups are
+balanced to the arrival at the lane registers, which includes the lane's
+insertion delay. The SRAM clock pins are on the register tree and balanced
+with the registers that feed them.
+
+The ``aclk`` divider and its test multiplexer sit near the root, and the
+``aclk`` tree feeds only the AXI4-Lite slave. ``clk_out`` and ``aclk_out``
+are taken from the two trees and routed to their south pins. The clock tree
+figures are listed in the following table.
+
+====================================================  ==================================
+Figure                                                Value
+====================================================  ==================================
+Insertion delay to the lane registers (ps)            from the first clock tree run
+Insertion delay to the top registers (ps)             from the first clock tree run
+Skew over the port registers (ps)                     from the first clock tree run
+Skew between the lane ``clk`` pins (ps)               from the first clock tree run
+``aclk`` arrival against ``clk`` at the slave (ps)    from the first clock tree run
+Largest clock slew, slow corner (ps)                  from the first clock tree run
+====================================================  ==================================
+
+11 Test
+=======
+
+Scan flip-flops replace the functional flip-flops after synthesis, and the
+chains are stitched by location. Each lane has four chains and the top has
+four, which gives 20 chains at the ``scan_in`` and ``scan_out`` ports. Lane i
+uses bits ``4i+3 : 4i`` and the top bits 19:16. A lock-up latch is placed
+where a chain crosses from one clock branch to another, and no chain ends on
+the first stage of a synchronizer. The synchronizer flip-flops and the
+``aclk`` divider register keep plain flip-flops and are not on a chain, since
+a scan multiplexer in the divider would put a test path into the clock. Clock
+gates inferred by synthesis take ``scan_enable`` on their test pin, and the
+root gate takes ``test_mode``.
+
+Scan shift runs with ``test_mode`` = 1 and ``scan_enable`` = 1, and scan
+capture with ``test_mode`` = 1 and ``scan_enable`` = 0, both on ``scan_clk``.
+In test mode both test multiplexers put ``scan_clk`` on the ``clk`` and
+``aclk`` trees, the root gate is on, the lock term is removed, and the resets
+come straight from their pins. The PLL can then be held in reset. The scan
+outputs are driven low in the RTL until the chains are stitched.

@@ -390,9 +390,12 @@ class CarryContext:
         self.clear()
 
     def clear(self):
+        self.clear_sum()
+        self.previous = 0
+
+    def clear_sum(self):
         self.sum = 0
         self.code = NF_NONE
-        self.previous = 0
 
 
 def integ_block(context, operands, scale):
@@ -689,13 +692,11 @@ class Engine:
         elif op.opcode == OP_INTEG:
             context = self.contexts[op.context]
             if block.index == 0:
-                context.clear()
+                context.clear_sum()
             results, saturation = integ_block(context, [a & MASK32 for a in operands_a], op.scale)
             self.status_sat |= saturation
         elif op.opcode == OP_DERIV:
             context = self.contexts[op.context]
-            if block.index == 0:
-                context.clear()
             results = deriv_block(context, [a & MASK32 for a in operands_a], block.index == 0)
         else:
             return None

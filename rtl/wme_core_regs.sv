@@ -50,12 +50,16 @@ module wme_core_regs (
   logic        locked;
   logic        oplist_access;
   logic        clear_saturated;
+  logic        skew_refused;
 
   // A request is taken once, on the first edge that sees it, and the
   // acknowledge stays up until the slave drops the request.
   assign accept        = request && !acknowledge && !oplist_pending && !oplist_request;
   assign locked        = run || busy;
   assign oplist_access = request_address[11] && (request_address[1:0] == 2'b00);
+
+  // -1024 lies outside the deskew range
+  assign skew_refused  = request_write_data[10:0] == 11'h400;
 
   // Register writes
   always_ff @(posedge clk) begin
@@ -77,7 +81,7 @@ module wme_core_regs (
           end
         end
         ADDRESS_SKEW: begin
-          if (!locked) begin
+          if (!locked && !skew_refused) begin
             skew <= request_write_data[10:0];
           end
         end
@@ -164,7 +168,7 @@ module wme_core_regs (
           response_read_data <= {16'd0, prog_end, prog_start};
         end
         ADDRESS_SKEW: begin
-          response_error     <= request_write && locked;
+          response_error     <= request_write && (locked || skew_refused);
           response_read_data <= {21'd0, skew};
         end
         ADDRESS_SEGLEN: begin
