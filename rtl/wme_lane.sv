@@ -135,8 +135,9 @@ module wme_lane
   logic [5:3] carry_advance;
   logic       sum_load;
   logic       derivative_enable;
-  logic       normalize_load;
-  logic [8:0] normalize_bias;
+  logic       count_load;
+  logic [8:0] count_bias;
+  logic       shift_load;
   logic       select_adder;
   logic       select_multiplier;
   logic       select_derivative;
@@ -170,8 +171,9 @@ module wme_lane
     .carry_advance     (carry_advance),
     .sum_load          (sum_load),
     .derivative_enable (derivative_enable),
-    .normalize_load    (normalize_load),
-    .normalize_bias    (normalize_bias),
+    .count_load        (count_load),
+    .count_bias        (count_bias),
+    .shift_load        (shift_load),
     .select_adder      (select_adder),
     .select_multiplier (select_multiplier),
     .select_derivative (select_derivative),
@@ -191,9 +193,12 @@ module wme_lane
   logic [31:0] input_a;
   logic [31:0] input_b;
   logic [39:0] bank_word;
+  logic        write_match_a;
+  logic        write_match_b;
   logic        register_write;
+  logic [4:0]  register_index;
+  logic [39:0] register_data;
   logic        bank_write;
-  logic [4:0]  write_index;
   logic [1:0]  write_bank;
   logic [7:0]  write_address;
   logic [39:0] write_data;
@@ -201,15 +206,17 @@ module wme_lane
   wme_lane_regfile #(
     .RF_DEPTH (RF_DEPTH)
   ) u_regfile (
-    .clk          (clk),
-    .reset        (reset),
-    .read_index_a (index_a_q),
-    .read_index_b (index_b_q),
-    .read_data_a  (register_a),
-    .read_data_b  (register_b),
-    .write_enable (register_write),
-    .write_index  (write_index),
-    .write_data   (write_data)
+    .clk           (clk),
+    .reset         (reset),
+    .read_index_a  (index_a_q),
+    .read_index_b  (index_b_q),
+    .read_data_a   (register_a),
+    .read_data_b   (register_b),
+    .write_match_a (write_match_a),
+    .write_match_b (write_match_b),
+    .write_enable  (register_write),
+    .write_index   (register_index),
+    .write_data    (register_data)
   );
 
   wme_lane_slots u_slots (
@@ -245,31 +252,40 @@ module wme_lane
   // ---------------------------------------------------------------------------
   logic [39:0] operand_a;
   logic [39:0] operand_b;
-
-  wme_lane_crossbar u_crossbar (
-    .clk        (clk),
-    .load_a     (load_a),
-    .load_b     (load_b),
-    .kind_a     (kind_a_q),
-    .kind_b     (kind_b_q),
-    .register_a (register_a),
-    .register_b (register_b),
-    .input_a    (input_a),
-    .input_b    (input_b),
-    .bank_word  (bank_word),
-    .immediate  (field_q),
-    .operand_a  (operand_a),
-    .operand_b  (operand_b)
-  );
-
-  // ---------------------------------------------------------------------------
-  // Units
-  // ---------------------------------------------------------------------------
   logic [31:0] adder_sum;
   logic [39:0] multiplier_product;
   logic [31:0] derivative_difference;
   logic [31:0] integrate_result;
 
+  wme_lane_crossbar u_crossbar (
+    .clk                   (clk),
+    .load_a                (load_a),
+    .load_b                (load_b),
+    .kind_a                (kind_a_q),
+    .kind_b                (kind_b_q),
+    .register_a            (register_a),
+    .register_b            (register_b),
+    .write_match_a         (write_match_a),
+    .write_match_b         (write_match_b),
+    .input_a               (input_a),
+    .input_b               (input_b),
+    .bank_word             (bank_word),
+    .immediate             (field_q),
+    .select_adder          (select_adder),
+    .select_multiplier     (select_multiplier),
+    .select_derivative     (select_derivative),
+    .select_integrate      (select_integrate),
+    .adder_sum             (adder_sum),
+    .multiplier_product    (multiplier_product),
+    .derivative_difference (derivative_difference),
+    .integrate_result      (integrate_result),
+    .operand_a             (operand_a),
+    .operand_b             (operand_b)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Units
+  // ---------------------------------------------------------------------------
   wme_fp_add u_adder (
     .clk      (clk),
     .enable   (adder_enable),
@@ -298,8 +314,9 @@ module wme_lane
     .carry_advance         (carry_advance),
     .sum_load              (sum_load),
     .derivative_enable     (derivative_enable),
-    .normalize_load        (normalize_load),
-    .normalize_bias        (normalize_bias),
+    .count_load            (count_load),
+    .count_bias            (count_bias),
+    .shift_load            (shift_load),
     .carry_in              (carry_in),
     .carry_in_code         (carry_in_code),
     .carry_out             (carry_out),
@@ -310,7 +327,7 @@ module wme_lane
   );
 
   // ---------------------------------------------------------------------------
-  // Write-back, T + L, and register and bank write, T + L + 1
+  // Write-back, T + L + 1
   // ---------------------------------------------------------------------------
   wme_lane_writeback u_writeback (
     .clk                   (clk),
@@ -329,8 +346,9 @@ module wme_lane
     .address               (writeback_address),
     .last                  (writeback_last),
     .register_write        (register_write),
+    .register_index        (register_index),
+    .register_data         (register_data),
     .bank_write            (bank_write),
-    .write_index           (write_index),
     .write_bank            (write_bank),
     .write_address         (write_address),
     .write_data            (write_data),

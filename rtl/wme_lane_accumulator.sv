@@ -14,8 +14,9 @@ module wme_lane_accumulator
   input  logic [5:3]  carry_advance,
   input  logic        sum_load,
   input  logic        derivative_enable,
-  input  logic        normalize_load,
-  input  logic [8:0]  normalize_bias,
+  input  logic        count_load,
+  input  logic [8:0]  count_bias,
+  input  logic        shift_load,
   input  logic [66:0] carry_in,
   input  logic [1:0]  carry_in_code,
   output logic [63:0] carry_out,
@@ -116,12 +117,13 @@ module wme_lane_accumulator
   // Fixed point back to FP32, T + 7 and T + 8
   // ---------------------------------------------------------------------------
   wme_lane_fixed_to_float u_fixed_to_float (
-    .clk   (clk),
-    .load  (normalize_load),
-    .fixed (sum_q),
-    .code  (sum_code_q),
-    .bias  (normalize_bias),
-    .value (integrate_result)
+    .clk        (clk),
+    .count_load (count_load),
+    .shift_load (shift_load),
+    .fixed      (sum_q),
+    .code       (sum_code_q),
+    .bias       (count_bias),
+    .value      (integrate_result)
   );
 
   // ---------------------------------------------------------------------------

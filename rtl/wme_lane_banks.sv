@@ -41,7 +41,7 @@ module wme_lane_banks (
   // ---------------------------------------------------------------------------
   // Banks
   // ---------------------------------------------------------------------------
-  // The write inputs come from the write-back register. The issue rules keep
+  // The write inputs come from the bank write register. The issue rules keep
   // a read and a write off one bank at one edge. Should both occur anyway, the
   // write takes the port.
   logic [3:0][39:0] bank_word;

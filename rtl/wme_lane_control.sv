@@ -35,8 +35,9 @@ module wme_lane_control
   output logic [5:3] carry_advance,
   output logic       sum_load,
   output logic       derivative_enable,
-  output logic       normalize_load,
-  output logic [8:0] normalize_bias,
+  output logic       count_load,
+  output logic [8:0] count_bias,
+  output logic       shift_load,
 
   // Write-back
   output logic       select_adder,
@@ -93,30 +94,33 @@ module wme_lane_control
   // ---------------------------------------------------------------------------
   // Delay line
   // ---------------------------------------------------------------------------
-  // Stage k holds a micro-operation between edges T + k and T + k + 1. Every
-  // operation reaches stage 2, carry operations stage 6 and integrates stage 7.
-  // The unit flags are qualified by valid, so they drive enables directly.
-  logic [2:1]      stage_adder;
-  logic [2:1]      stage_multiplier;
-  logic [7:1]      stage_integrate;
-  logic [6:1]      stage_derivative;
+  // Stage k holds a micro-operation between edges T + k and T + k + 1, and its
+  // result is written at the edge that ends stage L. Adder and multiplier
+  // operations reach stage 3, derivatives stage 7 and integrates stage 8. The
+  // unit flags are qualified by valid, so they drive enables directly.
+  logic [3:1]      stage_adder;
+  logic [3:1]      stage_multiplier;
+  logic [8:1]      stage_integrate;
+  logic [7:1]      stage_derivative;
   logic            stage_subtract;
   logic [1:0]      stage_mode;
-  logic [7:1][1:0] stage_kind;
-  logic [7:1][4:0] stage_index;
-  logic [7:1][1:0] stage_bank;
-  logic [7:1][7:0] stage_address;
-  logic [7:1]      stage_last;
+  logic [8:1][1:0] stage_kind;
+  logic [8:1][4:0] stage_index;
+  logic [8:1][1:0] stage_bank;
+  logic [8:1][7:0] stage_address;
+  logic [8:1]      stage_last;
   logic [6:1][8:0] stage_bias;
-  logic [7:2]      stage_advance;
+  logic [7:2]      stage_carry;
+  logic [8:2]      stage_advance;
 
-  assign stage_advance[2] = stage_adder[1] | stage_multiplier[1] | stage_integrate[1] | stage_derivative[1];
-
-  for (genvar stage = 3; stage <= 6; stage++) begin : g_advance
-    assign stage_advance[stage] = stage_integrate[stage - 1] | stage_derivative[stage - 1];
+  for (genvar stage = 2; stage <= 7; stage++) begin : g_carry
+    assign stage_carry[stage] = stage_integrate[stage - 1] | stage_derivative[stage - 1];
   end
 
-  assign stage_advance[7] = stage_integrate[6];
+  assign stage_advance[2]   = stage_adder[1] | stage_multiplier[1] | stage_carry[2];
+  assign stage_advance[3]   = stage_adder[2] | stage_multiplier[2] | stage_carry[3];
+  assign stage_advance[7:4] = stage_carry[7:4];
+  assign stage_advance[8]   = stage_integrate[7];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -125,10 +129,10 @@ module wme_lane_control
       stage_integrate  <= '0;
       stage_derivative <= '0;
     end else begin
-      stage_adder      <= {stage_adder[1], active & adder_operation};
-      stage_multiplier <= {stage_multiplier[1], active & multiplier_operation};
-      stage_integrate  <= {stage_integrate[6:1], active & integrate_operation};
-      stage_derivative <= {stage_derivative[5:1], active & derivative_operation};
+      stage_adder      <= {stage_adder[2:1], active & adder_operation};
+      stage_multiplier <= {stage_multiplier[2:1], active & multiplier_operation};
+      stage_integrate  <= {stage_integrate[7:1], active & integrate_operation};
+      stage_derivative <= {stage_derivative[6:1], active & derivative_operation};
     end
   end
 
@@ -145,7 +149,7 @@ module wme_lane_control
     end
   end
 
-  for (genvar stage = 2; stage <= 6; stage++) begin : g_stage
+  for (genvar stage = 2; stage <= 8; stage++) begin : g_stage
     always_ff @(posedge clk) begin
       if (stage_advance[stage]) begin
         stage_kind[stage]    <= stage_kind[stage - 1];
@@ -153,18 +157,16 @@ module wme_lane_control
         stage_bank[stage]    <= stage_bank[stage - 1];
         stage_address[stage] <= stage_address[stage - 1];
         stage_last[stage]    <= stage_last[stage - 1];
-        stage_bias[stage]    <= stage_bias[stage - 1];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_advance[7]) begin
-      stage_kind[7]    <= stage_kind[6];
-      stage_index[7]   <= stage_index[6];
-      stage_bank[7]    <= stage_bank[6];
-      stage_address[7] <= stage_address[6];
-      stage_last[7]    <= stage_last[6];
+  // Only integrates use the scale bias, at stages 1 and 6
+  for (genvar stage = 2; stage <= 6; stage++) begin : g_bias
+    always_ff @(posedge clk) begin
+      if (stage_integrate[stage - 1]) begin
+        stage_bias[stage] <= stage_bias[stage - 1];
+      end
     end
   end
 
@@ -176,42 +178,43 @@ module wme_lane_control
   assign multiplier_enable = stage_multiplier[1];
   assign multiplier_mode   = stage_mode;
 
-  assign carry_load        = stage_integrate[1] | stage_derivative[1];
+  assign carry_load        = stage_carry[2];
   assign convert_enable    = stage_integrate[1];
   assign convert_bias      = stage_bias[1];
-  assign carry_advance     = stage_advance[5:3];
+  assign carry_advance     = stage_carry[5:3];
   assign sum_load          = stage_integrate[5];
   assign derivative_enable = stage_derivative[5];
-  assign normalize_load    = stage_integrate[6];
-  assign normalize_bias    = stage_bias[6];
+  assign count_load        = stage_integrate[6];
+  assign count_bias        = stage_bias[6];
+  assign shift_load        = stage_integrate[7];
 
   // ---------------------------------------------------------------------------
   // Write-back select
   // ---------------------------------------------------------------------------
   // The issue rules leave at most one destination per cycle, so the stage
   // fields are merged with a plain AND-OR.
-  logic select_stage2;
+  logic select_stage3;
 
-  assign select_adder      = stage_adder[2];
-  assign select_multiplier = stage_multiplier[2];
-  assign select_derivative = stage_derivative[6] & (stage_kind[6] != DST_NONE);
-  assign select_integrate  = stage_integrate[7] & (stage_kind[7] != DST_NONE);
-  assign select_stage2     = stage_adder[2] | stage_multiplier[2];
+  assign select_adder      = stage_adder[3];
+  assign select_multiplier = stage_multiplier[3];
+  assign select_derivative = stage_derivative[7] & (stage_kind[7] != DST_NONE);
+  assign select_integrate  = stage_integrate[8] & (stage_kind[8] != DST_NONE);
+  assign select_stage3     = stage_adder[3] | stage_multiplier[3];
 
-  assign writeback_kind    = ({2{select_stage2}} & stage_kind[2])
-                           | ({2{select_derivative}} & stage_kind[6])
-                           | ({2{select_integrate}} & stage_kind[7]);
-  assign writeback_index   = ({5{select_stage2}} & stage_index[2])
-                           | ({5{select_derivative}} & stage_index[6])
-                           | ({5{select_integrate}} & stage_index[7]);
-  assign writeback_bank    = ({2{select_stage2}} & stage_bank[2])
-                           | ({2{select_derivative}} & stage_bank[6])
-                           | ({2{select_integrate}} & stage_bank[7]);
-  assign writeback_address = ({8{select_stage2}} & stage_address[2])
-                           | ({8{select_derivative}} & stage_address[6])
-                           | ({8{select_integrate}} & stage_address[7]);
-  assign writeback_last    = (select_stage2 & stage_last[2])
-                           | (select_derivative & stage_last[6])
-                           | (select_integrate & stage_last[7]);
+  assign writeback_kind    = ({2{select_stage3}} & stage_kind[3])
+                           | ({2{select_derivative}} & stage_kind[7])
+                           | ({2{select_integrate}} & stage_kind[8]);
+  assign writeback_index   = ({5{select_stage3}} & stage_index[3])
+                           | ({5{select_derivative}} & stage_index[7])
+                           | ({5{select_integrate}} & stage_index[8]);
+  assign writeback_bank    = ({2{select_stage3}} & stage_bank[3])
+                           | ({2{select_derivative}} & stage_bank[7])
+                           | ({2{select_integrate}} & stage_bank[8]);
+  assign writeback_address = ({8{select_stage3}} & stage_address[3])
+                           | ({8{select_derivative}} & stage_address[7])
+                           | ({8{select_integrate}} & stage_address[8]);
+  assign writeback_last    = (select_stage3 & stage_last[3])
+                           | (select_derivative & stage_last[7])
+                           | (select_integrate & stage_last[8]);
 
 endmodule

@@ -1,12 +1,13 @@
 // -----------------------------------------------------------------------------
 // wme_lane_fixed_to_float.sv
-// Two-stage 64-bit fixed point to FP32
+// Three-stage 64-bit fixed point to FP32
 // -----------------------------------------------------------------------------
 module wme_lane_fixed_to_float
   import wme_pkg::*;
 (
   input  logic        clk,
-  input  logic        load,
+  input  logic        count_load,
+  input  logic        shift_load,
   input  logic [63:0] fixed,
   input  logic [1:0]  code,
   input  logic [8:0]  bias,
@@ -14,7 +15,7 @@ module wme_lane_fixed_to_float
 );
 
   // ---------------------------------------------------------------------------
-  // Stage 1: magnitude, normalize and sticky bit
+  // Stage 1: magnitude and leading zeros
   // ---------------------------------------------------------------------------
   // Leading zeros are counted on the ones' complement, beside the negation
   // instead of after it. The count is one too large only where the magnitude
@@ -22,13 +23,11 @@ module wme_lane_fixed_to_float
   // all-zero fraction.
   logic        negative;
   logic [63:0] ones;
-  logic [63:0] magnitude;
   logic [5:0]  count;
   logic        ones_zero;
 
-  assign negative  = fixed[63];
-  assign ones      = fixed ^ {64{negative}};
-  assign magnitude = ones + {63'd0, negative};
+  assign negative = fixed[63];
+  assign ones     = fixed ^ {64{negative}};
 
   wme_lane_lzc #(
     .COUNT_WIDTH (6)
@@ -38,13 +37,35 @@ module wme_lane_fixed_to_float
     .zero  (ones_zero)
   );
 
+  logic [63:0] magnitude_q;
+  logic [5:0]  count_q;
+  logic        zero_q;
+  logic        negative_q;
+  logic [1:0]  code_q;
+  logic [8:0]  exponent_q;
+
+  // Biased exponent 190 - s - count before rounding, 0 to 318
+  always_ff @(posedge clk) begin
+    if (count_load) begin
+      magnitude_q <= ones + {63'd0, negative};
+      count_q     <= count;
+      zero_q      <= ones_zero & ~negative;
+      negative_q  <= negative;
+      code_q      <= code;
+      exponent_q  <= bias - {3'd0, count};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 2: normalize and sticky bit
+  // ---------------------------------------------------------------------------
   // Bit 63 of the shift is the leading one, and bits 38:0 lie below the
   // guard bit, where the sticky bit is formed from the count instead.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [64:0] shifted;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign shifted = {1'b0, magnitude} << count;
+  assign shifted = {1'b0, magnitude_q} << count_q;
 
   // Sticky bit from the count
   // Magnitude bit j falls below the guard bit when the count is at most
@@ -53,35 +74,34 @@ module wme_lane_fixed_to_float
   logic        sticky;
 
   for (genvar bit_index = 0; bit_index < 39; bit_index++) begin : g_sticky
-    assign below_guard[bit_index] = count <= 6'(38 - bit_index);
+    assign below_guard[bit_index] = count_q <= 6'(38 - bit_index);
   end
 
-  assign sticky = |(magnitude[38:0] & below_guard);
+  assign sticky = |(magnitude_q[38:0] & below_guard);
 
   // Fraction, round bit and guard bit, bits 62:39 of the shift
   logic [23:0] fraction_q;
   logic        power_q;
   logic        sticky_q;
-  logic        zero_q;
-  logic        negative_q;
-  logic [1:0]  code_q;
-  logic [8:0]  exponent_q;
+  logic        shift_zero_q;
+  logic        shift_negative_q;
+  logic [1:0]  shift_code_q;
+  logic [8:0]  shift_exponent_q;
 
-  // Biased exponent 190 - s - count before rounding, 0 to 318
   always_ff @(posedge clk) begin
-    if (load) begin
-      fraction_q <= shifted[62:39];
-      power_q    <= shifted[64];
-      sticky_q   <= sticky;
-      zero_q     <= ones_zero & ~negative;
-      negative_q <= negative;
-      code_q     <= code;
-      exponent_q <= bias - {3'd0, count};
+    if (shift_load) begin
+      fraction_q       <= shifted[62:39];
+      power_q          <= shifted[64];
+      sticky_q         <= sticky;
+      shift_zero_q     <= zero_q;
+      shift_negative_q <= negative_q;
+      shift_code_q     <= code_q;
+      shift_exponent_q <= exponent_q;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 2: round and pack
+  // Stage 3: round and pack
   // ---------------------------------------------------------------------------
   logic        guard;
   logic        round_up;
@@ -99,25 +119,25 @@ module wme_lane_fixed_to_float
   assign carry    = rounded[23];
 
   assign increment       = carry | power_q;
-  assign packed_exponent = exponent_q[7:0] + {7'd0, increment};
-  assign overflow        = increment ? (exponent_q >= 9'd254) : (exponent_q >= 9'd255);
-  assign underflow       = ~increment & (exponent_q == 9'd0);
+  assign packed_exponent = shift_exponent_q[7:0] + {7'd0, increment};
+  assign overflow        = increment ? (shift_exponent_q >= 9'd254) : (shift_exponent_q >= 9'd255);
+  assign underflow       = ~increment & (shift_exponent_q == 9'd0);
 
   always_comb begin
-    if (code_q == NF_NAN) begin
+    if (shift_code_q == NF_NAN) begin
       value = FP_QNAN;
-    end else if (code_q == NF_PINF) begin
+    end else if (shift_code_q == NF_PINF) begin
       value = 32'h7F80_0000;
-    end else if (code_q == NF_NINF) begin
+    end else if (shift_code_q == NF_NINF) begin
       value = 32'hFF80_0000;
-    end else if (zero_q) begin
+    end else if (shift_zero_q) begin
       value = 32'd0;
     end else if (underflow) begin
-      value = {negative_q, 31'd0};
+      value = {shift_negative_q, 31'd0};
     end else if (overflow) begin
-      value = {negative_q, 8'hFF, 23'd0};
+      value = {shift_negative_q, 8'hFF, 23'd0};
     end else begin
-      value = {negative_q, packed_exponent, rounded[22:0]};
+      value = {shift_negative_q, packed_exponent, rounded[22:0]};
     end
   end
 

@@ -11,14 +11,13 @@ module wme_lane_regfile #(
   input  logic [4:0]  read_index_b,
   output logic [39:0] read_data_a,
   output logic [39:0] read_data_b,
+  output logic        write_match_a,
+  output logic        write_match_b,
   input  logic        write_enable,
   input  logic [4:0]  write_index,
   input  logic [39:0] write_data
 );
 
-  // The write port is fed from the write-back register, so a result lands in
-  // its entry one edge after write-back. Reads in that cycle take the pending
-  // value through the bypass below.
   logic [RF_DEPTH - 1:0][39:0] registers;
   logic                        write_valid;
 
@@ -36,20 +35,19 @@ module wme_lane_regfile #(
   end
 
   // Read ports
-  logic [39:0] stored_a;
-  logic [39:0] stored_b;
-
   always_comb begin
-    stored_a = 40'd0;
-    stored_b = 40'd0;
+    read_data_a = 40'd0;
+    read_data_b = 40'd0;
     for (int entry = 0; entry < RF_DEPTH; entry++) begin
-      stored_a = stored_a | ({40{read_index_a == 5'(entry)}} & registers[entry]);
-      stored_b = stored_b | ({40{read_index_b == 5'(entry)}} & registers[entry]);
+      read_data_a = read_data_a | ({40{read_index_a == 5'(entry)}} & registers[entry]);
+      read_data_b = read_data_b | ({40{read_index_b == 5'(entry)}} & registers[entry]);
     end
   end
 
-  // Pending write bypass
-  assign read_data_a = (write_valid && (write_index == read_index_a)) ? write_data : stored_a;
-  assign read_data_b = (write_valid && (write_index == read_index_b)) ? write_data : stored_b;
+  // Entry written at the edge that ends the read cycle
+  // The operand registers take the unit result instead of the stored value,
+  // because the entry holds the result only from that edge on.
+  assign write_match_a = write_valid && (write_index == read_index_a);
+  assign write_match_b = write_valid && (write_index == read_index_b);
 
 endmodule

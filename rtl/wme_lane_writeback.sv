@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // wme_lane_writeback.sv
-// Result select, write-back register and result port
+// Result select, bank write register and result port
 // -----------------------------------------------------------------------------
 module wme_lane_writeback
   import wme_pkg::*;
@@ -21,8 +21,9 @@ module wme_lane_writeback
   input  logic [7:0]  address,
   input  logic        last,
   output logic        register_write,
+  output logic [4:0]  register_index,
+  output logic [39:0] register_data,
   output logic        bank_write,
-  output logic [4:0]  write_index,
   output logic [1:0]  write_bank,
   output logic [7:0]  write_address,
   output logic [39:0] write_data,
@@ -40,34 +41,34 @@ module wme_lane_writeback
                   | ({40{select_derivative}} & {8'd0, derivative_difference})
                   | ({40{select_integrate}} & {8'd0, integrate_result});
 
-  // ---------------------------------------------------------------------------
-  // Write-back register, T + L
-  // ---------------------------------------------------------------------------
-  // The register file and the banks are both written from here at T + L + 1,
-  // which keeps the unit outputs off the register file's fan-out. The data
-  // registers load every cycle without an enable, because the select is zero
-  // when idle and an enable would add a level behind the units.
-  logic register_destination;
   logic bank_destination;
   logic emit;
 
-  assign register_destination = kind == DST_REG;
-  assign bank_destination     = kind == DST_BANK;
-  assign emit                 = kind == DST_EMIT;
+  assign bank_destination = kind == DST_BANK;
+  assign emit             = kind == DST_EMIT;
 
+  // ---------------------------------------------------------------------------
+  // Register file write, T + L + 1
+  // ---------------------------------------------------------------------------
+  assign register_write = kind == DST_REG;
+  assign register_index = index;
+  assign register_data  = selected;
+
+  // ---------------------------------------------------------------------------
+  // Bank write register, T + L + 1
+  // ---------------------------------------------------------------------------
+  // The data registers load every cycle without an enable, because the select
+  // is zero when idle and an enable would add a level behind the units.
   always_ff @(posedge clk) begin
     if (reset) begin
-      register_write <= 1'b0;
-      bank_write     <= 1'b0;
+      bank_write <= 1'b0;
     end else begin
-      register_write <= register_destination;
-      bank_write     <= bank_destination;
+      bank_write <= bank_destination;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (register_destination || bank_destination) begin
-      write_index   <= index;
+    if (bank_destination) begin
       write_bank    <= bank;
       write_address <= address;
     end
@@ -79,7 +80,7 @@ module wme_lane_writeback
   end
 
   // ---------------------------------------------------------------------------
-  // Result port registers, T + L
+  // Result port registers, T + L + 1
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (reset) begin

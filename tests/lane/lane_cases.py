@@ -254,10 +254,11 @@ def special(code):
 # -----------------------------------------------------------------------------
 def schedule(uops, start=4):
     """Gives each micro-operation, in program order, the earliest edge T that
-    the issue rules allow."""
-    register_ready = {}      # register -> write-back edge of its last writer
+    the issue rules allow. A result is written at T + L + 1 and forwarded to a
+    reader issued at T + L, and a bank write lands at T + L + 2."""
+    register_ready = {}      # register -> earliest issue edge of a reader
     bank_ready = {}          # bank -> edge at which its last write lands
-    reserved = set()
+    reserved = set()         # write edges
     time = start
     for uop in uops:
         time += 1
@@ -277,7 +278,7 @@ def schedule(uops, start=4):
                     ok = False
             if uop.dkind == DST_REG and register_ready.get(uop.didx, 0) >= time + latency:
                 ok = False
-            if uop.writes_back() and (time + latency) in reserved:
+            if uop.writes_back() and (time + latency + 1) in reserved:
                 ok = False
             if uop.bank_read() and bank_ready.get(uop.bank, 0) >= time:
                 ok = False
@@ -286,11 +287,11 @@ def schedule(uops, start=4):
             time += 1
         uop.issue = time
         if uop.writes_back():
-            reserved.add(time + latency)
+            reserved.add(time + latency + 1)
             if uop.dkind == DST_REG:
                 register_ready[uop.didx] = time + latency
             if uop.dkind == DST_BANK:
-                landing = time + latency + 1
+                landing = time + latency + 2
                 bank_ready[uop.bank] = max(bank_ready.get(uop.bank, 0), landing)
     return time + 12
 
@@ -329,7 +330,7 @@ class Lane:
         a = self.source(uop.akind, uop.aidx, uop) if uop.reads_a() else 0
         b = self.source(uop.bkind, uop.bidx, uop) if uop.reads_b() else 0
         op = uop.op
-        edge = uop.issue + uop.latency()
+        edge = uop.issue + uop.latency() + 1
         if op in (1, 2):
             result = fp_add(a & 0xFFFFFFFF, b & 0xFFFFFFFF, op == 2)
         elif op == 3:
@@ -508,7 +509,87 @@ def directed():
     uops.append(Uop('DERIV', akind=SRC_INB, aidx=0, ctx=2, first=1, dkind=DST_REG, didx=11))
     uops.append(Uop('DERIV', akind=SRC_INB, aidx=3, ctx=2, first=0, dkind=DST_BANK, bank=3, addr=9))
     uops.append(Uop('ADD', akind=SRC_REG, aidx=11, bkind=SRC_BANK, bank=3, addr=9, **emit))
-    return uops
+
+    distances = forwarding(uops)
+    return uops, distances
+
+
+def forwarding(uops):
+    """Appends readers issued exactly L and L + 1 cycles after their writer,
+    for every latency class, and returns the distances that the schedule must
+    give them."""
+    emit = dict(dkind=DST_EMIT)
+    distances = []
+
+    # A NOP takes one issue cycle, and the reader stalls up to distance L. The
+    # NOPs after each case keep its write edges clear of the next case.
+    def pair(producer, consumer, distance):
+        uops.append(producer)
+        uops.extend(Uop('NOP') for _ in range(distance - 1))
+        uops.append(consumer)
+        uops.extend(Uop('NOP') for _ in range(9))
+        distances.append((producer, consumer, distance))
+
+    for extra in (0, 1):
+        # Adder into both operands of the adder
+        pair(Uop('ADD', akind=SRC_INA, aidx=2, bkind=SRC_IMM, imm=0x3F800000, dkind=DST_REG, didx=1),
+             Uop('SUB', akind=SRC_REG, aidx=1, bkind=SRC_REG, bidx=1, **emit), 3 + extra)
+        pair(Uop('SUB', akind=SRC_INB, aidx=1, bkind=SRC_IMM, imm=0x40400000, dkind=DST_REG, didx=2),
+             Uop('MUL', akind=SRC_REG, aidx=2, bkind=SRC_REG, bidx=2, didx=1, **emit), 3 + extra)
+
+        # Multiplier into operand A, then operand B
+        pair(Uop('MUL', akind=SRC_INA, aidx=3, bkind=SRC_INB, bidx=3, dkind=DST_REG, didx=3),
+             Uop('ADD', akind=SRC_REG, aidx=3, bkind=SRC_IMM, imm=0x3F800000, didx=2, **emit), 3 + extra)
+        pair(Uop('MUL', akind=SRC_INB, aidx=2, bkind=SRC_IMM, imm=0xC0000000, dkind=DST_REG, didx=4),
+             Uop('SUB', akind=SRC_INA, aidx=1, bkind=SRC_REG, bidx=4, didx=3, **emit), 3 + extra)
+
+        # Divide steps with all 40 bits forwarded
+        divisor = dict(bkind=SRC_IMM, imm=0x40E00000)
+        divt = Uop('DIVT', dkind=DST_REG, didx=7, **divisor)
+        divy = Uop('DIVY', akind=SRC_REG, aidx=7, dkind=DST_REG, didx=8, **divisor)
+        uops.append(divt)
+        uops.extend(Uop('NOP') for _ in range(2 + extra))
+        uops.append(divy)
+        distances.append((divt, divy, 3 + extra))
+        divq = Uop('DIVQ', akind=SRC_INA, aidx=3, bkind=SRC_REG, bidx=8, **emit)
+        uops.extend(Uop('NOP') for _ in range(2 + extra))
+        uops.append(divq)
+        uops.extend(Uop('NOP') for _ in range(9))
+        distances.append((divy, divq, 3 + extra))
+
+        # Derivative into the adder and into an integrate
+        pair(Uop('DERIV', akind=SRC_INA, aidx=0, ctx=3, first=1, dkind=DST_REG, didx=11),
+             Uop('ADD', akind=SRC_REG, aidx=11, bkind=SRC_IMM, imm=0x3F000000, **emit), 7 + extra)
+        pair(Uop('DERIV', akind=SRC_INB, aidx=2, ctx=3, first=0, dkind=DST_REG, didx=12),
+             Uop('INTEG', akind=SRC_REG, aidx=12, scale=2, ctx=0, first=1, didx=1, **emit), 7 + extra)
+
+        # Integrate into the multiplier and into a derivative
+        pair(Uop('INTEG', akind=SRC_INA, aidx=1, scale=3, ctx=1, first=1, dkind=DST_REG, didx=13),
+             Uop('MUL', akind=SRC_INB, aidx=0, bkind=SRC_REG, bidx=13, **emit), 8 + extra)
+        pair(Uop('INTEG', akind=SRC_INB, aidx=3, scale=0xFE, ctx=1, first=0, lower=-12345,
+                 dkind=DST_REG, didx=14),
+             Uop('DERIV', akind=SRC_REG, aidx=14, ctx=0, first=1, didx=2, **emit), 8 + extra)
+
+        # Adder into a carry operation's operand A
+        pair(Uop('ADD', akind=SRC_INA, aidx=3, bkind=SRC_INB, bidx=0, dkind=DST_REG, didx=5),
+             Uop('INTEG', akind=SRC_REG, aidx=5, scale=1, ctx=2, first=1, didx=3, **emit), 3 + extra)
+
+    # Writes that must not be forwarded: a register at or above RF_DEPTH, a
+    # source of another kind with the same index, and a different register
+    pair(Uop('ADD', akind=SRC_INA, aidx=1, bkind=SRC_IMM, imm=0x3F800000, dkind=DST_REG, didx=20),
+         Uop('ADD', akind=SRC_REG, aidx=20, bkind=SRC_REG, bidx=20, **emit), 3)
+    pair(Uop('MUL', akind=SRC_INA, aidx=2, bkind=SRC_IMM, imm=0x40000000, dkind=DST_REG, didx=1),
+         Uop('ADD', akind=SRC_INA, aidx=1, bkind=SRC_IMM, bidx=1, imm=0x3F800000, **emit), 3)
+    pair(Uop('ADD', akind=SRC_INB, aidx=1, bkind=SRC_IMM, imm=0x3F800000, dkind=DST_REG, didx=2),
+         Uop('SUB', akind=SRC_INB, aidx=1, bkind=SRC_BANK, bidx=2, bank=2, addr=0x17, **emit), 3)
+    pair(Uop('ADD', akind=SRC_INA, aidx=0, bkind=SRC_IMM, imm=0x41000000, dkind=DST_REG, didx=6),
+         Uop('SUB', akind=SRC_REG, aidx=5, bkind=SRC_REG, bidx=15, didx=1, **emit), 3)
+    # A bank write and an emit at the reader's edge leave the register alone
+    pair(Uop('ADD', akind=SRC_INA, aidx=2, bkind=SRC_INB, bidx=2, dkind=DST_BANK, bank=0, addr=5),
+         Uop('ADD', akind=SRC_REG, aidx=0, bkind=SRC_REG, bidx=6, didx=2, **emit), 3)
+    pair(Uop('ADD', akind=SRC_INA, aidx=3, bkind=SRC_IMM, imm=0x3F800000, didx=0, **emit),
+         Uop('ADD', akind=SRC_REG, aidx=0, bkind=SRC_IMM, imm=0, didx=1, **emit), 3)
+    return distances
 
 
 def load_register(index, value):
@@ -561,9 +642,13 @@ def random_program(rng, count):
 # -----------------------------------------------------------------------------
 # Output
 # -----------------------------------------------------------------------------
-def write(uops, directory, corrupt):
+def write(uops, distances, directory, corrupt):
     lane = Lane()
     end = schedule(uops)
+    for producer, consumer, distance in distances:
+        if consumer.issue - producer.issue != distance:
+            raise SystemExit('schedule gives distance %d where %d is tested'
+                             % (consumer.issue - producer.issue, distance))
     rows = [0] * (end + 8)
     for uop in uops:
         lane.run(uop)
@@ -613,10 +698,10 @@ def main():
     arguments = parser.parse_args()
     rng = random.Random(arguments.seed)
     if arguments.program == 'directed':
-        uops = directed()
+        uops, distances = directed()
     else:
-        uops = random_program(rng, arguments.count)
-    counts = write(uops, arguments.directory, arguments.corrupt)
+        uops, distances = random_program(rng, arguments.count), []
+    counts = write(uops, distances, arguments.directory, arguments.corrupt)
     print('uops %d results %d carry %d saturation %d' % counts)
 
 

@@ -114,15 +114,16 @@ module lane_tb;
   int saturation_index = 0;
   int rows;
 
-  // Optional trace of register and bank writes
+  // Optional trace of register and bank writes, by the edge at which each lands
   bit trace;
 
   task automatic trace_edge(input int edge_number);
     if (u_lane.register_write) begin
-      $display("TRACE edge %0d: register %0d <= %010x", edge_number, u_lane.write_index, u_lane.write_data);
+      $display("TRACE edge %0d: register %0d <= %010x", edge_number + 1, u_lane.register_index,
+               u_lane.register_data);
     end
     if (u_lane.bank_write) begin
-      $display("TRACE edge %0d: bank %0d word %0d <= %010x", edge_number, u_lane.write_bank,
+      $display("TRACE edge %0d: bank %0d word %0d <= %010x", edge_number + 1, u_lane.write_bank,
                u_lane.write_address, u_lane.write_data);
     end
   endtask

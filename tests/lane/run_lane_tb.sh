@@ -9,13 +9,18 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 out=${OUT:-$root/build/lane/tb}
 units=${UNITS:-$(ls "$root"/rtl/wme_fp_*.sv "$root"/rtl/wme_recip_*.sv)}
-seed=${SEED:-7}
+seeds=${SEEDS:-7}
 
 rm -rf "$out/obj"
 mkdir -p "$out"
 
+programs="directed"
 python3 "$here/lane_cases.py" "$out/directed"
-python3 "$here/lane_cases.py" "$out/random" --program random --count 3000 --seed "$seed"
+for seed in $seeds; do
+  python3 "$here/lane_cases.py" "$out/random_$seed" --program random --count 3000 --seed "$seed"
+  programs="$programs random_$seed"
+done
+python3 "$here/lane_cases.py" "$out/corrupt" --corrupt
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module lane_tb -Mdir "$out/obj" -o lane_tb \
@@ -24,14 +29,23 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
 
 # A run passes only with a zero exit code and its pass line
 status=0
-for program in directed random; do
+for program in $programs; do
   if "$out/obj/lane_tb" +vectors="$out/$program" > "$out/$program.log" 2>&1 \
      && grep -q "LANE TB PASS" "$out/$program.log"; then
-    grep "LANE TB PASS" "$out/$program.log"
+    echo "$program: $(grep "LANE TB PASS" "$out/$program.log")"
   else
     status=1
     echo "$program: FAIL"
     grep -E "ERROR|FAIL|Error" "$out/$program.log" | head -n 20
   fi
 done
+
+# The bench must reject the directed program with one wrong expected result
+if "$out/obj/lane_tb" +vectors="$out/corrupt" > "$out/corrupt.log" 2>&1 \
+   || ! grep -q "LANE TB FAIL" "$out/corrupt.log"; then
+  status=1
+  echo "corrupt: FAIL, the bench accepted a wrong expected result"
+else
+  echo "corrupt: rejected as expected"
+fi
 exit $status
