@@ -284,13 +284,13 @@ listed in the following table.
        uses it.
    * - Bank read against a write-back to the same bank
      - The scoreboard stalls the reading micro-operation until the write has
-       landed in the SRAM, at T + L + 1 of the writer.
+       landed in the SRAM, at T + L + 2 of the writer.
    * - Micro-operation that reads and writes one bank word
      - It reads the old value.
    * - Register read against a pending write-back
-     - Issue stalls until the write-back lands at or before T of the reader.
-       A reader issued exactly L cycles after the writer takes the new value
-       through the register file bypass.
+     - Issue stalls a reader issued less than L cycles after the writer. A
+       reader issued exactly L cycles after the writer takes the new value by
+       forwarding into its operand register at T + L + 1 of the writer.
    * - Two write-backs in one cycle, or two writes to one register, one bank
        or the egress out of order
      - The later micro-operation stalls at issue, so each cycle has at most

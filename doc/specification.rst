@@ -530,14 +530,14 @@ Aligner, including the SRAM read               2
 Sequencer issue register                       1
 Lane input register                            1
 Operand crossbar with sample conversion        1
-FP32 adder                                     2
+FP32 adder                                     3
 Top pipeline register in the channel           1
 Egress buffer and east port register           1
-Total                                          10
+Total                                          11
 =============================================  ======
 
 The ingress register loads at the edge at which the beat is accepted, so
-``out_valid`` rises at the ninth clock edge after that edge.
+``out_valid`` rises at the tenth clock edge after that edge.
 
 6.2 Lane units
 --------------
@@ -551,19 +551,24 @@ T - 1, and the SRAM reads it at T.
 ==============  ====================  =================================================  =======
 Unit            Operations            Registers                                          Latency
 ==============  ====================  =================================================  =======
-Adder           ADD, SUB              T + 2 aligned sum, T + 3 rounded result            3
-Multiplier      MUL, DIVQ             T + 2 carry-save product, T + 3 rounded result     3
-Multiplier      DIVT, DIVY            T + 2 seed and digits, T + 3 seed product          3
+Adder           ADD, SUB              T + 2 aligned operands, T + 3 sum and leading      3
+                                      zeros, T + 4 result written
+Multiplier      MUL, DIVQ             T + 2 multiplicand and digits, T + 3 reduced       3
+                                      rows, T + 4 result written
+Multiplier      DIVT, DIVY            T + 2 seed and digits, T + 3 reduced rows,         3
+                                      T + 4 result written
 Accumulator     INTEG                 T + 2 F(i), T + 5 carry input, T + 6 saturated     8
-                                      sum, T + 7 leading zeros, T + 8 result
-Derivative      DERIV                 T + 2 operand, T + 5 carry input, T + 6 aligned    7
-                                      difference, T + 7 result
+                                      sum, T + 7 leading zeros, T + 8 shifted value,
+                                      T + 9 result written
+Derivative      DERIV                 T + 2 operand, T + 5 carry input, T + 6 and        7
+                                      T + 7 adder stages, T + 8 result written
 ==============  ====================  =================================================  =======
 
-The result register of each unit is the lane's write-back register, which
-also drives the result port. The register file and the banks are written from
-it one edge later, at T + L + 1. A read of the register file in the cycle
-between takes the pending value through a bypass. An adder or multiplier
+The unit outputs pass a one-hot select and are written at T + L + 1 into the
+register file, the result port register and the bank write register, so the
+bank SRAM writes at T + L + 2. At the same edge the result is forwarded into
+the operand register of a micro-operation issued at T + L, whose register
+file read in the cycle before could not see it yet. An adder or multiplier
 operation without a destination is dropped at the lane input, while a carry
 operation always runs, since the carry network needs its operand.
 
@@ -580,7 +585,7 @@ Unit             Registers
 Aligner          A ingress, A + 1 stage and SRAM read, A + 2 queue entry
 Sequencer        entry buffer, hazard decision, T - 1 issue register
 Carry network    T + 3 column sums, T + 4 ``carry_in`` and context state
-Egress           T + L + 1 channel register, T + L + 2 east port at the earliest
+Egress           T + L + 2 channel register, T + L + 3 east port at the earliest
 STATUS.SAT       T + 4 for a saturated F, T + 5 for a context sum, T + 8 for a
                  lane output
 ===============  ===========================================================
