@@ -164,6 +164,8 @@ def case_divide_limits():
         (model.FP_MAX,  FP_TWO,        True),
         (model.FP_MAX,  model.FP_MAX,  True),
         (FP_ONE,        fp(3),         False),
+        (fp(1, -63),    FP_ONE,        True),
+        (fp(3, -64),    fp(5, -60),    False),
     ]
 
     registers = RegisterPool(1, 11)
@@ -187,7 +189,37 @@ def case_divide_limits():
     beats = directed_record([lanes((1, -1, 1, -1), (1, 1, -1, -1))])
     beats += directed_record([lanes((0, 1, 0, 3), (1, 0, 0, 3))])
     beats += directed_record([lanes((2, 3, 32767, -32768), (3, 2, 7, 1))])
-    return [Phase(40, program, beats)]
+    return [Phase(40, program, beats), divide_wide_phase()]
+
+
+def random_scale(rng, low, high):
+    """An FP32 immediate with a random 24-bit significand."""
+    return fp(rng.randint(1 << 23, (1 << 24) - 1) * rng.choice((1, -1)), rng.randint(low, high) - 23)
+
+
+def divide_wide_phase():
+    """A divide unrolled over four blocks, high in the operation list.
+
+    Operands are scaled by immediates with full significands, so the seed
+    table and the multiplier see every mantissa bit, and each divide step
+    reads its predecessor from the register file one cycle after forwarding
+    would have served it.
+    """
+    rng = random.Random(107)
+    program = []
+    for slot in range(4):
+        program.append(assemble("MUL", to_reg(slot), a=in_a(slot), b=imm(random_scale(rng, -90, 60)),
+                                consume=True, slot=slot))
+        program.append(assemble("MUL", to_reg(4 + slot), a=in_b(slot), b=imm(random_scale(rng, -60, 90)),
+                                slot=slot))
+    for slot in range(4):
+        program.append(assemble("DIVT", to_reg(8 + slot), b=reg(4 + slot), slot=slot))
+    for slot in range(4):
+        program.append(assemble("DIVY", to_reg(8 + slot), a=reg(8 + slot), b=reg(4 + slot), slot=slot))
+    for slot in range(4):
+        program.append(assemble("DIVQ", emit(3), a=reg(slot), b=reg(8 + slot), last=True, slot=slot))
+    specials = (0, 1, -1, 32767, -32768)
+    return Phase(0xC0, program, records(rng, [4, 5, 3, 8, 1, 2], specials))
 
 
 def case_banks():
@@ -266,7 +298,18 @@ def case_carry():
         assemble("DERIV", emit(3), a=in_b(1), context=1, slot=1, last=True),
     ]
     phase2 = Phase(16, unrolled, records(rng, [1, 2, 5, 6, 9]))
-    return [phase0, phase1, phase2]
+
+    # Phase 3: full-significand operands, so the conversions round on every bit
+    wide = [
+        assemble("MUL", to_reg(1), a=in_a(0), b=in_b(0), consume=True),
+        assemble("MUL", to_reg(2), a=reg(1), b=imm(random_scale(rng, -12, -4))),
+        assemble("MUL", to_reg(3), a=in_b(0), b=imm(random_scale(rng, 20, 40))),
+        assemble("INTEG", emit(0), a=reg(2), context=0, scale=9, last=True),
+        assemble("INTEG", emit(1), a=reg(3), context=1, scale=-30, last=True),
+        assemble("DERIV", emit(2), a=reg(2), context=2, last=True),
+    ]
+    phase3 = Phase(0x90, wide, records(rng, [7, 1, 12, 4]))
+    return [phase0, phase1, phase2, phase3]
 
 
 def case_carry_limits():
