@@ -44,19 +44,46 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "pll_ref_clk", "period_ns": 6.4, "target_ns": 6.4},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "pll_ref_clk",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false},
-    {"port": "pll_reset", "active": "high", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "pll_reset",
+      "active": "high",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "wme_tb",
-    "files": ["tb/wme_tb.sv", "tb/wme_tb_axi.sv", "tb/wme_tb_egress.sv", "tb/wme_tb_ingress.sv"],
+    "files": [
+      "tb/wme_tb.sv",
+      "tb/wme_tb_axi.sv",
+      "tb/wme_tb_egress.sv",
+      "tb/wme_tb_ingress.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -71,15 +98,23 @@
       "+test=axi",
       "+test=resets",
       "+test=pll"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wme_model.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "wme_pll", "wme_lane"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "wme_pll",
+    "wme_lane"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/wme_top/config.mk",
-    "sdc": ["constraints/wme_top_func.sdc"]
+    "sdc": [
+      "constraints/wme_top_func.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

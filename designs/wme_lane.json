@@ -25,8 +25,18 @@
     "rtl/wme_sram_256x64.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0667, "target_ns": 1.0667}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0667,
+      "target_ns": 1.0667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "wme_tb",
     "files": [
@@ -54,7 +64,9 @@
       "tb/wme_tb_ingress.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -70,15 +82,20 @@
       "+test=resets",
       "+test=pll"
     ],
-    "instance": "dut.u_lane0"
+    "instance": "dut.u_lane0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wme_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/wme_lane/config.mk",
-    "sdc": ["constraints/wme_lane_func.sdc"]
+    "sdc": [
+      "constraints/wme_lane_func.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

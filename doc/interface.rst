@@ -73,7 +73,7 @@ taken, and a beat offered while ``in_ready`` is low is not taken.
 cycle. It falls when the blocks accepted and not yet taken by the sequencer
 would fill the 4-block queue of the aligner, and it rises again at the edge
 after a block is taken. A program that consumes one block per cycle keeps
-``in_ready`` high. The first result of a beat can be offered at the east port 9
+``in_ready`` high. The first result of a beat can be offered at the east port 10
 cycles after the edge of acceptance.
 
 2.2 Egress

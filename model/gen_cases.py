@@ -219,7 +219,9 @@ def divide_wide_phase():
     for slot in range(4):
         program.append(assemble("DIVQ", emit(3), a=reg(slot), b=reg(8 + slot), last=True, slot=slot))
     specials = (0, 1, -1, 32767, -32768)
-    return Phase(0xC0, program, records(rng, [4, 5, 3, 8, 1, 2], specials))
+    ones = [lanes((1, -1, 1, -1), (-1, 1, 1, -1))] * 4
+    beats = directed_record(ones) + records(rng, [4, 5, 3, 8, 1, 2], specials)
+    return Phase(0xC0, program, beats)
 
 
 def case_banks():
@@ -264,7 +266,22 @@ def case_banks():
         assemble("MUL", emit(1), a=BANK, b=reg(8), bank=2, relative=True, offset=250, last=True),
     ]
     phase2 = Phase(120, load, records(rng, [16, 5]), seglen=16)
-    return [phase0, phase1, phase2]
+
+    # Phase 3: consecutive reads of the four banks at word addresses above 63
+    high = [
+        assemble("ADD", TO_BANK, a=in_a(0), b=in_b(0), consume=True, bank=0, offset=0xC1),
+        assemble("MUL", TO_BANK, a=in_a(0), b=in_b(0), bank=1, offset=0x42),
+        assemble("SUB", TO_BANK, a=in_a(0), b=in_b(0), bank=2, offset=0xE3),
+        assemble("ADD", TO_BANK, a=in_b(0), b=in_b(0), bank=3, offset=0x64),
+        assemble("MUL", to_reg(1), a=in_a(0), b=imm(FP_HALF)),
+        assemble("MUL", to_reg(2), a=in_b(0), b=imm(FP_HALF)),
+        assemble("ADD", emit(0), a=BANK, b=reg(1), bank=0, offset=0xC1, last=True),
+        assemble("ADD", emit(1), a=BANK, b=reg(2), bank=1, offset=0x42, last=True),
+        assemble("ADD", emit(2), a=BANK, b=reg(1), bank=2, offset=0xE3, last=True),
+        assemble("ADD", emit(3), a=BANK, b=reg(2), bank=3, offset=0x64, last=True),
+    ]
+    phase3 = Phase(0xA0, high, records(rng, [3, 1, 4]))
+    return [phase0, phase1, phase2, phase3]
 
 
 def case_carry():
@@ -307,6 +324,7 @@ def case_carry():
         assemble("INTEG", emit(0), a=reg(2), context=0, scale=9, last=True),
         assemble("INTEG", emit(1), a=reg(3), context=1, scale=-30, last=True),
         assemble("DERIV", emit(2), a=reg(2), context=2, last=True),
+        assemble("INTEG", emit(3), a=reg(2), context=3, scale=24, last=True),
     ]
     phase3 = Phase(0x90, wide, records(rng, [7, 1, 12, 4]))
     return [phase0, phase1, phase2, phase3]

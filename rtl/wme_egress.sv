@@ -106,9 +106,20 @@ module wme_egress #(
     end
   end
 
+  // The flags read zero without a beat, so that no control output is unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+      out_tag  <= 2'd0;
+    end else if (port_load) begin
+      out_last <= port_beat[130] & (channel_valid | ~buffer_empty);
+      out_tag  <= port_beat[129:128] & {2{channel_valid | ~buffer_empty}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_load) begin
-      {out_last, out_tag, out_data} <= port_beat;
+      out_data <= port_beat[127:0];
     end
   end
 

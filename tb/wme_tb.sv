@@ -308,6 +308,27 @@ module wme_tb;
     unlocked_quiet = 1'b0;
   end
 
+  // After a relock both domains take a reset edge before the handshake
+  // outputs open, so the first four edges of clk_out show them low
+  bit relock_watch;
+
+  initial begin
+    relock_watch = 1'b0;
+  end
+
+  always @(posedge pll_lock) begin
+    if (relock_watch) begin
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        @(posedge clk_out);
+        #0.2;
+        if (any_handshake_high()) begin
+          fail($sformatf("handshake output high at clk_out edge %0d after the relock", edge_count));
+        end
+      end
+      relock_watch = 1'b0;
+    end
+  end
+
   always @(posedge clk_out or posedge aclk_out) begin
     if (unlocked_quiet) begin
       fail($sformatf("forwarded clock edge while unlocked at %0.3f ns", $realtime));
@@ -1234,34 +1255,43 @@ module wme_tb;
     bit          found;
     bit          busy_seen;
     int          paused;
-    logic [11:0] unlisted [0:7] = '{12'h008, 12'h00C, 12'h024, 12'h028, 12'h030, 12'h100, 12'h400, 12'h7FC};
+    logic [11:0] unlisted [0:9] = '{12'h008, 12'h00C, 12'h024, 12'h028, 12'h030, 12'h100, 12'h400, 12'h7FC,
+                                   12'h012, 12'h803};
 
-    // Values after reset and the read-only registers
+    // Reset values, unlisted bits read as zero
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
-    reg_expect(ADDR_RSTAT, 32'h0000_0001, 32'h0);
-    reg_expect(ADDR_CTRL, 32'h0000_0001, 32'h0);
-    reg_expect(ADDR_STATUS, 32'h0000_0003, 32'h0);
-    reg_expect(ADDR_PROG, 32'h0000_FFFF, 32'h0);
-    reg_expect(ADDR_SKEW, 32'h0000_07FF, 32'h0);
-    reg_expect(ADDR_SEGLEN, 32'h0000_00FF, 32'h0);
-    axi.write(ADDR_ID, 32'h1234_5678, 4'hF, response);
+    reg_expect(ADDR_RSTAT, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_PROG, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_SKEW, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_SEGLEN, 32'hFFFF_FFFF, 32'h0);
+
+    // Read-only registers
+    reg_write(ADDR_ID, 32'h1234_5678, SLVERR);
+    reg_write(ADDR_RSTAT, 32'h0000_0001, SLVERR);
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_expect(ADDR_RSTAT, 32'hFFFF_FFFF, 32'h0);
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
-    reg_expect(ADDR_STATUS, 32'h0000_0003, 32'h0);
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0);
 
-    // Read and write registers
+    // Read and write registers, unlisted bits ignored
     reg_write(ADDR_PROG, 32'hFFFF_A55A);
-    reg_expect(ADDR_PROG, 32'h0000_FFFF, 32'h0000_A55A);
+    reg_expect(ADDR_PROG, 32'hFFFF_FFFF, 32'h0000_A55A);
     reg_write(ADDR_PROG, 32'h0000_3412);
-    reg_expect(ADDR_PROG, 32'h0000_FFFF, 32'h0000_3412);
+    reg_expect(ADDR_PROG, 32'hFFFF_FFFF, 32'h0000_3412);
     reg_write(ADDR_SKEW, 32'hFFFF_FC01);
-    reg_expect(ADDR_SKEW, 32'h0000_07FF, 32'h0000_0401);
+    reg_expect(ADDR_SKEW, 32'hFFFF_FFFF, 32'h0000_0401);
     reg_write(ADDR_SKEW, 32'h0000_03FF);
-    reg_expect(ADDR_SKEW, 32'h0000_07FF, 32'h0000_03FF);
+    reg_expect(ADDR_SKEW, 32'hFFFF_FFFF, 32'h0000_03FF);
+    reg_write(ADDR_SKEW, 32'h0000_0400, SLVERR);
+    reg_expect(ADDR_SKEW, 32'hFFFF_FFFF, 32'h0000_03FF);
     reg_write(ADDR_SEGLEN, 32'hFFFF_FF5A);
-    reg_expect(ADDR_SEGLEN, 32'h0000_00FF, 32'h0000_005A);
+    reg_expect(ADDR_SEGLEN, 32'hFFFF_FFFF, 32'h0000_005A);
     reg_write(ADDR_SEGLEN, 32'h0000_00A5);
-    reg_expect(ADDR_SEGLEN, 32'h0000_00FF, 32'h0000_00A5);
+    reg_expect(ADDR_SEGLEN, 32'hFFFF_FFFF, 32'h0000_00A5);
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
 
     // Operation list, first and last entries and a held low word
     for (int n = 0; n < 256; n += 51) begin
@@ -1278,6 +1308,9 @@ module wme_tb;
     reg_write(ADDR_OPLIST + 12'd24, 32'h7777_8888);
     reg_write(ADDR_OPLIST + 12'd28, 32'h9999_AAAA);
     expect_entry(3, 64'h9999_AAAA_7777_8888);
+    reg_write(ADDR_OPLIST + 12'd40, 32'hBBBB_CCCC);
+    reg_write(ADDR_OPLIST + 12'd52, 32'hDDDD_EEEE);
+    expect_entry(6, 64'hDDDD_EEEE_BBBB_CCCC);
 
     // Unlisted addresses and partial strobes
     foreach (unlisted[i]) begin
@@ -1630,8 +1663,8 @@ module wme_tb;
         end
       join
       read_until_okay(ADDR_SEGLEN, data);
-      if (data[7:0] !== 8'h00 && data[7:0] !== 8'h77) begin
-        fail($sformatf("SEGLEN 0x%02h after a write across a core reset", data[7:0]));
+      if (data !== 32'd0) begin
+        fail($sformatf("SEGLEN 0x%08h after a write across a core reset at offset %0d", data, offset));
       end
       fresh_case(2);
     end
@@ -1695,6 +1728,7 @@ module wme_tb;
       fail("handshake outputs not low at once after the loss of lock");
     end
     unlocked_quiet = 1'b1;
+    relock_watch   = 1'b1;
     ingress.drop();
     axi.drop();
 
@@ -1709,8 +1743,13 @@ module wme_tb;
     axi.abort = 1'b0;
     running   = 1'b0;
     wait_core_ready();
-    reg_expect(ADDR_CTRL, 32'h0000_0001, 32'h0);
-    reg_expect(ADDR_PROG, 32'h0000_FFFF, 32'h0);
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(ADDR_PROG, 32'hFFFF_FFFF, 32'h0);
+
+    // The operation list keeps the program that ran before the loss of lock
+    for (int n = cfg_start; n <= cfg_end; n++) begin
+      expect_entry(n, prog_words[n - cfg_start][63:0]);
+    end
   endtask
 
   task automatic test_pll();
