@@ -69,6 +69,9 @@ A beat is transferred at a rising ``clk`` edge at which ``in_valid`` and
 Math Engine, section 2. ``in_valid`` need not stay high until the beat is
 taken, and a beat offered while ``in_ready`` is low is not taken.
 
+``out_last`` and ``out_tag`` read zero while ``out_valid`` is low, and
+``out_data`` is then not defined.
+
 ``in_ready`` is a register and does not depend on ``in_valid`` in the same
 cycle. It falls when the blocks accepted and not yet taken by the sequencer
 would fill the 4-block queue of the aligner, and it rises again at the edge

@@ -281,7 +281,16 @@ def case_banks():
         assemble("ADD", emit(3), a=BANK, b=reg(2), bank=3, offset=0x64, last=True),
     ]
     phase3 = Phase(0xA0, high, records(rng, [3, 1, 4]))
-    return [phase0, phase1, phase2, phase3]
+
+    # Phase 4: a bank read right after a write to the same word, nothing else in flight
+    isolated = [
+        assemble("SUB", to_reg(5), a=in_a(0), b=in_a(0), consume=True),
+        assemble("ADD", to_reg(6), a=reg(5), b=imm(FP_TWO)),
+        assemble("ADD", TO_BANK, a=in_a(0), b=in_b(0), bank=2, offset=9),
+        assemble("MUL", emit(0), a=BANK, b=reg(6), bank=2, offset=9, last=True),
+    ]
+    phase4 = Phase(0x30, isolated, records(rng, [2, 5]))
+    return [phase0, phase1, phase2, phase3, phase4]
 
 
 def case_carry():
@@ -327,7 +336,15 @@ def case_carry():
         assemble("INTEG", emit(3), a=reg(2), context=3, scale=24, last=True),
     ]
     phase3 = Phase(0x90, wide, records(rng, [7, 1, 12, 4]))
-    return [phase0, phase1, phase2, phase3]
+
+    # Phase 4: lane 1's sum 2^52 + 3 * 2^27 rounds up only on its sticky bit
+    sticky = [
+        assemble("MUL", to_reg(1), a=in_a(0), b=in_b(0), consume=True),
+        assemble("INTEG", emit(0), a=reg(1), context=0, scale=24, last=True),
+    ]
+    beats = directed_record([lanes((16384, 3, 0, 0), (16384, 8, 0, 0))]) + records(rng, [2])
+    phase4 = Phase(0x20, sticky, beats)
+    return [phase0, phase1, phase2, phase3, phase4]
 
 
 def case_carry_limits():
