@@ -153,6 +153,12 @@ module wme_tb;
     if (!$value$plusargs("period_ns=%f", ref_period)) begin
       ref_period = 6.4;
     end
+
+    // A lane run passes the core clock's period, six times the reference's rate
+    if (ref_period < 3.2) begin
+      ref_period = 6.0 * ref_period;
+    end
+
     forever begin
       #(ref_period / 2.0);
       pll_ref_clk = ref_running ? !pll_ref_clk : 1'b0;
