@@ -6,7 +6,7 @@ ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     := $(ROOT)/build
 VARIANT   ?= base
-RF_DEPTH  ?= 16
+RF_DEPTH  ?= 12
 
 # Eight threads for one level alone, four for each of two levels run side by side
 NUM_CORES ?= 8
@@ -132,14 +132,22 @@ clean-lane:
 
 # --- Views ---------------------------------------------------------------------
 # LEF and Liberty from the placed lane. Each corner's Liberty is written in a
-# session of its own, since a session with both corners loaded gives the fast
-# view the slow clock-to-output.
-LANE_VIEWS := $(call results,wme_lane)
+# session of its own, since a session with several corners loaded gives every
+# view the slow clock-to-output. The views' SDC drives no clock port.
+LANE_VIEWS     := $(call results,wme_lane)
+LANE_VIEWS_SDC := constraints/wme_lane_views.sdc
+LANE_VIEWS_HASH := $(call stage_hash,$(LANE_PLACE_HASH),\
+                     scripts/write_views.tcl $(LANE_VIEWS_SDC))
+
+lane_view = $(LANE) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl \
+              RUN_LOG_NAME_STEM=5_views_$(1) VIEW_CORNER=$(1) \
+              VIEW_SDC=$(ROOT)/$(LANE_VIEWS_SDC)
 
 lane-views: lane-place
-	$(call run_stage,$(call stamps,wme_lane)/views,$(LANE_PLACE_HASH),\
-	  $(LANE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow && \
-	  $(LANE) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast)
+	$(call run_stage,$(call stamps,wme_lane)/views,$(LANE_VIEWS_HASH),\
+	  $(call lane_view,slow) VIEW_LEF=1 && \
+	  $(call lane_view,typ) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' && \
+	  $(call lane_view,fast))
 
 # =============================================================================
 # wme_top
@@ -149,16 +157,20 @@ TOP := $(call orfs,wme_top) VERILOG_FILES='$(addprefix $(ROOT)/,$(TOP_RTL))' \
          PLL_VIEWS=$(ROOT)/$(PLL_VIEWS) \
          LANE_VIEWS=$(LANE_VIEWS)
 
+# The top wraps the shared constraint check with its list of untimed endpoints
+TOP_CHECK_LIB  := $(addprefix flow/wme_top/,untimed.tcl check_constraints.tcl)
+
 TOP_SYNTH_HASH := $(call stage_hash,$(DONT_USE_CELLS) $(TOP_SDC) $(ORFS_ARGS),\
                     $(TOP_RTL) $(TOP_SDC) $(wildcard $(PLL_VIEWS)/wme_pll*) flow/lib/synth.tcl,\
                     $(TOP_CONFIG),Design|Libraries|Synthesis)
-TOP_CHECK_HASH := $(call stage_hash,$(TOP_SYNTH_HASH) $(LANE_PLACE_HASH),\
-                    flow/lib/check_constraints.tcl)
+TOP_CHECK_HASH := $(call stage_hash,$(TOP_SYNTH_HASH) $(LANE_VIEWS_HASH),\
+                    flow/lib/check_constraints.tcl $(TOP_CHECK_LIB))
 TOP_FLOOR_HASH := $(call stage_hash,$(TOP_CHECK_HASH),\
                     $(FLOORPLAN_LIB) $(addprefix flow/wme_top/,setup.tcl floorplan.tcl pdn.tcl bumps.tcl),\
                     $(TOP_CONFIG),Floorplan)
 TOP_PLACE_HASH := $(call stage_hash,$(TOP_FLOOR_HASH),\
-                    $(PLACE_LIB) scripts/check_floorplan.tcl,\
+                    $(PLACE_LIB) $(addprefix flow/wme_top/,untimed.tcl place_report.tcl) \
+                    scripts/check_floorplan.tcl,\
                     $(TOP_CONFIG),Placement)
 
 # Yosys needs no lane views. The netlist is read into OpenROAD with them.
@@ -170,7 +182,7 @@ top-synth:
 top-check: top-synth lane-views
 	$(call run_stage,$(call stamps,wme_top)/check,$(TOP_CHECK_HASH),\
 	  $(TOP) do-1_synth && \
-	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/lib/check_constraints.tcl \
+	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/wme_top/check_constraints.tcl \
 	             RUN_LOG_NAME_STEM=1_3_check_constraints)
 
 top-floorplan: top-check
@@ -192,3 +204,10 @@ top-eco:
 
 clean-top:
 	rm -rf $(BUILD)/wme_top/*/asap7/wme_top/$(VARIANT) $(call stamps,wme_top)
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+.PHONY: ci
+ci:
+	scripts/ci.sh

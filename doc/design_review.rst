@@ -174,3 +174,38 @@ passes. Section 2 gives the state of each.
        once.
      - ``resets`` (outputs change only at clock edges), reset structure in
        the specification
+
+2 State
+=======
+
+The state of each finding at this stage of the implementation is listed in
+the following table. "Passes" names a testbench run that was run on the RTL
+and passed. Sign-off runs on a routed layout have not been made yet, so the
+findings that need one stay open.
+
+=====  ==========  =========================================================
+ID     State       Evidence
+=====  ==========  =========================================================
+R1     passes      ``carry`` (second derivative and double integral)
+R2     passes      ``latency``, ``add_latency_cycles`` 10
+R3     passes      ``divide``, four quotients every three cycles
+R4     passes      ``banks``, no stall cycle in the alternating adds
+R5     passes      ``divide`` and ``divide_limits`` against the exact
+                   quotient, worst error 0.61 ulp in the model's self-check
+R6     passes      ``banks`` phases 1 and 2
+R7     passes      ``resets`` and ``pll``
+R8     open        forwarded clocks constrained; their arrival needs the
+                   sign-off timing run on a routed layout
+R9     passes      ``deskew``
+R10    passes      ``carry_limits`` and the model's self-check
+R11    open        scan capture simulation needs stitched chains
+R12    open        both levels start at 0.54 in the floorplan report; the
+                   final figure needs the routed layouts
+R13    open        the placed top's cut count exceeds the channel's tracks
+R14    open        needs sign-off IR drop on routed layouts
+R15    passes      ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)
+R16    passes      ``banks`` phases 0 and 4
+R17    passes      ``latency`` (gap pattern and random gaps)
+R18    open        capture mode constrained; hold needs routed layouts
+R19    passes      ``resets``; the four-state simulation passes
+=====  ==========  =========================================================

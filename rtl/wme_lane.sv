@@ -5,7 +5,7 @@
 module wme_lane
   import wme_pkg::*;
 #(
-  parameter int RF_DEPTH = 16
+  parameter int RF_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 // Lane register file, two read ports, one write port
 // -----------------------------------------------------------------------------
 module wme_lane_regfile #(
-  parameter int RF_DEPTH = 16
+  parameter int RF_DEPTH = 12
 ) (
   input  logic        clk,
   input  logic        reset,

@@ -335,6 +335,36 @@ module wme_tb;
     end
   end
 
+  // With the PLL locked, a pin reset changes the handshake outputs only at a
+  // clock edge: in_ready and out_valid at clk_out, the AXI outputs at aclk_out
+  realtime core_edge_time;
+  realtime axi_edge_time;
+
+  initial begin
+    core_edge_time = 0.0;
+    axi_edge_time  = 0.0;
+  end
+
+  always @(posedge clk_out) begin
+    core_edge_time = $realtime;
+  end
+
+  always @(posedge aclk_out) begin
+    axi_edge_time = $realtime;
+  end
+
+  always @(in_ready or out_valid) begin
+    if (pll_lock && !test_mode && $realtime > core_edge_time + 0.01) begin
+      fail($sformatf("in_ready or out_valid changed %0.3f ns after a clk_out edge", $realtime - core_edge_time));
+    end
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_arready or s_axi_bvalid or s_axi_rvalid) begin
+    if (pll_lock && !test_mode && $realtime > axi_edge_time + 0.01) begin
+      fail($sformatf("AXI handshake output changed %0.3f ns after an aclk_out edge", $realtime - axi_edge_time));
+    end
+  end
+
   always @(posedge clk_out or posedge aclk_out) begin
     if (unlocked_quiet) begin
       fail($sformatf("forwarded clock edge while unlocked at %0.3f ns", $realtime));

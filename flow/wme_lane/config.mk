@@ -37,7 +37,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1066.7
 export ABC_DONT_USE           = *_ASAP7_75t_R
 export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS   = 4
-RF_DEPTH ?= 16
+RF_DEPTH ?= 12
 
 # --- Floorplan and power grid --------------------------------------------------
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
