@@ -211,3 +211,6 @@ clean-top:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# Back end of the lane: clock tree, routing, GDS
+-include flow/wme_lane/backend.mk
