@@ -27,6 +27,9 @@ set_clock_uncertainty -setup 35 [get_clocks ref_clk]
 set_clock_uncertainty -hold  8  [get_clocks ref_clk]
 
 # Forwarded clocks
+# The neighbors are clocked from these ports, so each is a clock source and
+# has no output delay. Their arrival against the port registers is a figure
+# of the built tree.
 create_generated_clock -name clk_out -source [get_pins u_pll/CLK_OUT] -master_clock clk \
   -divide_by 1 [get_ports clk_out]
 create_generated_clock -name aclk_out -source [get_pins u_clock_reset.u_aclk_divider_buffer/Y] \
@@ -94,27 +97,45 @@ set_output_delay {*}$axi_clock -min 0   $axi_outputs
 # =============================================================================
 # PLL interface
 # =============================================================================
-# DIV, ENABLE and RESET are written only while the PLL is held in reset, so
-# they have no clock. Their wires are bounded to one core clock period, and
-# hold is not checked.
+# DIV, ENABLE and RESET are written only while the PLL is held in reset. The
+# macro pins have no timing check, so the paths end there without a -to.
+# They take ref_clk as a launch reference, their wires are bounded to one
+# core clock period, and hold is not checked.
 set pll_controls [get_ports {pll_reset pll_enable pll_div[*]}]
-set pll_pins     [get_pins {u_pll/RESET u_pll/ENABLE u_pll/DIV[*]}]
-set_max_delay 1066.7 -ignore_clock_latency -from $pll_controls -to $pll_pins
-set_false_path -hold -from $pll_controls -to $pll_pins
+set_input_delay 0 -clock ref_clk $pll_controls
+set_max_delay 1066.7 -ignore_clock_latency -from $pll_controls
+set_false_path -hold -from $pll_controls
 
-# The lock flag is asynchronous to every clock. Its paths to the clear pins of
-# the lock synchronizer and to the pll_lock port are bounded to one core clock
-# period, and removal and hold are not checked.
-set_max_delay 1066.7 -ignore_clock_latency -from [get_pins u_pll/LOCK]
-set_false_path -hold -from [get_pins u_pll/LOCK]
+# LOCK is asynchronous to every clock and has no timing arc. Its paths to
+# the clear pins of the lock synchronizer and to pll_lock are bounded to one
+# core clock period, and removal and hold are not checked. The timer warns
+# that LOCK is no valid start point, yet starts these paths there only
+# because of the -from.
+set lock_flag [get_pins u_pll/LOCK]
+set_max_delay 1066.7 -ignore_clock_latency -from $lock_flag
+set_false_path -hold -from $lock_flag
+
+# =============================================================================
+# Handshake outputs
+# =============================================================================
+# The lock term of the handshake outputs rises at root edge 7 after lock and
+# otherwise falls only with LOCK. At that edge the egress and the AXI4-Lite
+# handshake registers are still held low by the resets of root edges 4 to 6,
+# and the next aclk edge is root edge 8, so its rise never reaches out_valid
+# or an AXI4-Lite output. in_ready can rise at root edge 7 and stays timed.
+set handshake_open [get_cells {u_clock_reset.u_lock_sync.stages?6?*}]
+set closed_outputs [get_ports {out_valid s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
+set_false_path -from $handshake_open -to $closed_outputs
 
 # =============================================================================
 # Resets
 # =============================================================================
 # rst_n and axi_rst_n are asynchronous and enter two-stage synchronizers in
-# their own domains. Their wires are bounded to one core clock period, and
-# hold is not checked.
+# their own domains. Each takes its domain's clock as a launch reference, its
+# wire is bounded to one core clock period, and hold is not checked.
 set reset_inputs [get_ports {rst_n axi_rst_n}]
+set_input_delay 0 -clock clk  [get_ports rst_n]
+set_input_delay 0 -clock aclk [get_ports axi_rst_n]
 set_max_delay 1066.7 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -61,16 +61,20 @@ set_output_delay {*}$scan_clock -min 0    $tester_outputs
 # =============================================================================
 # PLL interface
 # =============================================================================
-# DIV, ENABLE and RESET are written only while the PLL is held in reset, so
-# they have no clock. Their wires are bounded to one core clock period, and
-# hold is not checked.
+# DIV, ENABLE and RESET are written only while the PLL is held in reset. The
+# macro pins have no timing check, so the paths end there without a -to.
+# They take ref_clk as a launch reference, their wires are bounded to one
+# core clock period, and hold is not checked.
 set pll_controls [get_ports {pll_reset pll_enable pll_div[*]}]
-set pll_pins     [get_pins {u_pll/RESET u_pll/ENABLE u_pll/DIV[*]}]
-set_max_delay 1066.7 -ignore_clock_latency -from $pll_controls -to $pll_pins
-set_false_path -hold -from $pll_controls -to $pll_pins
+set_input_delay 0 -clock ref_clk $pll_controls
+set_max_delay 1066.7 -ignore_clock_latency -from $pll_controls
+set_false_path -hold -from $pll_controls
 
-# The lock flag is asynchronous to every clock. Its paths to the clear pins of
-# the lock synchronizer and to the pll_lock port are bounded to one core clock
-# period, and removal and hold are not checked.
-set_max_delay 1066.7 -ignore_clock_latency -from [get_pins u_pll/LOCK]
-set_false_path -hold -from [get_pins u_pll/LOCK]
+# LOCK is asynchronous to every clock and has no timing arc. Its paths to
+# the clear pins of the lock synchronizer and to pll_lock are bounded to one
+# core clock period, and removal and hold are not checked. The timer warns
+# that LOCK is no valid start point, yet starts these paths there only
+# because of the -from.
+set lock_flag [get_pins u_pll/LOCK]
+set_max_delay 1066.7 -ignore_clock_latency -from $lock_flag
+set_false_path -hold -from $lock_flag

@@ -169,6 +169,15 @@ module wme_top (
   assign s_axi_arready = axi_arready && lock_ok;
   assign s_axi_rvalid  = axi_rvalid && lock_ok;
 
+  // The constraints take the rise of lock_ok as a false path to out_valid and
+  // the AXI4-Lite ready and valid outputs. This holds while those registers
+  // are still low from their resets when lock_ok rises.
+  // Simulators without concurrent assertions define NO_CONCURRENT_ASSERTIONS.
+`ifndef NO_CONCURRENT_ASSERTIONS
+  lock_ok_rise_quiet: assert property (@(posedge clk) $rose(lock_ok) |->
+    !(egress_out_valid || axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid));
+`endif
+
   // ---------------------------------------------------------------------------
   // Control
   // ---------------------------------------------------------------------------

@@ -70,7 +70,8 @@ export PIN_LAYER_HORIZONTAL = M4
 
 # --- Placement -----------------------------------------------------------------
 export PLACE_DENSITY         = 0.62
-export POST_DETAIL_PLACE_TCL = $(FLOW_LIB)/place_report.tcl
+# The top's report accepts the endpoints listed in untimed.tcl
+export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_report.tcl
 
 # --- Clock tree and routing ----------------------------------------------------
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl

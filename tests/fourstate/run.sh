@@ -28,7 +28,7 @@ for file in rtl/*_pkg.sv rtl/*.sv; do
 done
 
 compile() {
-  iverilog -g2012 -s wme_fourstate_tb -o $out/wme_fourstate_tb.vvp "$@" \
+  iverilog -g2012 -DNO_CONCURRENT_ASSERTIONS -s wme_fourstate_tb -o $out/wme_fourstate_tb.vvp "$@" \
     views/wme_pll_model.sv "${models[@]}" tests/fourstate/wme_fourstate_tb.sv > $out/build.log 2>&1
 }
 
