@@ -123,6 +123,7 @@ set_false_path -hold -from $lock_flag
 # handshake registers are still held low by the resets of root edges 4 to 6,
 # and the next aclk edge is root edge 8, so its rise never reaches out_valid
 # or an AXI4-Lite output. in_ready can rise at root edge 7 and stays timed.
+# The assertion lock_ok_rise_quiet in wme_top checks this in every testbench run.
 set handshake_open [get_cells {u_clock_reset.u_lock_sync.stages?6?*}]
 set closed_outputs [get_ports {out_valid s_axi_awready s_axi_wready s_axi_bvalid s_axi_arready s_axi_rvalid}]
 set_false_path -from $handshake_open -to $closed_outputs
