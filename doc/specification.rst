@@ -798,22 +798,29 @@ and the units lie along the channel side.
 9.3 Figures
 -----------
 
-The floorplan figures are listed in the following table, with the run that
-gives each.
+The floorplan figures are listed in the following table. They come from the
+floorplan reports of ``make lane-place`` (``RF_DEPTH`` = 12) and ``make
+top-place``, and the net count from the placed top, as recorded under runs/.
 
-====================================================  =================  ==================================
-Figure                                                Run                Value
-====================================================  =================  ==================================
-Lane core size (um)                                   lane floorplan     from the first floorplan run
-Lane starting utilization                             lane floorplan     from the first floorplan run
-Die and core size (um)                                top floorplan      from the first floorplan run
-West strip width (um)                                 top floorplan      from the first floorplan run
-East strip width (um)                                 top floorplan      from the first floorplan run
-Horizontal and vertical channel width (um)            top floorplan      from the first floorplan run
-Top starting utilization                              top floorplan      from the first floorplan run
-West-east nets against usable tracks, busiest cut     top floorplan      from the first floorplan run
-PLL origin and halo (um)                              top floorplan      from the first floorplan run
-====================================================  =================  ==================================
+====================================================  ===========================
+Figure                                                Value
+====================================================  ===========================
+Lane die (core) size (um)                             127.71 x 71.82
+                                                      (125.55 x 69.66)
+Lane aspect and starting utilization                  1.80, 0.540
+Top die (core) size (um)                              322.65 x 157.68
+                                                      (320.49 x 155.52)
+Top aspect and starting utilization                   2.05, 0.539
+West and east strip width (um)                        55.08, 5.51
+Central and middle channel width (um)                 11.88, 4.48
+West-east nets against usable tracks, busiest cut     784 against 570 (placed)
+PLL halo (um)                                         5.0
+====================================================  ===========================
+
+The busiest cut exceeds the channel's tracks, because the egress registers do
+not fit the east strip and spread into the channel. This stays open until the
+channel gains tracks (an M6 corridor along each lane's channel edge) or the
+egress shrinks.
 
 10 Clock tree
 =============

@@ -7,7 +7,7 @@ to the raw channels. The block runs at 937.5 MHz from an integrated PLL in
 ASAP7, as a top level (`wme_top`) with four identical hardened lane partitions
 (`wme_lane`) and 19 SRAMs.
 
-![Placed lane](runs/wme_lane_place.png)
+![Placed top with its four lanes](runs/wme_top_place.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the integration
@@ -21,7 +21,7 @@ model, constraints, and both levels synthesized and placed at 1.0667 ns. Clock
 trees, routing, GDS and the full sign-off run are the next stage. **Nothing is
 signed off yet.**
 
-The figures below come from the tree at commit `044097c` unless a row says
+The figures below come from runs on the tree at commit `c89bd15` unless a row says
 otherwise. Placement figures are at the slow corner with 5% derates, 35 ps
 setup uncertainty and ideal clocks, and rest on the kit's typical-only SRAM
 model, so they are estimates.
@@ -38,7 +38,10 @@ model, so they are estimates.
 | Lane setup slack at placement | no worse than -53 ps | -28.5 ps (TNS -251 ps) | `make lane-place` |
 | Lane starting utilization, aspect | 54%, about 2:1 | 0.540, 1.80 | `make lane-place` floorplan report |
 | Top cells | about 12,000 | 22,775 (open) | `make top-synth`, [runs/synthesis.rst](runs/synthesis.rst) |
-| Top setup slack at placement | no worse than -53 ps | see [runs/top_placement.rst](runs/top_placement.rst) | `make top-place` |
+| Top setup slack at placement | no worse than -53 ps | -26.5 ps (TNS -369 ps) | `make top-place`, [runs/top_placement.rst](runs/top_placement.rst) |
+| Top starting utilization, aspect | 54%, about 2:1 | 0.539, 2.05 | `make top-place` floorplan report |
+| Channels between partitions | at most 12 um | 11.88 and 4.48 um | same |
+| Central channel, busiest cut | nets within usable tracks | 784 against 570 (open) | same |
 | SLVT share | at most 25% | 0% (LVT and RVT only) | synthesis and placement settings |
 | Sign-off (timing, IR drop, DRC, LVS, ...) | SIGNOFF PASS | not run | next stage |
 
@@ -53,14 +56,15 @@ model, so they are estimates.
 - Testbench: twelve runs pass at both levels, coverage and mutants pass.
 - Four-state simulation: no control output is unknown after reset.
 - Constraints for the `func`, `shift` and `capture` modes at both levels.
-- Lane placed within the timing target.
+- Both levels placed within the placement timing target, through `make`.
 
 ### Open
 
 - The top holds about twice the planned 12,000 cells, mostly the egress
   buffer (2,242 flip-flops) and the carry network.
-- The top's central channel: after placement more west-east nets cross its
-  worst cut than it has usable tracks (R13).
+- The top's central channel: after placement 784 west-east nets cross its
+  worst cut against 570 usable tracks (R13), because the egress registers
+  spill from the east strip into the channel.
 - Scan chains are swapped in but not stitched, so the lanes' `scan_out`
   ports are constant and scan capture is not simulated (R11).
 - Clock trees, routing, GDS, IR drop, DRC, LVS, flat timing and the full
