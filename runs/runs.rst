@@ -1,0 +1,34 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst
+.. Table of the implementation runs
+.. ---------------------------------------------------------------------------
+
+========
+Run list
+========
+
+The runs that decided something are listed in the following table, oldest
+first. Timing is at the slow corner with 5% derates and 35 ps setup
+uncertainty, with ideal clocks and placement parasitics, and rests on the
+kit's typical-only SRAM model, so every figure is an estimate. Overflow and
+DRC counts need routing, which no run has reached yet. Area is the standard
+cell area after placement.
+
+=====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
+Level  Stage     Change                      WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC  Area (um2)  Record
+=====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
+lane   placed    first run, RF_DEPTH 16      -170.6     -7,745    -16.7       -         -    3,027.8     lane_seed_path.rst
+lane   placed    synth -nordff               -9.0       -40.8     -13.5       -         -    3,145.1     lane_seed_path.rst
+lane   placed    RF_DEPTH 12                 -28.5      -251.3    -13.0       -         -    2,989.8     lane_seed_path.rst
+top    placed    stand-in constraints        -115.6     -659.5    -586.4      -         -    3,523.2     placement.rst
+top    placed    constraints checked         -26.5      -368.7    -13.5       -         -    3,504.8     top_placement.rst
+top    placed    wider east strip (trial)    +36.2      0.0       -14.2       -         -    -           top_placement.rst
+=====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
+
+The trial with a wider east strip failed the floorplan check (starting
+utilization 0.492 against 0.54) and was not kept. Hold is repaired only after
+the clock tree, so the hold column is for information.
+
+Other records: synthesis.rst (cell counts and the choice of ``RF_DEPTH``),
+units.rst (stage depth of the adder and multiplier), function.rst
+(testbench, coverage and mutants).
