@@ -49,9 +49,11 @@ RF_DEPTH    Cells   Area (um2)  Flip-flops
 24          25,455  3,004       2,677
 ==========  ======  ==========  ==========
 
-Each register adds about 250 cells and 40 flip-flops. A depth of 19 would
-bring the lane nearest to 24,000 cells (about 24,030 by interpolation, not
-synthesized). The depth is set for every stage by one make variable, for
+Each register adds about 250 cells and 40 flip-flops. On this RTL a depth of
+19 would have brought the lane nearest to 24,000 cells. Once synthesis kept
+the operand registers ahead of the seed table (``synth -nordff``, see
+lane_seed_path.rst), the lane gave 25,517 cells at 16 registers and 24,428 at
+12, so the depth was set to 12, the nearest to 24,000 in the accepted range. The depth is set for every stage by one make variable, for
 example ``make lane-place RF_DEPTH=20``. The top takes no override, since the
 lane is a hard macro built with its own value.
 
