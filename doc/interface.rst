@@ -70,7 +70,9 @@ Math Engine, section 2. ``in_valid`` need not stay high until the beat is
 taken, and a beat offered while ``in_ready`` is low is not taken.
 
 ``out_last`` and ``out_tag`` read zero while ``out_valid`` is low, and
-``out_data`` is then not defined.
+``out_data`` is then not defined. While the PLL is unlocked, and until the
+core reset has acted after a relock, they keep the values that they held when
+the clock stopped.
 
 ``in_ready`` is a register and does not depend on ``in_valid`` in the same
 cycle. It falls when the blocks accepted and not yet taken by the sequencer

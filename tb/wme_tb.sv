@@ -365,6 +365,24 @@ module wme_tb;
     end
   end
 
+  // Egress flags read zero without a beat. The check waits for the first
+  // reset, and skips the unlocked time and the first edges after a relock,
+  // before the core reset has cleared the state held while the clock stopped.
+  bit flags_check = 1'b0;
+  int edges_since_lock;
+
+  always @(posedge clk_out or negedge pll_lock) begin
+    if (!pll_lock) begin
+      edges_since_lock = 0;
+    end else begin
+      edges_since_lock++;
+      #0.2;
+      if (flags_check && edges_since_lock > 8 && !out_valid && (out_last !== 1'b0 || out_tag !== 2'd0)) begin
+        fail($sformatf("out_last %b and out_tag %b while out_valid is low", out_last, out_tag));
+      end
+    end
+  end
+
   always @(posedge clk_out or posedge aclk_out) begin
     if (unlocked_quiet) begin
       fail($sformatf("forwarded clock edge while unlocked at %0.3f ns", $realtime));
@@ -851,6 +869,7 @@ module wme_tb;
     #0.3;
     rst_n     = 1'b1;
     axi_rst_n = 1'b1;
+    flags_check = 1'b1;
     wait_core_ready();
   endtask
 

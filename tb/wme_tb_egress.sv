@@ -156,10 +156,6 @@ module wme_tb_egress #(
       if (out_valid && (!valid_seen || transferred) && received < BEAT_LIMIT) begin
         appear_cycle[received] = cycle;
       end
-      // Flags without a beat
-      if (!out_valid && (out_last !== 1'b0 || out_tag !== 2'd0)) begin
-        note($sformatf("out_last %b and out_tag %b while out_valid is low", out_last, out_tag));
-      end
       valid_seen = out_valid;
       beat_seen  = {out_last, 1'b0, out_tag, out_data};
     end
