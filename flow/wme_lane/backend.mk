@@ -1,0 +1,81 @@
+# -----------------------------------------------------------------------------
+# backend.mk
+# Clock tree, routing and GDS of wme_lane
+# -----------------------------------------------------------------------------
+.PHONY: lane-cts lane-route lane-final lane-eco-final
+
+# The back-end settings are passed to these targets alone, so the stages up to
+# placement keep their hashes and their results.
+
+# --- Clock tree ----------------------------------------------------------------
+# Timing repair runs in clock_repair.tcl, after the constraints are read again
+# with the tree built, so that the port delays count from the mean arrival.
+LANE_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
+                     POST_CTS_TCL=$(ROOT)/flow/wme_lane/clock_repair.tcl \
+                     LANE_SDC_FILE=$(ROOT)/$(LANE_SDC) \
+                     CTS_BUF_LIST=BUFx12_ASAP7_75t_L \
+                     CTS_CLUSTER_SIZE=20 \
+                     CTS_CLUSTER_DIAMETER=30 \
+                     SETUP_SLACK_MARGIN=10 \
+                     HOLD_SLACK_MARGIN=10
+
+# --- Routing -------------------------------------------------------------------
+# ASAP7 has no antenna rules, so no repair runs.
+LANE_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=10 \
+                       HOLD_SLACK_MARGIN=10 \
+                       SKIP_ANTENNA_REPAIR=1 \
+                       SKIP_ANTENNA_REPAIR_POST_DRT=1
+
+# --- Finishing -----------------------------------------------------------------
+# Filler cells only, since decap cells placed after routing can break spacing
+# to the signal wires. Every flavor in use needs its own filler (DPL-0050). The kit has no bank layout, so the bank cell stays empty
+# in the merged GDS. The static drop is left to sign-off.
+LANE_FINAL_SETTINGS := FILL_CELLS='$(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))' \
+                       GDS_ALLOW_EMPTY='fakeram.*' \
+                       PWR_NETS_VOLTAGES= \
+                       GND_NETS_VOLTAGES=
+
+# --- Stage hashes --------------------------------------------------------------
+LANE_CTS_HASH   := $(call stage_hash,$(LANE_PLACE_HASH) $(LANE_CTS_SETTINGS),\
+                     $(addprefix flow/wme_lane/,clock.tcl clock_repair.tcl) $(LANE_SDC),\
+                     $(LANE_CONFIG),Clock tree)
+LANE_ROUTE_HASH := $(call stage_hash,$(LANE_CTS_HASH) $(LANE_ROUTE_SETTINGS),\
+                     $(LANE_CONFIG))
+LANE_FINAL_HASH := $(call stage_hash,$(LANE_ROUTE_HASH) $(LANE_FINAL_SETTINGS),\
+                     $(LANE_CONFIG))
+
+LANE_BACKEND = $(LANE) $(LANE_CTS_SETTINGS) $(LANE_ROUTE_SETTINGS) $(LANE_FINAL_SETTINGS)
+
+# =============================================================================
+# Targets
+# =============================================================================
+lane-cts: lane-place
+	$(call run_stage,$(call stamps,wme_lane)/cts,$(LANE_CTS_HASH),\
+	  $(LANE_BACKEND) do-4_1_cts do-4_cts)
+
+# Global routing stops with an error while any overflow is left, so detailed
+# routing never starts on a congested design.
+lane-route: lane-cts
+	$(call run_stage,$(call stamps,wme_lane)/route,$(LANE_ROUTE_HASH),\
+	  $(LANE_BACKEND) do-5_1_grt do-5_2_route)
+
+lane-final: lane-route
+	$(call run_stage,$(call stamps,wme_lane)/final,$(LANE_FINAL_HASH),\
+	  $(LANE_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(LANE_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(LANE_BACKEND) do-gds)
+
+# --- ECO -----------------------------------------------------------------------
+# The ECO round writes 7_eco.odb beside the routed database. Its result is
+# finished in a variant of its own, so the routed database stays as it was.
+ECO_VARIANT := $(VARIANT)_eco
+ECO_RESULTS := $(BUILD)/wme_lane/results/asap7/wme_lane/$(ECO_VARIANT)
+
+lane-eco-final:
+	test -f $(call results,wme_lane)/7_eco.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(call results,wme_lane)/1_2_yosys.v $(ECO_RESULTS)/
+	cp $(call results,wme_lane)/7_eco.odb $(ECO_RESULTS)/6_1_fill.odb
+	cp $(call results,wme_lane)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(call results,wme_lane)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(LANE_BACKEND) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
