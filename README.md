@@ -17,8 +17,10 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 ## Status
 
 The design is at the trial-netlist stage: full-size RTL, testbench, reference
-model, constraints, and both levels synthesized and placed at 1.0667 ns. Clock
-trees, routing, GDS and the full sign-off run are the next stage. **Nothing is
+model, constraints, and both levels synthesized and placed at 1.0667 ns. The
+lane has also been taken through its clock tree, routing and GDS on a variant
+of its flow, and has had a first sign-off run. The top's clock tree, routing
+and GDS, scan stitching and flat timing are the next stage. **Nothing is
 signed off yet.**
 
 The figures below come from runs on the tree at commit `c89bd15` unless a row says
@@ -43,7 +45,9 @@ model, so they are estimates.
 | Channels between partitions | at most 12 um | 11.88 and 4.48 um | same |
 | Central channel, busiest cut | nets within usable tracks | 784 against 570 (open) | same |
 | SLVT share | at most 25% | 0% (LVT and RVT only) | synthesis and placement settings |
-| Sign-off (timing, IR drop, DRC, LVS, ...) | SIGNOFF PASS | not run | next stage |
+| Lane after routing | no overflow, setup and hold met | overflow 0, 0 routing violations, setup +18.1 ps, hold +7.4 ps (FF) | `make lane-final VARIANT=backend`, `signoff run signoff/wme_lane.toml -D results=...`, [runs/lane_backend.rst](runs/lane_backend.rst) |
+| Lane sign-off | SIGNOFF PASS | no verdict yet: timing, DRC, LVS, IR drop and most checks pass; structure since fixed; gate simulation failed on an egress flag check, since narrowed | same |
+| Top sign-off | SIGNOFF PASS | not run | next stage |
 
 ### Closed
 
