@@ -202,7 +202,8 @@ R11    open        scan capture simulation needs stitched chains
 R12    open        both levels start at 0.54 in the floorplan report; the
                    final figure needs the routed layouts
 R13    open        the placed top's cut count exceeds the channel's tracks
-R14    open        needs sign-off IR drop on routed layouts
+R14    open        the routed lane passed its IR drop check in its first
+                   sign-off run; the top needs its routed layout
 R15    passes      ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)
 R16    passes      ``banks`` phases 0 and 4
 R17    passes      ``latency`` (gap pattern and random gaps)
