@@ -46,7 +46,7 @@ model, so they are estimates.
 | Central channel, busiest cut | nets within usable tracks | 784 against 570 (open) | same |
 | SLVT share | at most 25% | 0% (LVT and RVT only) | synthesis and placement settings |
 | Lane after routing | no overflow, setup and hold met | overflow 0, 0 routing violations, setup +18.1 ps, hold +7.4 ps (FF) | `make lane-final VARIANT=backend`, `signoff run signoff/wme_lane.toml -D results=...`, [runs/lane_backend.rst](runs/lane_backend.rst) |
-| Lane sign-off | SIGNOFF PASS | no verdict yet: timing, DRC, LVS, IR drop and most checks pass; structure since fixed; gate simulation failed on an egress flag check, since narrowed | same |
+| Lane sign-off | SIGNOFF PASS | no verdict yet: timing, DRC, LVS, IR drop and most checks pass; structure since fixed; gate simulation fails 24 of 24 runs from random starts at the first lock (open, see signoff/pending) | same |
 | Top sign-off | SIGNOFF PASS | not run | next stage |
 
 ### Closed
@@ -71,7 +71,10 @@ model, so they are estimates.
   spill from the east strip into the channel.
 - Scan chains are swapped in but not stitched, so the lanes' `scan_out`
   ports are constant and scan capture is not simulated (R11).
-- Clock trees, routing, GDS, IR drop, DRC, LVS, flat timing and the full
+- From a random start state an AXI4-Lite handshake register can still hold
+  its start value when the lock term opens the outputs at the first lock, so
+  gate simulation fails on the assertion `lock_ok_rise_quiet`.
+- The top's clock tree, routing and GDS, flat timing and the full
   `signoff run` at both levels.
 - Surviving mutants and other weaknesses are listed in
   [runs/function.rst](runs/function.rst) and [signoff/pending](signoff/pending).
