@@ -172,9 +172,12 @@ module wme_top (
   // The constraints take the rise of lock_ok as a false path to out_valid and
   // the AXI4-Lite ready and valid outputs. This holds while those registers
   // are still low from their resets when lock_ok rises.
+  // The check waits for LOCK, since before the first root clock edge a
+  // simulation that starts from random register values has not yet applied
+  // the clear that LOCK holds on the lock synchronizer.
   // Simulators without concurrent assertions define NO_CONCURRENT_ASSERTIONS.
 `ifndef NO_CONCURRENT_ASSERTIONS
-  lock_ok_rise_quiet: assert property (@(posedge clk) $rose(lock_ok) |->
+  lock_ok_rise_quiet: assert property (@(posedge clk) disable iff (!pll_lock) $rose(lock_ok) |->
     !(egress_out_valid || axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid));
 `endif
 
