@@ -39,7 +39,7 @@ PLL_VIEWS ?= views
 ORFS_ARGS ?=
 
 FLOORPLAN_LIB := $(addprefix flow/lib/,floorplan.tcl scan_swap.tcl checks.tcl supply_check.tcl)
-PLACE_LIB     := $(addprefix flow/lib/,floorplan.tcl checks.tcl place_report.tcl)
+PLACE_LIB     := $(addprefix flow/lib/,floorplan.tcl checks.tcl place_report.tcl scan_stitch.tcl)
 
 # --- ORFS invocation -----------------------------------------------------------
 # $(1) level
@@ -118,7 +118,8 @@ lane-floorplan: lane-check
 lane-place: lane-floorplan
 	$(call run_stage,$(call stamps,wme_lane)/place,$(LANE_PLACE_HASH),\
 	  $(LANE) do-3_1_place_gp_skip_io && \
-	  cp $(call results,wme_lane)/3_1_place_gp_skip_io.odb $(call results,wme_lane)/3_2_place_iop.odb && \
+	  $(LANE) run RUN_SCRIPT=$(ROOT)/flow/lib/scan_stitch.tcl \
+	              RUN_LOG_NAME_STEM=3_2_scan_stitch && \
 	  $(LANE) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  $(LANE) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	              RUN_LOG_NAME_STEM=3_6_check_floorplan)
@@ -131,19 +132,23 @@ clean-lane:
 	rm -rf $(BUILD)/wme_lane/*/asap7/wme_lane/$(VARIANT) $(call stamps,wme_lane)
 
 # --- Views ---------------------------------------------------------------------
-# LEF and Liberty from the placed lane. Each corner's Liberty is written in a
-# session of its own, since a session with several corners loaded gives every
-# view the slow clock-to-output. The views' SDC drives no clock port.
+# LEF and Liberty from the routed lane and its extracted parasitics, so that
+# the top is built to the lane's final clock latency. Each corner's Liberty is
+# written in a session of its own, since a session with several corners
+# loaded gives every view the slow clock-to-output. The views' SDC drives no
+# clock port. The lane's back end is read here, ahead of the views' hash.
+include flow/wme_lane/backend.mk
+
 LANE_VIEWS     := $(call results,wme_lane)
 LANE_VIEWS_SDC := constraints/wme_lane_views.sdc
-LANE_VIEWS_HASH := $(call stage_hash,$(LANE_PLACE_HASH),\
+LANE_VIEWS_HASH := $(call stage_hash,$(LANE_FINAL_HASH),\
                      scripts/write_views.tcl $(LANE_VIEWS_SDC))
 
 lane_view = $(LANE) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl \
               RUN_LOG_NAME_STEM=5_views_$(1) VIEW_CORNER=$(1) \
               VIEW_SDC=$(ROOT)/$(LANE_VIEWS_SDC)
 
-lane-views: lane-place
+lane-views: lane-final
 	$(call run_stage,$(call stamps,wme_lane)/views,$(LANE_VIEWS_HASH),\
 	  $(call lane_view,slow) VIEW_LEF=1 && \
 	  $(call lane_view,typ) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' && \
@@ -194,7 +199,8 @@ top-floorplan: top-check
 top-place: top-floorplan
 	$(call run_stage,$(call stamps,wme_top)/place,$(TOP_PLACE_HASH),\
 	  $(TOP) do-3_1_place_gp_skip_io && \
-	  cp $(call results,wme_top)/3_1_place_gp_skip_io.odb $(call results,wme_top)/3_2_place_iop.odb && \
+	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/lib/scan_stitch.tcl \
+	             RUN_LOG_NAME_STEM=3_2_scan_stitch && \
 	  $(TOP) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
 	  $(TOP) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	             RUN_LOG_NAME_STEM=3_6_check_floorplan)
@@ -212,5 +218,8 @@ clean-top:
 ci:
 	scripts/ci.sh
 
-# Back end of the lane: clock tree, routing, GDS
--include flow/wme_lane/backend.mk
+# Back end of the top: clock tree, routing, GDS
+-include flow/wme_top/backend.mk
+
+# Layout targets that the sign-off command does not judge
+include scripts/signoff.mk

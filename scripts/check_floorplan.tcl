@@ -13,6 +13,8 @@ set pll_halo              5.0
 set channel_limit         12.0
 set pll_pin_reach         60.0
 set routing_layers        [dict create wme_lane {M2 M6} wme_top {M2 M7}]
+set scan_chains           4
+set chain_balance         2
 set supply_pin_layer      [dict create wme_lane M6]
 
 set design $::env(DESIGN_NAME)
@@ -300,10 +302,53 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# --- Scan chains ---------------------------------------------------------------
+# Four chains from the stitch report, within a few flip-flops of each other,
+# together holding every scan flip-flop and lock-up latch of the placed level
+set chain_file $::env(REPORTS_DIR)/3_2_scan_chains.txt
+set chain_lengths {}
+set chain_latches 0
+if { ![file exists $chain_file] } {
+  fail "scan chain report $chain_file is missing"
+} else {
+  set channel [open $chain_file r]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)$} $line -> chain scan_in scan_out flops latches polarity] } {
+      lappend chain_lengths $flops
+      incr chain_latches $latches
+    } elseif { [regexp {^\d} $line] } {
+      fail "unreadable scan chain line: $line"
+    }
+  }
+  close $channel
+  set scan_flops 0
+  set lockups 0
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] } {
+      incr scan_flops
+    }
+    if { [string match scan_lockup_* [$inst getName]] } {
+      incr lockups
+    }
+  }
+  if { [llength $chain_lengths] != $scan_chains } {
+    fail "[llength $chain_lengths] scan chains, expected $scan_chains"
+  } elseif { [tcl::mathfunc::max {*}$chain_lengths] - [tcl::mathfunc::min {*}$chain_lengths] > $chain_balance } {
+    fail "scan chains of [join $chain_lengths {, }] flip-flops"
+  } elseif { [tcl::mathop::+ 0 {*}$chain_lengths] != $scan_flops } {
+    fail "scan chains hold [tcl::mathop::+ 0 {*}$chain_lengths] of $scan_flops scan flip-flops"
+  } elseif { $chain_latches != $lockups } {
+    fail "scan chain report lists $chain_latches lock-up latches, the level has $lockups"
+  } else {
+    pass "scan chains of [join $chain_lengths {, }] flip-flops, $lockups lock-up latches"
+  }
+}
+
 # --- Verdict -------------------------------------------------------------------
 set report [open $::env(REPORTS_DIR)/3_check_floorplan.rpt w]
 puts $report [format "starting_utilization  %.3f" $utilization]
 puts $report [format "aspect                %.2f" $aspect]
+puts $report "scan_chain_flops      [join $chain_lengths { }]"
 puts $report "failures              [llength $failures]"
 foreach failure $failures {
   puts $report "  $failure"

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # write_views.tcl
-# Liberty view of a placed partition at one corner
+# Liberty view of a routed partition at one corner
 # -----------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -11,10 +11,18 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 
-read_db $::env(RESULTS_DIR)/3_place.odb
-read_sdc $::env(VIEW_SDC)
+read_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+
+# Propagated clocks, so that the port delays count from the mean register
+# arrival and every arc carries the routed tree's latency
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics of the routed lane. The kit has one set of extraction
+# rules, so every corner reads the same file.
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # The model would otherwise include the clock's source latency
 set_clock_latency -source 0 [all_clocks]

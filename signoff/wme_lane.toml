@@ -64,16 +64,6 @@ reason = "scan flip-flops are swapped in and stitched after synthesis, so the RT
 # Structure
 # =============================================================================
 [[allow]]
-what   = "constant_output"
-names  = ["scan_out*"]
-reason = "scan_out is tied low in the RTL until the scan chains are stitched after placement"
-
-[[allow]]
-what   = "unread_input"
-names  = ["scan_in*"]
-reason = "scan_in drives nothing until the scan chains are stitched after placement"
-
-[[allow]]
 what   = "unread_input"
 names  = ["uop_word[54]", "uop_word[55]", "uop_word[56]", "uop_word[57]", "uop_word[58]", "uop_word[59]"]
 reason = "CTX, BLK, LAST and CONSUME act in the sequencer and the carry network; the lane receives the whole operation list entry and ignores them"

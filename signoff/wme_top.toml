@@ -115,6 +115,14 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis, so the RTL has the scan ports but no chains"
 
 # =============================================================================
+# Structure
+# =============================================================================
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latch where a scan chain passes from clk to aclk and at the end of each chain, open while the launching clock is low"
+
+# =============================================================================
 # Crossings
 # =============================================================================
 [[crossing]]

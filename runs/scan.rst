@@ -1,0 +1,172 @@
+.. ---------------------------------------------------------------------------
+.. scan.rst
+.. Scan chains of wme_lane and wme_top
+.. ---------------------------------------------------------------------------
+
+===========
+Scan chains
+===========
+
+1 Stitching
+===========
+
+The scan swap at the floorplan replaces every functional flip-flop but the
+synchronizers and the ``aclk`` divider with an SDFH and ties its SI low. At
+placement, ``flow/lib/scan_stitch.tcl`` reads the database of step 3_1, runs
+a wirelength-driven global placement (the flow skips step 3_1's own placement,
+since the floorplan places every pin), and stitches the chains into the
+database of step 3_2. The full placement then starts again from it. The
+stitch removes the SI tie cells and the buffers that drove the tied
+``scan_out`` ports.
+
+The flip-flops of each clock domain are sorted along a Hilbert curve over the
+core, the larger domain first, and the sorted list is cut into four equal
+parts. Each chain therefore covers a compact region and changes clock at most
+once. A chain runs in the direction that puts its ends nearer its two pins.
+The domain of a flip-flop is the net at the root of its clock, traced back
+through clock gates and buffers: ``clk`` in the lane, and the core root clock
+and ``aclk`` at the top.
+
+A lock-up latch (DLLx1, open while the launching clock is low, clocked by the
+launching flip-flop's clock net) is placed where a chain passes from ``clk``
+to ``aclk``, and at the end of each of the top's own chains. A lane's chains
+end on their last flip-flop. With a latch there as well, the first lane run
+missed its functional setup by 257.9 ps at every ``scan_out``: the latch
+opens at the falling edge, and the lane's partition budget leaves 650 ps of
+the cycle outside. The top passes a lane's ``scan_out`` straight to a pin
+that the tester strobes on ``scan_clk``, so no latch is needed there. No
+chain holds a synchronizer flip-flop, so none ends on a synchronizer's first
+stage.
+
+The chains of the ``scan`` variant are listed in the following table. SDFH
+has only a QN output, so every stage inverts, and a chain of odd length
+delivers its input inverted. A bit shifted in at ``scan_in`` appears at
+``scan_out`` after as many ``scan_clk`` cycles as the chain has flip-flops.
+The lock-up latches add no cycle. At the top's chain ends, ``scan_out``
+changes at the falling edge, and at a lane's after the rising edge.
+
+=====  ==========  ===========  =============  =======  ==============
+Level  Chain       Ports        Flip-flops     Latches  Polarity
+=====  ==========  ===========  =============  =======  ==============
+lane   0           0            537            0        inverting
+lane   1           1            536            0        non-inverting
+lane   2           2            536            0        non-inverting
+lane   3           3            536            0        non-inverting
+top    0           16           1,276          1        non-inverting
+top    1           17           1,276          1        non-inverting
+top    2           18           1,275          1        inverting
+top    3           19           1,275          2        inverting
+=====  ==========  ===========  =============  =======  ==============
+
+Lane i's chains reach the top's ports 4i to 4i+3 with the lane's polarity.
+Of the top's 5,102 scan flip-flops, 5,011 are on the core clock and 91 on
+``aclk``, all of them in the last part of chain 3, which holds the top's
+only clock-change latch. The stitch removed 139 cells in the lane (135 SI tie
+cells and 4 ``scan_out`` buffers) and 323 at the top.
+
+2 Placement
+===========
+
+Both levels were run on the ``scan`` variant with four threads: ``make
+lane-place VARIANT=scan NUM_CORES=4`` and then ``make top-place VARIANT=scan
+NUM_CORES=4``. The lane views are now written from the routed lane, so the
+top was placed from the lane views of the ``base`` variant's placed lane
+(``LANE_VIEWS`` set to its results, with ``lane-views`` not remade). Both
+floorplan checks passed, including the new chain check, which reads the
+stitch report and requires four chains within two flip-flops of each other
+that hold every scan flip-flop and lock-up latch of the placed level. Given
+a copy of the lane's report with chain 1 cut to 520 flip-flops, the check
+failed with ``scan chains of 537, 520, 536, 536 flip-flops``.
+
+Timing is at the slow corner with ideal clocks and placement parasitics and
+rests on the typical-only SRAM model, so every figure is an estimate. The
+chain wire is the sum of the Manhattan distances between consecutive chain
+cells after placement.
+
+=============================  ==========  ==========
+Figure                         Lane        Top
+=============================  ==========  ==========
+Cell area (um2)                3,006.6     3,583.1
+Worst setup slack (ps)         -31.9       -135.5
+Setup TNS (ps)                 -411.6      -34,382.9
+Worst hold slack (ps)          -9.7        -9.8
+Chain wire (mm)                6.3         19.2
+Mean step between cells (um)   2.94        3.77
+Longest step (um)              59.1        319.6
+=============================  ==========  ==========
+
+The worst lane paths remain in the multiplier's operand preparation. The
+top's worst paths run from the carry column registers, which the floorplan
+now fixes under the lanes' carry pins, into the carry network's context sums.
+An earlier top run of the same chains, before the carry columns were fixed,
+gave -15.7 ps and a TNS of -203.2 ps. The top's ``aclk`` group is led by the
+clock-change latch of chain 3 into the AXI slave, at 274.4 ps of slack in
+the functional mode.
+
+The chains are ordered by the trial placement, so after the final placement
+the lane's chain wire is nearly twice the 3.4 mm that the same order
+measured in the trial. At the top, a few steps cross the lane cluster (up to
+319.6 um).
+
+3 Scan simulation
+=================
+
+``tests/scan/run.sh`` flushes every chain of a netlist in Icarus. It takes
+the final netlist (``6_final.v``) or a database, which it writes out as
+Verilog, and the chain order from the stitch. The combinational cells are
+read from the kit's Liberty by Yosys. The flip-flops, latches and clock gate
+are modelled with a 10 ps clock-to-output delay, so that the ideal clock tree
+of a placed netlist cannot race the data, and the SRAM models change their
+read data 20 ps after the clock. The top is simulated flat, with its four
+lanes from the lane netlist.
+
+The bench holds ``test_mode`` at 1, the PLL in reset and ``scan_enable`` at
+1, and runs ``scan_clk`` at 100 MHz. Each chain is loaded with a
+pseudo-random pattern of twice the longest chain plus 16 bits, so each
+chain's every output bit from the first to the last shifted bit is compared
+(at least its length plus 16) with the polarity and latency of the table
+above. After the load, every chain flip-flop is read by name and compared with
+the bit the pattern put there. The capture cycle then drops ``scan_enable``
+and asserts ``rst_n`` and ``axi_rst_n`` for one ``scan_clk`` pulse, with the
+PLL still in reset. The bench records the data input of every chain
+flip-flop before the pulse and whether its clock pin rose, and the unload
+compares every chain bit with the data input where the flip-flop was clocked,
+and with its old state where a functional clock gate held it.
+
+The results on the placed netlists of the ``scan`` variant are listed in the
+following table (no ``6_final.v`` exists for this variant).
+
+==================================  ==========  ==========
+Figure                              Lane        Top, flat
+==================================  ==========  ==========
+Chains                              4           20
+Chain flip-flops                    2,145       13,682
+Shift cycles                        1,090       2,568
+Bits compared in shift              2,215       37,678
+Flip-flops clocked by capture       1,245       6,830
+Flip-flops changed by capture       389         3,204
+Unknown data inputs at capture      0           48
+Data inputs following reset pins    1           62
+Mismatches                          0           0
+Build and simulation (s)            5 + 58      36 + 851
+Result                              SCAN PASS   SCAN PASS
+==================================  ==========  ==========
+
+The capture edge reached 1,245 of the lane's 2,145 flip-flops and 6,830 of
+the 13,682 in the flat top. The others sit behind functional clock gates,
+which obey their enables when ``scan_enable`` is low. With the PLL in reset,
+the root gate and the test multiplexers therefore pass the capture edge. The
+data inputs of 62 flip-flops (one reset register in each lane and 58 at the
+top) follow ``rst_n`` and ``axi_rst_n`` directly, which shows that the pins
+bypass the synchronizers in test mode. The other flip-flops with a
+synchronous reset see the reset only through these registers, so they take
+their reset value at a second capture edge, which the bench does not apply.
+At the top, 48 clocked flip-flops had an unknown data input at the capture
+edge. The SRAM models start unwritten, and the cause was not traced further.
+For these the bench accepts an unknown bit at the unload.
+
+The run fails with a nonzero exit on a missing netlist, a missing chain
+order or a missing tool (run with ``iverilog`` off the path). On the lane
+netlist with the SI of chain 2's 269th flip-flop left open, it reported 554
+shift mismatches, 268 load mismatches (every flip-flop behind the cut) and
+815 mismatches in all, and ended with ``SCAN FAIL``.
