@@ -23,7 +23,15 @@ lane   placed    RF_DEPTH 12                 -28.5      -251.3    -13.0       - 
 top    placed    stand-in constraints        -115.6     -659.5    -586.4      -         -    3,523.2     placement.rst
 top    placed    constraints checked         -26.5      -368.7    -13.5       -         -    3,504.8     top_placement.rst
 top    placed    wider east strip (trial)    +36.2      0.0       -14.2       -         -    -           top_placement.rst
+top    placed    scan stitched, routed lane  -26.1      -341.8    -9.2        57,287    -    -           top_backend.rst
+top    placed    carry registers fixed       -163.2     -38,230   -17.9       -         -    3,580.4     top_backend.rst
+top    clock     tree without balancing      -401.2     -8,489    -522.7      -         -    -           top_backend.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
+
+The overflow of the scan-stitched top comes from a global route of the placed
+database before the clock tree, and the clock-tree row is timed with the
+propagated tree before repair. The top's back-end rows are described in
+top_backend.rst.
 
 The trial with a wider east strip failed the floorplan check (starting
 utilization 0.492 against 0.54) and was not kept. Hold is repaired only after

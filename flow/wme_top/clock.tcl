@@ -7,3 +7,77 @@
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M5,
 # which has 19.
 set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# The tree builder puts SRAM clock pins on the macro tree of the lanes, which
+# clocks them far ahead of the registers that feed them. They are taken off
+# the clock net here and hung on the register tree once it is built
+# (clock_repair.tcl).
+set ::held_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match fakeram_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend ::held_clock_pins [list [$inst getName] clk [[$pin getNet] getName]]
+  $pin disconnect
+}
+if { [llength $::held_clock_pins] != 3 } {
+  error "expected 3 SRAM clock pins, found [llength $::held_clock_pins]"
+}
+
+# Forwarded clocks
+# clk_out and aclk_out leave through port buffers on the root nets of their
+# trees, where they would leave about one insertion delay ahead of the port
+# registers. The buffers are held off the tree in the same way and fed from
+# a leaf, so that the ports see the arrival of the registers.
+foreach port {clk_out aclk_out} {
+  set driver [[[[ord::get_db_block] findBTerm $port] getNet] getFirstOutput]
+  set inst [$driver getInst]
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    error "$port is driven by [[$inst getMaster] getName], expected a port buffer"
+  }
+  set pin [$inst findITerm A]
+  lappend ::held_clock_pins [list [$inst getName] A [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+# aclk divider
+# The divider register is clocked from the root net, next to the root gate,
+# so that aclk starts one clock-to-output after the root and its tree lands
+# near the arrival of the clk registers. As a sink of the tree it would add
+# its clock-to-output to a full insertion delay.
+# Synthesis puts an inverter after the QN output, so the register is found
+# by walking back from the divider buffer.
+set divider [[ord::get_db_block] findInst u_clock_reset.u_aclk_divider_buffer]
+for { set depth 0 } { $depth < 4 && [$divider findITerm CLK] == "NULL" } { incr depth } {
+  set input [lindex [lmap iterm [$divider getITerms] {
+    expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0]
+  set divider [[[$input getNet] getFirstOutput] getInst]
+}
+set divider_clock [$divider findITerm CLK]
+if { $divider_clock == "NULL" } {
+  error "no divider register found behind u_aclk_divider_buffer"
+}
+set ::divider_clock_pin [list [$divider getName] [[$divider_clock getNet] getName]]
+$divider_clock disconnect
+
+# Lane clock pins
+# The lanes get a branch of their own, built after the tree (clock_repair.tcl):
+# a trunk from the root gate to the centre of the cluster and one buffer
+# there for the four lane clk pins. The lanes' own insertion delay comes on
+# top of that short branch. The tree builder's balancing of a macro tree
+# against the register tree stops with a crash on this design.
+set ::lane_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] != "wme_lane" } {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend ::lane_clock_pins [list [$inst getName] [[$pin getNet] getName]]
+  $pin disconnect
+}
+if { [llength $::lane_clock_pins] != 4 } {
+  error "expected 4 lane clock pins, found [llength $::lane_clock_pins]"
+}
+puts "Clock tree: [llength $::held_clock_pins] clock pins and 4 lane clock pins held off the tree"

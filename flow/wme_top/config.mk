@@ -73,5 +73,5 @@ export PLACE_DENSITY         = 0.62
 # The top's report accepts the endpoints listed in untimed.tcl
 export POST_DETAIL_PLACE_TCL = $(BLOCK_DIR)/place_report.tcl
 
-# --- Clock tree and routing ----------------------------------------------------
+# --- Clock tree ----------------------------------------------------------------
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl

@@ -1,0 +1,87 @@
+# -----------------------------------------------------------------------------
+# backend.mk
+# Clock tree, routing and GDS of wme_top
+# -----------------------------------------------------------------------------
+.PHONY: top-cts top-route top-final top-eco-final
+
+# The back-end settings are passed to these targets alone, so the stages up to
+# placement keep their hashes and their results.
+
+# --- Clock tree ----------------------------------------------------------------
+# Timing repair runs in clock_repair.tcl, after the constraints are read again
+# with the tree built, so that the port delays count from the mean arrival.
+# The tree builder's latency balancing stops with a crash (signal 11 in
+# dbBTerm::getBBox) on this design. It is turned off, and the gated branches
+# are balanced by their number of levels instead.
+TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
+                    POST_CTS_TCL=$(ROOT)/flow/wme_top/clock_repair.tcl \
+                    TOP_SDC_FILE=$(ROOT)/$(TOP_SDC) \
+                    CTS_ARGS='-sink_clustering_enable -repair_clock_nets \
+                              -no_insertion_delay -balance_levels \
+                              -buf_list BUFx12_ASAP7_75t_L \
+                              -sink_clustering_size 20 -sink_clustering_max_diameter 30' \
+                    SETUP_SLACK_MARGIN=10 \
+                    HOLD_SLACK_MARGIN=10
+
+# --- Routing -------------------------------------------------------------------
+# ASAP7 has no antenna rules, so no repair runs.
+TOP_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=10 \
+                      HOLD_SLACK_MARGIN=10 \
+                      SKIP_ANTENNA_REPAIR=1 \
+                      SKIP_ANTENNA_REPAIR_POST_DRT=1
+
+# --- Finishing -----------------------------------------------------------------
+# Filler cells only, since decap cells placed after routing can break spacing
+# to the signal wires. The lanes' GDS is merged from their routed run. The
+# kit has no SRAM layout and the PLL has none, so those cells stay empty. The
+# static drop is left to sign-off, which feeds the grid at the bumps.
+TOP_FINAL_SETTINGS := FILL_CELLS='$(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))' \
+                      ADDITIONAL_GDS=$(LANE_VIEWS)/6_final.gds \
+                      GDS_ALLOW_EMPTY='fakeram.*|wme_pll' \
+                      PWR_NETS_VOLTAGES= \
+                      GND_NETS_VOLTAGES=
+
+# --- Stage hashes --------------------------------------------------------------
+TOP_CTS_HASH   := $(call stage_hash,$(TOP_PLACE_HASH) $(TOP_CTS_SETTINGS),\
+                    $(addprefix flow/wme_top/,clock.tcl clock_repair.tcl) $(TOP_SDC),\
+                    $(TOP_CONFIG),Clock tree)
+TOP_ROUTE_HASH := $(call stage_hash,$(TOP_CTS_HASH) $(TOP_ROUTE_SETTINGS),\
+                    $(TOP_CONFIG))
+TOP_FINAL_HASH := $(call stage_hash,$(TOP_ROUTE_HASH) $(TOP_FINAL_SETTINGS),\
+                    $(LANE_VIEWS)/6_final.gds $(TOP_CONFIG))
+
+TOP_BACKEND = $(TOP) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_FINAL_SETTINGS)
+
+# =============================================================================
+# Targets
+# =============================================================================
+top-cts: top-place
+	$(call run_stage,$(call stamps,wme_top)/cts,$(TOP_CTS_HASH),\
+	  $(TOP_BACKEND) do-4_1_cts do-4_cts)
+
+# Global routing stops with an error while any overflow is left, so detailed
+# routing never starts on a congested design.
+top-route: top-cts
+	$(call run_stage,$(call stamps,wme_top)/route,$(TOP_ROUTE_HASH),\
+	  $(TOP_BACKEND) do-5_1_grt do-5_2_route)
+
+top-final: top-route
+	$(call run_stage,$(call stamps,wme_top)/final,$(TOP_FINAL_HASH),\
+	  $(TOP_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(TOP_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(TOP_BACKEND) do-gds)
+
+# --- ECO -----------------------------------------------------------------------
+# make top-eco writes 7_eco.odb beside the routed database. Its result is
+# finished in a variant of its own, so the routed database stays as it was.
+TOP_ECO_VARIANT := $(VARIANT)_eco
+TOP_ECO_RESULTS := $(BUILD)/wme_top/results/asap7/wme_top/$(TOP_ECO_VARIANT)
+
+top-eco-final:
+	test -f $(call results,wme_top)/7_eco.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(call results,wme_top)/1_2_yosys.v $(TOP_ECO_RESULTS)/
+	cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
+	cp $(call results,wme_top)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(call results,wme_top)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds

@@ -1,0 +1,308 @@
+# -----------------------------------------------------------------------------
+# clock_repair.tcl
+# Held clock pins, port delays and timing repair after the tree
+# -----------------------------------------------------------------------------
+set block [ord::get_db_block]
+
+proc is_tree_cell { inst } {
+  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+}
+
+proc is_register { inst } {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# Nets of an ungated tree below the root, reached through tree buffers alone.
+# Returns the leaves, which clock registers only, and the inner nets that
+# clock registers beside tree buffers. A root that clocks registers with no
+# buffer below it is its own leaf.
+proc ungated_tree_nets { root } {
+  set leaves {}
+  set inner {}
+  set pending [list $root]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_tree_cell $inst] } {
+        incr buffers
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend pending [$output getNet]
+          }
+        }
+      } elseif { [is_register $inst] } {
+        incr registers
+      }
+    }
+    if { $registers > 0 && $buffers == 0 } {
+      lappend leaves $net
+    } elseif { $registers > 0 } {
+      lappend inner $net
+    }
+  }
+  return [list $leaves $inner]
+}
+
+proc sink_centre { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      if { $found } {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
+               [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
+}
+
+proc nearest_net { nets x y } {
+  set best -1
+  foreach net $nets {
+    lassign [sink_centre $net] net_x net_y
+    set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
+    if { $best < 0 || $distance < $best } {
+      set best $distance
+      set nearest $net
+    }
+  }
+  return $nearest
+}
+
+# Root nets of the two trees
+set clock_root [[[$block findInst u_clock_reset.u_root_gate.u_icg] findITerm GCLK] getNet]
+set axi_root   [[[$block findInst u_clock_reset.u_axi_test_mux.u_mux] findITerm Y] getNet]
+
+# =============================================================================
+# Held clock pins
+# =============================================================================
+# Each SRAM clock pin and forwarded-clock port buffer gets a leaf buffer of
+# its own, a copy of the driver of the nearest ungated leaf on the same parent
+# net, placed at the pin. It then sees the arrival of the registers around
+# it. Where the nearest leaf is the root itself, the pin joins the root.
+set held_report {}
+set index 0
+foreach entry $::held_clock_pins {
+  lassign $entry inst_name pin_name root_name
+  set inst [$block findInst $inst_name]
+  set clock_pin [$inst findITerm $pin_name]
+  set leaves [lindex [ungated_tree_nets [$block findNet $root_name]] 0]
+  if { [llength $leaves] == 0 } {
+    error "no ungated clock leaf below $root_name for $inst_name"
+  }
+
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set leaf [nearest_net $leaves $pin_x $pin_y]
+  set leaf_driver [[$leaf getFirstOutput] getInst]
+  if { ![is_tree_cell $leaf_driver] } {
+    $clock_pin connect $leaf
+    lappend held_report [format "%-44s %-28s %s" $inst_name "(root)" [$leaf getName]]
+    continue
+  }
+  set parent [[$leaf_driver findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] held_clock_buffer_$index]
+  set held_net [odb::dbNet_create $block held_clock_$index]
+  $held_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $held_net
+  $clock_pin connect $held_net
+
+  # Beside the pin, left to legalization. SRAM pins lie on a macro edge, so
+  # the buffer goes outside the edge nearest to the pin.
+  set width [[$leaf_driver getMaster] getWidth]
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    if { 2 * $pin_x > [$box xMin] + [$box xMax] } {
+      set x [expr { [$box xMax] + 2 * $width }]
+    } else {
+      set x [expr { [$box xMin] - 3 * $width }]
+    }
+  } else {
+    set x $pin_x
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+
+  lappend held_report [format "%-44s %-28s %s" $inst_name [$buffer getName] [$parent getName]]
+  puts "Clock tree: $inst_name/$pin_name on [$buffer getName] from [$parent getName]"
+  incr index
+}
+global_connect
+detailed_placement
+
+# aclk divider on the root net
+lassign $::divider_clock_pin divider_name divider_root
+[[$block findInst $divider_name] findITerm CLK] connect [$block findNet $divider_root]
+
+# =============================================================================
+# Lane branch
+# =============================================================================
+# A trunk of buffers runs from the root gate to the centre of the four lane
+# clk pins, and the last buffer there drives the four pins, which lie at equal
+# distance from it. The trunk buffers stand at even steps along the way and
+# are left to legalization.
+set lane_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set lane_root [$block findNet [lindex [lindex $::lane_clock_pins 0] 1]]
+set lane_pins {}
+set xs {}
+set ys {}
+foreach entry $::lane_clock_pins {
+  set pin [[$block findInst [lindex $entry 0]] findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  lappend lane_pins $pin
+  lappend xs $x
+  lappend ys $y
+}
+set centre_x [expr { [tcl::mathop::+ {*}$xs] / 4 }]
+set centre_y [expr { [tcl::mathop::+ {*}$ys] / 4 }]
+set root_gate_box [[$block findInst u_clock_reset.u_root_gate.u_icg] getBBox]
+set start_x [expr { ([$root_gate_box xMin] + [$root_gate_box xMax]) / 2 }]
+set start_y [expr { ([$root_gate_box yMin] + [$root_gate_box yMax]) / 2 }]
+set trunk_step 60000
+set steps [expr { max(1, int(ceil((abs($centre_x - $start_x) + abs($centre_y - $start_y)) / double($trunk_step)))) }]
+set driver_net $lane_root
+for { set step 1 } { $step <= $steps } { incr step } {
+  set buffer [odb::dbInst_create $block $lane_buffer_master lane_clock_buffer_$step]
+  set net [odb::dbNet_create $block lane_clock_$step]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr { int($start_x + ($centre_x - $start_x) * $step / $steps) }] \
+                      [expr { int($start_y + ($centre_y - $start_y) * $step / $steps) }]
+  $buffer setPlacementStatus PLACED
+  set driver_net $net
+}
+foreach pin $lane_pins {
+  $pin connect $driver_net
+}
+puts "Clock tree: lane branch of $steps buffers to ([expr { $centre_x / 1000.0 }], [expr { $centre_y / 1000.0 }])"
+global_connect
+detailed_placement
+
+# =============================================================================
+# Registers on inner tree nets
+# =============================================================================
+# The tree builder can hang a register on a net that also drives tree
+# buffers, where the slew exceeds the 60 ps clock slew limit at the slow
+# corner. Each such register moves to the nearest leaf.
+set moved_registers 0
+foreach root [list $clock_root $axi_root] {
+  lassign [ungated_tree_nets $root] leaves inner
+  foreach net $inner {
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] || ![is_register [$iterm getInst]] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      $iterm disconnect
+      $iterm connect [nearest_net $leaves $x $y]
+      incr moved_registers
+    }
+  }
+}
+puts "Clock tree: $moved_registers registers moved from inner nets to leaves"
+
+# =============================================================================
+# Scan enable
+# =============================================================================
+# The constraints hold scan_enable constant in every mode, so repair_design
+# leaves its loads on one unbuffered net. Case analysis is lifted for one
+# repair, which builds the net's buffer tree, and the constraints read below
+# set it again.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_enable]
+repair_design
+
+# =============================================================================
+# Constraints with the tree built
+# =============================================================================
+# The port delays count from the mean register arrival, which exists only
+# once the tree is built. SDC_FILE is no longer set in this stage.
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# =============================================================================
+# Figures
+# =============================================================================
+# A pin property gives the worst over both corners, which is the slow corner
+# for late arrival and slew and the fast corner for early arrival.
+proc pin_figures { pins } {
+  set late {}
+  set early {}
+  set slews {}
+  foreach pin $pins {
+    lappend late [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+    lappend slews [get_property $pin slew_max]
+  }
+  return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
+               [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+               [tcl::mathfunc::max {*}$slews]]
+}
+
+proc figure_line { report name pins } {
+  lassign [pin_figures $pins] slow_low slow_high fast_low fast_high slew
+  puts $report [format "%-26s slow %7.1f to %7.1f  fast %7.1f to %7.1f  slew %6.1f" \
+    $name $slow_low $slow_high $fast_low $fast_high $slew]
+}
+
+# Flip-flop clock pins of a clock, without the lanes and the SRAMs
+proc register_clock_pins { clock } {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set clock_registers [register_clock_pins clk]
+set axi_registers   [register_clock_pins aclk]
+set lane_pins [get_pins u_lane?/clk]
+set sram_pins [get_pins {*u_ram/clk}]
+set tree_pins [get_pins -of_objects [get_cells {clkbuf* held_clock_buffer* lane_clock_buffer*}]]
+
+set report [open $::env(REPORTS_DIR)/4_clock_figures.rpt w]
+puts $report "arrival in ps, slew in ps at the slow corner"
+figure_line $report "clk registers" $clock_registers
+figure_line $report "aclk registers" $axi_registers
+figure_line $report "lane clk pins" $lane_pins
+figure_line $report "SRAM clk pins" $sram_pins
+figure_line $report "tree cells" $tree_pins
+foreach port {clk_out aclk_out} {
+  set port_buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  figure_line $report "$port buffer" [get_pins [$port_buffer getName]/Y]
+}
+puts $report [format "clk mean register arrival   %s" [mean_clock_arrival clk slow]]
+puts $report [format "aclk mean register arrival  %s" [mean_clock_arrival aclk slow]]
+puts $report [format "setup_worst_slack_ps      %7.1f" [sta::worst_slack -max]]
+puts $report [format "setup_tns_ps              %7.1f" [sta::total_negative_slack -max]]
+puts $report [format "hold_worst_slack_ps       %7.1f" [sta::worst_slack -min]]
+puts $report "registers_moved_to_leaves  $moved_registers"
+puts $report "held clock pins"
+foreach line $held_report {
+  puts $report "  $line"
+}
+close $report
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
