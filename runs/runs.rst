@@ -26,6 +26,7 @@ top    placed    wider east strip (trial)    +36.2      0.0       -14.2       - 
 top    placed    scan stitched, routed lane  -26.1      -341.8    -9.2        57,287    -    -           top_backend.rst
 top    placed    carry registers fixed       -163.2     -38,230   -17.9       -         -    3,580.4     top_backend.rst
 top    clock     tree without balancing      -401.2     -8,489    -522.7      -         -    -           top_backend.rst
+top    clock     balanced tree (scratch)     -428.3     -7,832    -506.2      -         -    -           top_backend.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed

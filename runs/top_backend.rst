@@ -178,3 +178,103 @@ Cell area (um2)              3,488.3       3,580.4         -
   place, or an M6 corridor along each lane's channel edge.
 * No layout picture of a final database, no sign-off run and no forwarded
   clock arrival from a sign-off timing run exist yet.
+
+7 Clock tree crash and routing capacity
+=======================================
+
+This attempt worked in scratch sessions on the placed database of the
+backend variant (lane views on disk, eight threads or fewer) and changed the
+clock-tree and routing settings of the top. No flow stage was run with the
+new settings, so every figure below comes from a scratch session, with
+placement parasitics and the typical-only SRAM model, and is an estimate.
+
+7.1 Tree builder crash
+----------------------
+
+The PLL's ``CLK_OUT`` pin is declared ``USE CLOCK`` in its LEF. The database
+takes such a pin for a clock input, so the root net ``pll_clk`` has no
+driver in its eyes. The tree builder skips that net (``CTS-0122``), and its
+latency balancing then asks the root net for a port that does not exist and
+stops with signal 11 in ``dbBTerm::getBBox``. That is why the crash stood
+with or without the lanes, ``scan_clk`` and the generated clocks. The clock
+tree stage now declares the pin a plain signal while the tree is built and a
+clock again afterwards. With that alone, the stock settings (latency
+balancing on) build the tree, the lanes' ``clk`` pins included.
+
+7.2 Routing capacity over the lanes
+-----------------------------------
+
+The global router closes the top routing layer over any macro whose
+obstructions reach the layer below it. The lane abstract covers M1 to M6,
+and M7 was the top layer, so M7 had no capacity over the four lanes. Naming
+M8 as the top layer with no capacity (``global_route.tcl``) opens M7 and
+keeps signals off M8. ``detail_route.tcl`` sets M2 to M7 again for detailed
+routing. The router's resources on M7 are listed in the following table.
+
+==================================  ==========  ==========
+M7 resources                        Original    Derated
+==================================  ==========  ==========
+M7 on top (previous runs)           308,226     209,185
+M8 on top with no capacity          630,710     449,588
+M7 on top, PDN straps removed       377,660     254,715
+==================================  ==========  ==========
+
+The lanes leave no horizontal layer to the top, so M7 over them serves only
+north-south wires. Every west-east net still crosses in the central channel.
+
+7.3 Clock tree figures
+----------------------
+
+The tree settings now keep the latency balancing, cluster clock gates within
+40 um, buffer every clock wire longer than 40 um after the tree, and join
+the ``aclk`` divider to the root net after the move of registers off inner
+tree nets (before, that move took the divider to a leaf and ``aclk`` came
+one insertion delay late). The figures of the last scratch run are listed in
+the following table (slow corner for late arrival and slew, fast corner for
+early arrival, before timing repair).
+
+=====================================  ==============  ==============
+Figure                                 Slow (ps)       Fast (ps)
+=====================================  ==============  ==============
+``clk`` register arrival               372.3 to 844.8  173.9 to 407.7
+``clk`` mean register arrival          642.9           -
+``aclk`` register arrival              811.0 to 821.2  373.8 to 376.5
+``aclk`` mean register arrival         636.3           -
+Lane ``clk`` pin arrival               506.7 to 543.6  236.5 to 260.0
+SRAM clock pin arrival                 606.1 to 688.1  289.9 to 329.9
+``clk_out`` port buffer input          723.6           339.1
+Largest register clock-pin slew        50.5            -
+Largest lane clock-pin slew            43.4            -
+Largest tree-cell input slew           63.6            -
+Worst setup slack                      -428.3          -
+Worst hold slack                       -506.2          -
+=====================================  ==============  ==============
+
+With the lanes' insertion delay of 179.7 to 227.4 ps, the lane registers
+land at about 686 to 771 ps against the top's mean of 643 ps. In an earlier
+run of the same settings, 90% of the ``clk`` registers lay between 625 and
+743 ps. The earliest are the seven lock-synchronizer stages on the root net
+ahead of the root gate (315 to 372 ps), and the latest are egress registers
+whose leaf buffers were legalized far outside the full east strip. The tree
+cell above the limit is the ``aclk`` test multiplexer's output (an
+``AO22x1``).
+
+The worst setup path runs from ``out_ready`` to the enable of an egress clock
+gate, which is clocked near the root while the port delay counts from the
+registers' mean arrival. The worst hold path runs from the lock synchronizer
+to ``u_clock_reset.axi_reset_n``. Neither has been repaired, since no tree
+stage with timing repair was run in this attempt.
+
+7.4 Open
+--------
+
+* The tree stage with these settings, timing repair and a global route of its
+  result have not been run. A global route of an earlier tree of this
+  attempt, with M7 open, still had overflow after 15 extra iterations and
+  about 25 minutes, when it began to take the clock nets' non-default rules
+  off to reduce congestion, and it was stopped without a final report.
+* The clock gates in the egress and the lock synchronizer need the arrival of
+  the registers around them: clock gates below a leaf level, and hold
+  buffers on the few paths from the synchronizer.
+* The central channel still carries about 800 west-east nets at its busiest
+  cut against 570 usable tracks, so the detailed route was not started.

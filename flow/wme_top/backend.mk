@@ -10,25 +10,29 @@
 # --- Clock tree ----------------------------------------------------------------
 # Timing repair runs in clock_repair.tcl, after the constraints are read again
 # with the tree built, so that the port delays count from the mean arrival.
-# The tree builder's latency balancing stops with a crash (signal 11 in
-# dbBTerm::getBBox) on this design. It is turned off, and the gated branches
-# are balanced by their number of levels instead.
+# The tree builder balances the clock gates and the lane clk pins, which it
+# treats as macro sinks, against the registers and counts the lanes'
+# insertion delay from their Liberty. Clock gates cluster only within 40 um,
+# since a leaf buffer across the cluster broke the clock slew limit.
 TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
                     POST_CTS_TCL=$(ROOT)/flow/wme_top/clock_repair.tcl \
                     TOP_SDC_FILE=$(ROOT)/$(TOP_SDC) \
                     CTS_ARGS='-sink_clustering_enable -repair_clock_nets \
-                              -no_insertion_delay -balance_levels \
                               -buf_list BUFx12_ASAP7_75t_L \
-                              -sink_clustering_size 20 -sink_clustering_max_diameter 30' \
+                              -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+                              -macro_clustering_max_diameter 40' \
                     SETUP_SLACK_MARGIN=10 \
                     HOLD_SLACK_MARGIN=10
 
 # --- Routing -------------------------------------------------------------------
-# ASAP7 has no antenna rules, so no repair runs.
+# ASAP7 has no antenna rules, so no repair runs. The global router sees M8
+# with no capacity, so that it keeps M7 open over the lanes.
 TOP_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=10 \
                       HOLD_SLACK_MARGIN=10 \
                       SKIP_ANTENNA_REPAIR=1 \
-                      SKIP_ANTENNA_REPAIR_POST_DRT=1
+                      SKIP_ANTENNA_REPAIR_POST_DRT=1 \
+                      PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/wme_top/global_route.tcl \
+                      PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/wme_top/detail_route.tcl
 
 # --- Finishing -----------------------------------------------------------------
 # Filler cells only, since decap cells placed after routing can break spacing
@@ -46,7 +50,7 @@ TOP_CTS_HASH   := $(call stage_hash,$(TOP_PLACE_HASH) $(TOP_CTS_SETTINGS),\
                     $(addprefix flow/wme_top/,clock.tcl clock_repair.tcl) $(TOP_SDC),\
                     $(TOP_CONFIG),Clock tree)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_CTS_HASH) $(TOP_ROUTE_SETTINGS),\
-                    $(TOP_CONFIG))
+                    $(addprefix flow/wme_top/,global_route.tcl detail_route.tcl) $(TOP_CONFIG))
 TOP_FINAL_HASH := $(call stage_hash,$(TOP_ROUTE_HASH) $(TOP_FINAL_SETTINGS),\
                     $(LANE_VIEWS)/6_final.gds $(TOP_CONFIG))
 

@@ -3,6 +3,15 @@
 # Clock tree settings of the wme_top level
 # -----------------------------------------------------------------------------
 
+# PLL clock output
+# The PLL's CLK_OUT pin is declared USE CLOCK, and the database then takes it
+# for a clock input, so the root net has no driver. The tree builder skips
+# that net, and its latency balancing stops with a crash on a root without a
+# driver or port. The pin is a plain signal while the tree is built and is
+# declared a clock again afterwards (clock_repair.tcl).
+set ::pll_clock_pin [[[ord::get_db] findMaster wme_pll] findMTerm CLK_OUT]
+$::pll_clock_pin setSigType SIGNAL
+
 # Tree wires
 # The platform estimates clock wires at 51 ohm/um. The tree runs on M5,
 # which has 19.
@@ -61,23 +70,4 @@ if { $divider_clock == "NULL" } {
 }
 set ::divider_clock_pin [list [$divider getName] [[$divider_clock getNet] getName]]
 $divider_clock disconnect
-
-# Lane clock pins
-# The lanes get a branch of their own, built after the tree (clock_repair.tcl):
-# a trunk from the root gate to the centre of the cluster and one buffer
-# there for the four lane clk pins. The lanes' own insertion delay comes on
-# top of that short branch. The tree builder's balancing of a macro tree
-# against the register tree stops with a crash on this design.
-set ::lane_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if { [[$inst getMaster] getName] != "wme_lane" } {
-    continue
-  }
-  set pin [$inst findITerm clk]
-  lappend ::lane_clock_pins [list [$inst getName] [[$pin getNet] getName]]
-  $pin disconnect
-}
-if { [llength $::lane_clock_pins] != 4 } {
-  error "expected 4 lane clock pins, found [llength $::lane_clock_pins]"
-}
-puts "Clock tree: [llength $::held_clock_pins] clock pins and 4 lane clock pins held off the tree"
+puts "Clock tree: [llength $::held_clock_pins] clock pins held off the tree"

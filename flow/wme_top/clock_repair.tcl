@@ -141,54 +141,6 @@ foreach entry $::held_clock_pins {
 global_connect
 detailed_placement
 
-# aclk divider on the root net
-lassign $::divider_clock_pin divider_name divider_root
-[[$block findInst $divider_name] findITerm CLK] connect [$block findNet $divider_root]
-
-# =============================================================================
-# Lane branch
-# =============================================================================
-# A trunk of buffers runs from the root gate to the centre of the four lane
-# clk pins, and the last buffer there drives the four pins, which lie at equal
-# distance from it. The trunk buffers stand at even steps along the way and
-# are left to legalization.
-set lane_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set lane_root [$block findNet [lindex [lindex $::lane_clock_pins 0] 1]]
-set lane_pins {}
-set xs {}
-set ys {}
-foreach entry $::lane_clock_pins {
-  set pin [[$block findInst [lindex $entry 0]] findITerm clk]
-  lassign [$pin getAvgXY] found x y
-  lappend lane_pins $pin
-  lappend xs $x
-  lappend ys $y
-}
-set centre_x [expr { [tcl::mathop::+ {*}$xs] / 4 }]
-set centre_y [expr { [tcl::mathop::+ {*}$ys] / 4 }]
-set root_gate_box [[$block findInst u_clock_reset.u_root_gate.u_icg] getBBox]
-set start_x [expr { ([$root_gate_box xMin] + [$root_gate_box xMax]) / 2 }]
-set start_y [expr { ([$root_gate_box yMin] + [$root_gate_box yMax]) / 2 }]
-set trunk_step 60000
-set steps [expr { max(1, int(ceil((abs($centre_x - $start_x) + abs($centre_y - $start_y)) / double($trunk_step)))) }]
-set driver_net $lane_root
-for { set step 1 } { $step <= $steps } { incr step } {
-  set buffer [odb::dbInst_create $block $lane_buffer_master lane_clock_buffer_$step]
-  set net [odb::dbNet_create $block lane_clock_$step]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr { int($start_x + ($centre_x - $start_x) * $step / $steps) }] \
-                      [expr { int($start_y + ($centre_y - $start_y) * $step / $steps) }]
-  $buffer setPlacementStatus PLACED
-  set driver_net $net
-}
-foreach pin $lane_pins {
-  $pin connect $driver_net
-}
-puts "Clock tree: lane branch of $steps buffers to ([expr { $centre_x / 1000.0 }], [expr { $centre_y / 1000.0 }])"
-global_connect
-detailed_placement
 
 # =============================================================================
 # Registers on inner tree nets
@@ -212,6 +164,24 @@ foreach root [list $clock_root $axi_root] {
   }
 }
 puts "Clock tree: $moved_registers registers moved from inner nets to leaves"
+
+# aclk divider on the root net
+# Joined after the move above, which would take it to a leaf and delay aclk
+# by a whole insertion delay.
+lassign $::divider_clock_pin divider_name divider_root
+[[$block findInst $divider_name] findITerm CLK] connect [$block findNet $divider_root]
+
+# Long clock wires
+# The tree builder leaves the wire from a clock gate or test multiplexer to
+# its first tree buffer unbuffered, which reached 100 um and 490 ps of slew
+# at the slow corner, and the divider adds one more from the root gate.
+# Clock wires get a buffer every 40 um, while the PLL output still counts as
+# a driver.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 40
+
+# PLL clock output back to its declared use
+$::pll_clock_pin setSigType CLOCK
 
 # =============================================================================
 # Scan enable
@@ -253,6 +223,10 @@ proc pin_figures { pins } {
 }
 
 proc figure_line { report name pins } {
+  if { [llength $pins] == 0 } {
+    puts $report [format "%-26s none" $name]
+    return
+  }
   lassign [pin_figures $pins] slow_low slow_high fast_low fast_high slew
   puts $report [format "%-26s slow %7.1f to %7.1f  fast %7.1f to %7.1f  slew %6.1f" \
     $name $slow_low $slow_high $fast_low $fast_high $slew]
@@ -273,7 +247,7 @@ set clock_registers [register_clock_pins clk]
 set axi_registers   [register_clock_pins aclk]
 set lane_pins [get_pins u_lane?/clk]
 set sram_pins [get_pins {*u_ram/clk}]
-set tree_pins [get_pins -of_objects [get_cells {clkbuf* held_clock_buffer* lane_clock_buffer*}]]
+set tree_pins [get_pins -of_objects [get_cells {clkbuf* delaybuf* held_clock_buffer*}]]
 
 set report [open $::env(REPORTS_DIR)/4_clock_figures.rpt w]
 puts $report "arrival in ps, slew in ps at the slow corner"
