@@ -221,5 +221,15 @@ ci:
 # Back end of the top: clock tree, routing, GDS
 -include flow/wme_top/backend.mk
 
-# Layout targets that the sign-off command does not judge
+# Layout targets that the sign-off command does not judge, and flat timing
 include scripts/signoff.mk
+include scripts/flat_timing.mk
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# Both levels to GDS, then the sign-off command, the scan and four-state
+# simulations, flat timing and the layout checks
+.PHONY: signoff
+signoff: lane-views top-final
+	VARIANT=$(VARIANT) SIGNOFF_THREADS=$(NUM_CORES) scripts/signoff.sh

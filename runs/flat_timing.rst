@@ -1,0 +1,166 @@
+.. ---------------------------------------------------------------------------
+.. flat_timing.rst
+.. Flat timing of the top with its four lanes
+.. ---------------------------------------------------------------------------
+
+===========
+Flat timing
+===========
+
+1 Method
+========
+
+Sign-off times the top with the lane's Liberty view, so the top's slack
+leaves out every path inside a lane and rests on the view's model of the
+lane's ports. The flat run times both levels together. It reads the top's
+final netlist and the lane's final netlist, which OpenSTA binds under each of
+the four lane instances, so every lane register, clock buffer and bank is
+timed in place, behind the top's clock tree.
+
+Each session covers one mode and one corner, since a session with several
+corners mixes their clock latencies. It reads the following inputs.
+
+==================  ==========================================================
+Input               Source
+==================  ==========================================================
+Liberty             ASAP7 LVT, RVT and SLVT cells (NLDM) of the corner, the two
+                    SRAM views (typical only), the PLL view of the corner
+Netlists            ``6_final.v`` of the top and of the lane
+Parasitics          one SPEF a level, extracted from its ``6_final.odb``, the
+                    lane's read once under each lane instance
+Constraints         the top's SDC of the mode, read with the tree built
+==================  ==========================================================
+
+The parasitics come from OpenROAD's ``extract_parasitics`` with the kit's
+extraction rules and the via resistances stored in each database. The rules
+hold one corner, so one SPEF a level serves both the slow and the fast
+corner. For the routed lane this extraction equals the flow's
+``6_final.spef`` except for the date line. The SDC sets the derates (5% on
+cells and nets, 10% on the SRAMs), and every clock is propagated.
+
+The run is ``make flat-timing`` with ``LANE_RESULTS`` and ``TOP_RESULTS``
+(default: the base variant of each level), once ``scripts/flat_timing.mk``
+is included in the Makefile. It extracts both levels into
+``build/flat_timing/TOP-LANE/``, where TOP and LANE are the names of the two
+results folders, and runs ``scripts/flat_timing.sh``. That script runs
+``scripts/flat_timing.tcl`` in ``sta`` for func, shift and capture at SS and
+FF, with two threads, or two sessions of one thread each with ``FLAT_JOBS``
+= 2, and writes ``summary.txt``. Each session's folder holds its path
+report (the worst path of each path group, and the worst path across a lane
+boundary for setup and hold), its figures and its annotation report.
+
+A session fails, and the script exits with 1, on any of the following.
+
+* An input file is missing or empty, or the design has other than four lane
+  instances, or a lane instance is bound to a leaf cell.
+* The SDC cannot be read, or one of its objects matches nothing.
+* A driver whose net has a load carries no parasitics.
+* A register has no clock, or a clock gate is held open by its enable.
+* No setup or hold path is found overall, across a lane boundary or into a
+  lane.
+* Setup or hold slack is negative.
+
+Setup and hold are checked at both corners, so the summary gives setup at FF
+as well.
+
+2 Differences from sign-off
+===========================
+
+The flat run departs from the sign-off timing in three points, each a
+consequence of timing the netlists in OpenSTA rather than the layout.
+
+The port budgets count from the mean clock arrival at the registers. In the
+flat run that mean includes the lane registers, which sign-off of the top
+does not see, so the reference register of each port budget can differ.
+
+The Verilog reader keeps the backslash before a bracket in an escaped name,
+which the flow's database drops. The functional SDC names the last lock
+synchronizer stage by the pattern ``u_clock_reset.u_lock_sync.stages?6?*``,
+whose ``?`` matches a bracket in the database but not the two characters
+here. A cell pattern with a ``?`` that finds nothing is therefore tried once
+more with each ``?`` standing for an optional backslash and one character,
+and the session lists it as a note. The pattern
+``u_clock_reset.u_lock_sync.stages*[6*`` matches the same two cells in both
+tools and would make this step unnecessary.
+
+OpenSTA passes no rising edge through a clock gate whose test enable or
+enable is held at 1. In shift every clock gate has its test enable held at
+1, and in both scan modes the root gate has, which left all lane registers
+untimed in those modes. The session sets the test enable of each such gate
+to 0 at the gate's own pin, which leaves the enable undecided, so both edges
+pass with the gate's delay. A gate held open by its enable fails the session.
+
+3 Development run on the placed top
+===================================
+
+The routed top was not available when the scripts were written. They were
+run on the routed lane (variant ``backend``) and the placed top (variant
+``base``). An OpenROAD session wrote the top's netlist from ``3_place.odb``
+and its parasitics with ``estimate_parasitics -placement``, and the lane's
+SPEF came from the extraction step::
+
+  FLAT_JOBS=2 LANE_RESULTS=build/wme_lane/results/asap7/wme_lane/backend \
+    TOP_NETLIST=PLACED_TOP.v TOP_SPEF=PLACED_TOP.spef \
+    LANE_SPEF=LANE.spef scripts/flat_timing.sh
+
+The placed top has no clock tree, so its root gate drives all four lanes and
+every top register on one net, and its slack is no timing result. The run
+shows the checks at work.
+
+The six sessions took 22.6 minutes, two at a time with one thread each,
+and about 3.3 GB each (measured on single sessions). Every session failed, as listed in the following table
+(slack in ps).
+
+=======  ======  =========  =========  ============  ==========  ===========================
+Mode     Corner  Setup WNS  Hold WNS   Cross setup   Cross hold  Gates opened, names retried
+=======  ======  =========  =========  ============  ==========  ===========================
+func     SS      -5,817.1   -7,312.9   -5,327.5      -4,480.8    0, 1
+func     FF      -4,129.9   -4,626.2   -4,129.9      -4,626.2    0, 1
+shift    SS      -5,129.7   -10,610.6  +3,623.7      -10,610.6   175, 0
+shift    FF      +393.7     -6,085.8   +4,803.4      -6,008.7    175, 0
+capture  SS      -5,011.3   -10,517.2  +3,605.8      -10,517.2   1, 0
+capture  FF      +446.6     -6,042.2   +4,803.4      -5,965.7    1, 0
+=======  ======  =========  =========  ============  ==========  ===========================
+
+The slack follows from the missing tree (a 5.2 ns delay through the root
+gate into a 1,076 fF net), not from the logic. The worst setup path across a
+boundary runs from a lane's ``u_accumulator.carry_out`` register through its
+output buffer to ``u_carry_network.u_east.column_sum`` at the top, and the
+worst hold path ends at a lane's ``rst_n_q`` register. The boundary net of
+that setup path carries the top's wire (19.2 fF and 34.7 ps), so the top's
+SPEF and the lanes' SPEF join at the lane pins.
+
+Of 917 drivers without parasitics, 916 have no load (the lane clock trees'
+dummy loads, the unused bank read bits and unconnected top scan inputs) and
+passed. The PLL output failed, since the placement estimate leaves the
+unbuilt clock net out. Before the two workarounds of section 2, the
+functional sessions failed on the unmatched lock synchronizer pattern, and
+the scan sessions found no path into or out of a lane.
+
+4 Failure on a bad input
+========================
+
+A session given a lane SPEF that does not exist stopped after reading
+Liberty and the netlists, and exited with 1::
+
+  flat_timing: FAIL FLAT_LANE_SPEF: .../wme_lane.spef is missing or empty
+
+The development run above failed every session on negative slack and on
+the PLL clock net, which the placement estimate leaves without parasitics.
+
+5 Routed top
+============
+
+The routed top of variant ``backend`` had not reached routing when this
+record was written (its clock tree stage was running), so no flat figure of
+the routed design exists yet, and neither the lane's nor the top's sign-off
+reports hold timing figures to compare against. The lane's own sign-off
+slack (Lane clock tree, routing and sign-off, section 6) was +18.1 ps setup
+and +26.6 ps hold at SS and +7.4 ps hold at FF in func. The flat run's lane
+columns (worst path that ends inside a lane) are the figures to set against
+these, and the run is made with::
+
+  make flat-timing LANE_RESULTS=build/wme_lane/results/asap7/wme_lane/backend \
+                   TOP_RESULTS=build/wme_top/results/asap7/wme_top/backend
+
+Its extraction of the routed lane has been run through the fragment (10 s).

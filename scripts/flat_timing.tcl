@@ -1,0 +1,323 @@
+# -----------------------------------------------------------------------------
+# flat_timing.tcl
+# Flat timing of the top with its four lanes
+# -----------------------------------------------------------------------------
+
+proc fail {message} {
+  puts "flat_timing: FAIL $message"
+  exit 1
+}
+
+proc input_file {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+  set path $::env($name)
+  if {![file isfile $path] || [file size $path] == 0} {
+    fail "$name: $path is missing or empty"
+  }
+  return $path
+}
+
+set root   [file normalize [file dirname [info script]]/..]
+set step   $::env(FLAT_STEP)
+set kit    $::env(FLOW_HOME)/platforms/asap7
+set output $::env(FLAT_OUT)
+file mkdir [file dirname $output]
+
+# =============================================================================
+# Extraction
+# =============================================================================
+# FLAT_STEP extract, in openroad. The kit has one set of extraction rules,
+# so one SPEF of a level serves both corners. The via resistances come from
+# the database, where the flow's layer settings left them.
+if {$step eq "extract"} {
+  set_thread_count 2
+  read_db [input_file FLAT_ODB]
+
+  set tech [ord::get_db_tech]
+  foreach via {V1 V2 V3 V4 V5 V6 V7} {
+    if {[[$tech findLayer $via] getResistance] <= 0} {
+      fail "$via has no resistance in the database"
+    }
+  }
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $output.part
+  file rename -force $output.part $output
+  exit 0
+}
+
+if {$step ne "time"} {
+  fail "FLAT_STEP is $step, not extract or time"
+}
+
+# =============================================================================
+# Design
+# =============================================================================
+# FLAT_STEP time, in sta
+set corner $::env(FLAT_CORNER)
+set mode   $::env(FLAT_MODE)
+sta::set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
+
+# Liberty of one corner
+# The kit's output-pin timing groups are known and harmless.
+suppress_msg 1212
+set libraries $kit/lib/NLDM
+switch $corner {
+  SS      { set pll $root/views/wme_pll_ss.lib }
+  FF      { set pll $root/views/wme_pll_ff.lib }
+  default { fail "corner $corner is not SS or FF" }
+}
+foreach group {AO INVBUF OA SIMPLE} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty [lindex [glob $libraries/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz \
+                                $libraries/asap7sc7p5t_${group}_${vt}_${corner}_nldm_220122.lib.gz] 0]
+  }
+}
+foreach vt {LVT RVT SLVT} {
+  read_liberty $libraries/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $libraries/fakeram_256x64.lib
+read_liberty $libraries/fakeram_256x128.lib
+read_liberty $pll
+
+# Lane netlist under every lane instance
+read_verilog [input_file FLAT_LANE_NETLIST]
+read_verilog [input_file FLAT_TOP_NETLIST]
+link_design -no_black_boxes wme_top
+
+set lanes {}
+foreach cell [get_cells -filter "ref_name == wme_lane" *] {
+  lappend lanes [get_full_name $cell]
+}
+if {[llength $lanes] != 4} {
+  fail "found [llength $lanes] lane instances, not 4"
+}
+foreach lane $lanes {
+  if {![get_property [get_cells $lane] is_hierarchical]} {
+    fail "$lane is bound to a leaf cell, not to the lane netlist"
+  }
+}
+
+# Parasitics
+read_spef [input_file FLAT_TOP_SPEF]
+set lane_spef [input_file FLAT_LANE_SPEF]
+foreach lane $lanes {
+  read_spef -path $lane $lane_spef
+}
+
+# Escaped names
+# The Verilog reader keeps the backslash before a bracket in an escaped
+# name, which a flow session's database drops, so a ? that stands for a
+# bracket in the constraints finds nothing here. Such a cell pattern is tried
+# once more with each ? as an optional backslash and one character, and
+# listed.
+set escaped {}
+rename ::get_cells ::flat_get_cells
+proc ::get_cells {args} {
+  set pattern [lindex $args end]
+  set command [linsert $args 0 flat_get_cells -quiet]
+  set cells [eval $command]
+  if {[llength $cells]} {
+    return $cells
+  }
+  if {[string first ? $pattern] < 0} {
+    set command [linsert $args 0 flat_get_cells]
+    return [eval $command]
+  }
+  regsub -all {[]\\.[$^()+{}|]} $pattern {\\&} expression
+  set expression "^[string map {? {\\?.} * .*} $expression]\$"
+  set command [concat flat_get_cells -quiet [lrange $args 0 end-1] -regexp [list $expression]]
+  set cells [eval $command]
+  if {[llength $cells]} {
+    lappend ::escaped $pattern
+    return $cells
+  }
+  set command [linsert $args 0 flat_get_cells]
+  return [eval $command]
+}
+
+# Constraints with the built tree
+# An object that the constraints name and the flat netlist lacks drops its
+# exception silently, so every such warning fails the run.
+set ::clock_tree_built 1
+set sdc [input_file FLAT_SDC]
+sta::redirect_string_begin
+set sdc_failed [catch {read_sdc $sdc} sdc_error]
+set sdc_messages [sta::redirect_string_end]
+rename ::get_cells {}
+rename ::flat_get_cells ::get_cells
+foreach pattern $escaped {
+  puts "flat_timing: note: cell pattern $pattern matched with escaped brackets"
+}
+if {$sdc_failed} {
+  puts -nonewline $sdc_messages
+  fail "$sdc: $sdc_error"
+}
+puts -nonewline $sdc_messages
+set_propagated_clock [all_clocks]
+
+set unmatched [regexp -all -inline -line {^Warning (?:349|471):.*$} $sdc_messages]
+
+# =============================================================================
+# Annotation
+# =============================================================================
+# A driver without parasitics fails unless its net has no load, such as the
+# clock tree's dummy loads and the unused SRAM read bits.
+report_parasitic_annotation -report_unannotated > $output.annotation
+set channel [open $output.annotation]
+set lines [split [string trim [read $channel]] "\n"]
+close $channel
+set headers 0
+set unannotated {}
+foreach line $lines {
+  set name [string trim $line]
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $name]} {
+    incr headers
+    continue
+  }
+  if {[set pin [get_pins -quiet $name]] ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    fail "annotation report unreadable at: $line"
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![get_property $load is_hierarchical]} {
+      lappend unannotated $name
+      break
+    }
+  }
+}
+if {$headers != 2} {
+  fail "annotation report unreadable: [lindex $lines 0]"
+}
+
+# =============================================================================
+# Clock gates held open
+# =============================================================================
+# OpenSTA passes no rising edge through an integrated clock gate whose enable
+# or test enable is held at 1, so the registers behind it would be untimed.
+# A test enable held at 1 is set to 0 at the gate's own pin, which leaves the
+# enable undecided, so both edges pass with the gate's own delay. A gate held
+# by its enable stays a failure.
+set opened    {}
+set held_open {}
+foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
+  set name [get_full_name $gate]
+  if {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "1"} {
+    lappend held_open $name
+  } elseif {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"} {
+    lappend opened $name/SE
+  }
+}
+if {[llength $opened]} {
+  suppress_msg 1521
+  set_case_analysis 0 [get_pins $opened]
+  puts "flat_timing: note: test enable set to 0 at [llength $opened] clock gates held open by it"
+}
+
+# Every register clocked
+sta::redirect_string_begin
+check_setup -no_clock
+set unclocked [regexp -inline {There (?:are|is) \d+ unclocked[^\n]*} [sta::redirect_string_end]]
+
+# =============================================================================
+# Slack
+# =============================================================================
+set figures [dict create mode $mode corner $corner]
+set problems {}
+foreach {check side} {setup max hold min} {
+  set worst [sta::worst_slack -$side]
+  if {![string is double -strict $worst] || abs($worst) >= 1e29} {
+    fail "no constrained $check path"
+  }
+  dict set figures ${check}_wns [format %.1f $worst]
+  dict set figures ${check}_tns [format %.1f [sta::total_negative_slack -$side]]
+}
+
+# =============================================================================
+# Path reports
+# =============================================================================
+set fields {slew capacitance input_pin net}
+report_checks -path_delay max -format full_clock_expanded -fields $fields -digits 1 > $output.rpt
+report_checks -path_delay min -format full_clock_expanded -fields $fields -digits 1 >> $output.rpt
+
+# Worst path overall, through any lane pin and into a lane
+# A search frees the paths of the one before, so each is read and reported
+# at once.
+proc worst_path {side args} {
+  set worst ""
+  foreach path_end [find_timing_paths {*}$args -path_delay $side -group_path_count 1 \
+                      -endpoint_path_count 1] {
+    if {$worst eq "" || [$path_end slack] < [$worst slack]} {
+      set worst $path_end
+    }
+  }
+  return $worst
+}
+
+set boundary   [get_pins -of_objects [get_cells $lanes]]
+set lane_cells [get_cells [lmap lane $lanes {string cat $lane /*}]]
+foreach {check side} {setup max hold min} {
+  foreach {scope filter} [list all {} cross [list -through $boundary] lane [list -to $lane_cells]] {
+    set worst [worst_path $side {*}$filter]
+    if {$worst eq ""} {
+      dict set figures ${check}_${scope} none
+      lappend problems "no $check path found for $scope"
+      continue
+    }
+    dict set figures ${check}_${scope}      [format %.1f [sta::time_sta_ui [$worst slack]]]
+    dict set figures ${check}_${scope}_from [get_full_name [[[$worst path] start_path] pin]]
+    dict set figures ${check}_${scope}_to   [get_full_name [$worst pin]]
+    if {$scope eq "cross"} {
+      sta::redirect_file_append_begin $output.rpt
+      sta::report_line "Worst $check path across a lane boundary\n"
+      sta::report_path_end $worst
+      sta::redirect_file_end
+    }
+  }
+}
+
+# =============================================================================
+# Verdict
+# =============================================================================
+foreach line $unmatched {
+  lappend problems "constraint matches nothing in the flat netlist: $line"
+}
+if {[llength $held_open]} {
+  lappend problems "[llength $held_open] clock gates held open by their enable, first [lindex $held_open 0]"
+}
+if {[llength $unclocked]} {
+  lappend problems [lindex $unclocked 0]
+}
+if {[llength $unannotated]} {
+  lappend problems "[llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
+}
+foreach check {setup hold} {
+  if {[dict get $figures ${check}_wns] < 0} {
+    lappend problems "$check WNS [dict get $figures ${check}_wns] ps"
+  }
+}
+dict set figures escaped  [join $escaped " "]
+dict set figures opened   [llength $opened]
+dict set figures problems [join $problems "; "]
+dict set figures verdict [expr {[llength $problems] ? "FAIL" : "PASS"}]
+
+set channel [open $output.summary w]
+dict for {key value} $figures {
+  puts $channel "$key\t$value"
+}
+close $channel
+
+foreach problem $problems {
+  puts "flat_timing: $problem"
+}
+puts "flat_timing: $mode $corner [dict get $figures verdict]"
+exit [expr {[llength $problems] ? 1 : 0}]
