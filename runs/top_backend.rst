@@ -278,3 +278,253 @@ stage with timing repair was run in this attempt.
   buffers on the few paths from the synchronizer.
 * The central channel still carries about 800 west-east nets at its busiest
   cut against 570 usable tracks, so the detailed route was not started.
+
+8 Clock tree and global route as flow stages
+============================================
+
+The clock tree stage of the backend variant was started ten times with
+eight threads on the placed database of section 3. Two starts were stopped
+at once for a script error, and four runs reached the end of the stage. The
+first three ran through make::
+
+  make top-cts VARIANT=backend NUM_CORES=8 -o lane-views
+
+The Makefile in the work tree then began to take the lane views from the
+lane's ECO variant, which had no views yet. The later runs and the global
+route stage were therefore run as the backend targets run them, through
+``$(TOP_BACKEND)`` with the targets ``do-4_1_cts do-4_cts`` and
+``do-5_1_grt``, and with ``LANE_VIEWS`` set to the routed lane of the backend
+variant, whose views are those of section 2.
+
+Every figure rests on placement parasitics and the typical-only SRAM model,
+so all of them are estimates. Arrivals and slews are at the slow corner
+unless marked.
+
+8.1 Clock tree stage with the settings of section 7
+---------------------------------------------------
+
+The first run built the tree of section 7.3 (registers 372.3 to 844.8 ps,
+setup -428.3 ps, hold -506.2 ps before repair). Hold repair found 3,929
+endpoints and stopped at the buffer limit (``RSZ-0060``) after 5,896
+buffers, with hold still at -280.6 ps, so the stage failed. The paths and
+arrivals of its tree gave four causes.
+
+* The seven lock-synchronizer stages sit on the root tree ahead of the root
+  gate at 372 ps, 270 ps before the registers that they reset. The path to
+  ``u_clock_reset.axi_reset_n`` missed hold by 506 ps.
+* 1,290 of the hold endpoints ran from egress registers to egress registers
+  (worst -188.6 ps). The egress channel registers and the east carry
+  registers sit on free leaves at 565 to 630 ps, while the egress clock
+  gates hang on leaves at about 530 ps, so the buffer entries behind them
+  land at 700 to 740 ps. A tail of east-strip registers reaches 845 ps
+  on leaves of 30 to 40 um along the strip, where the wire buffers of
+  ``repair_clock_nets`` sit part-way down the leaf.
+* Hold between ``clk`` and ``aclk`` (``u_core_regs`` to ``u_axi_slave``,
+  worst -317.1 ps) is mostly an effect of the two corners in one session. The
+  fast-corner path of ``aclk`` carries the slow delays up to the divider
+  register (497 ps at its clock pin against 230 ps at the fast corner), so
+  ``aclk`` reads about 350 ps late there.
+* The setup misses run from ``out_ready`` to the enables of the egress clock
+  gates (worst -416.7 ps). The port delay counts from the reference register
+  at 682.5 ps, the gates are clocked at 533 ps, and the enable logic takes
+  630 ps, through the north end of the middle channel (186, 151 um) and back
+  to the gates in the central channel (254 to 266, 76 to 81 um). With the
+  gates clocked at the registers' arrival the path would still miss by about
+  270 ps.
+
+8.2 Fixes in the clock tree stage
+---------------------------------
+
+``clock_repair.tcl`` now does the following after the tree is built, with
+the constraints read again.
+
+* The lock synchronizer's clock pins are joined on one leaf net and get a
+  chain of BUFx2 cells until they reach the latest ``aclk`` register
+  arrival, since ``axi_reset_n`` sits on the ``aclk`` tree (24 cells, 372.5
+  to 828.1 ps). With the chain ending 20 ps after the ``clk`` mean, hold at
+  ``axi_reset_n`` missed by 49.6 ps in a session with the fast corner alone.
+  In a session with the slow corner alone, the root gate enable keeps
+  132.7 ps of setup slack, ``in_ready`` 87.1 ps and the divider 504.4 ps.
+* The registers of every leaf whose latest register arrives more than 30 ps
+  before the median get one BUFx12 a round between the leaf and their clock
+  pins (``insert_buffer -load_pins``), until they are within 30 ps (215
+  buffers, target 673.5 ps). The clock gates and the ``aclk`` divider stay on
+  their leaves. A first form that buffered whole leaves also delayed the
+  divider, which took ``aclk`` to 988 ps, and was stopped.
+* Hold between ``clk`` and ``aclk`` is left out of the repair and the
+  exceptions are removed afterwards, so that the written constraints are the
+  project's. These paths are to be judged one corner at a time.
+* The stage appends its slack after repair and the hold buffer count to
+  ``4_clock_figures.rpt``.
+
+A step that moved leaf buffers back to the centre of their registers and
+held them there during legalization (82 buffers) was tried and taken out
+again, since the latest egress arrival did not fall (844.8 to 857.8 ps).
+
+The runs that reached the end of the stage are listed in the following
+table.
+
+===  ====================================================  ============  ============
+Run  Change                                                Hold buffers  Hold left
+                                                                         (ps)
+===  ====================================================  ============  ============
+A    lock chain to 20 ps before the mean, early leaves,    5,498         -214.7
+     leaf buffers moved
+B    as A, hold between ``clk`` and ``aclk`` left out      4,984         -329.5
+C    as B without the leaf move, lock chain to 20 ps       4,968         -334.6
+     after the mean
+D    as C, lock chain to the latest ``aclk`` arrival       4,957         -304.1
+===  ====================================================  ============  ============
+
+The hold left is read with both corners loaded, after repair. In runs B to
+D it lies between ``clk`` and ``aclk`` alone.
+
+8.3 Clock tree figures
+----------------------
+
+The figures of run D are listed in the following table (slow corner
+for late arrival and slew, fast corner for early arrival).
+
+=====================================  ==============  ==============
+Figure                                 Slow (ps)       Fast (ps)
+=====================================  ==============  ==============
+``clk`` register arrival               497.2 to 844.8  229.6 to 407.7
+``clk`` registers but the divider      671.8 to 844.8  -
+``clk`` register arrival, median       703.4           -
+``clk`` mean register arrival          659.5           -
+``aclk`` register arrival              811.0 to 821.2  373.8 to 376.5
+Lane ``clk`` pin arrival               506.7 to 543.6  236.5 to 260.0
+Lane register arrival (with views)     686 to 771      -
+SRAM clock pin arrival                 606.1 to 688.1  289.9 to 329.9
+Largest register clock-pin slew        50.5            -
+Largest tree-cell slew                 63.6            -
+``clk_out`` port buffer output         723.6           339.1
+=====================================  ==============  ==============
+
+The register arrivals by unit are listed in the following table, from run
+C, whose tree differs from run D's only in the lock synchronizer chain.
+
+===============================  =========  ===============  ========
+Unit                             Registers  Arrival (ps)     Median
+===============================  =========  ===============  ========
+``u_aligner``                    348        673.8 to 696.6   680.1
+``u_aligner.u_queue``            524        678.9 to 795.6   730.4
+``u_carry_network``              479        673.6 to 697.6   682.9
+``u_carry_network.u_west``       268        673.8 to 695.3   684.9
+``u_carry_network.u_east``       270        673.1 to 696.8   684.9
+``u_core_regs``                  179        674.5 to 738.9   724.7
+``u_egress``                     2,242      671.8 to 844.8   706.2
+``u_sequencer``                  281        678.9 to 747.5   709.2
+``u_sequencer.u_fetch``          343        679.7 to 739.8   727.4
+``u_sequencer.u_scoreboard``     76         672.5 to 696.7   674.1
+Lock synchronizer                7          828.1            828.1
+===============================  =========  ===============  ========
+
+The timing of the stage is listed in the following table.
+
+=============================  ===============  ===============  ===============
+Figure                         First run        Run D,           Run D,
+                               (before repair)  before repair    after repair
+=============================  ===============  ===============  ===============
+Worst setup slack (ps)         -428.3           -442.3           -235.6
+Setup TNS (ps)                 -7,831.8         -9,711.6         -3,509.5
+Worst hold slack (ps)          -506.2           -317.1           -304.1
+Hold TNS (ps)                  -                -                -11,478.8
+Egress to egress hold misses   1,290            902              0
+Hold buffers                   5,896 (stopped)  -                4,957
+Cell area (um2)                -                -                4,224.3
+=============================  ===============  ===============  ===============
+
+After repair every hold miss left is between ``clk`` and ``aclk``, and every
+other path meets hold with the 10 ps margin. Throughout the hold repair the
+worst endpoint was the scan input of an egress register, whose shift paths
+cross leaves. The 20 setup misses left all end at egress clock-gate enables
+fed from ``out_ready``. The cell area grew by 21% from placement (3,488.3
+um2). Of the hold buffers, 2,298 stand in the west strip, 1,042 in the east
+strip, 1,536 in the east half of the central channel and 81 elsewhere.
+
+Run D was timed again with one corner loaded at a time, as sign-off does.
+The slow corner alone gives a worst setup slack of -243.8 ps (TNS
+-3,611.0 ps) and a worst hold slack of -36.8 ps, and the fast corner alone
+a worst hold slack of -6.4 ps. Every hold miss there ends at an
+``s_axi_rdata`` register of the AXI4-Lite slave, launched by ``clk`` from
+``u_core_regs``. ``axi_reset_n`` meets hold by 27.8 ps at the fast corner.
+
+8.4 Global route
+----------------
+
+The global route stage, on the repaired tree of run B, stopped in pin
+access before routing::
+
+  [ERROR DRT-0073] No access point for u_sequencer.u_fetch.u_oplist_ram.u_ram/rd_out[0] (fakeram_256x64).
+
+The operation-list SRAM is turned R90, so its 139 signal pins, 24 nm squares
+on M4 at the macro's west edge, face south. The pin in the error is on an M4
+track and on an M5 track, but M4 runs west to east along the macro's edge,
+inside its obstruction, and a via to M5 needs an M4 enclosure that reaches
+into the obstruction too. The other pins share that geometry, so the SRAM
+has to be turned so that its pins face east or west. The scratch global
+routes of section 7 skipped pin access, so this was not seen before. With
+that SRAM removed in a scratch session, pin access of the rest of run D's
+database ended without an error.
+
+The global router alone was run in scratch sessions with the layer settings
+of ``global_route.tcl``, which now also takes the double spacing rule off the
+163 clock nets that have one. Under overflow the router drops that rule from
+a few nets at a time and starts its congestion iterations again each time,
+and a run with the rule kept was stopped after three such restarts. The
+results are listed in the following table.
+
+=====================================  ========  ========  ========  ========
+Run                                    M2        M4        M6        Total
+=====================================  ========  ========  ========  ========
+Tree of 8.1, 3 iterations              8,165     9,508     49,308    67,067
+Run B, 10 iterations                   6,558     6,458     37,451    50,557
+Tree of 8.1, M8 open, 3 iterations     146       82        534       864
+=====================================  ========  ========  ========  ========
+
+Run B differs from run D in the leaf move and the lock-synchronizer chain.
+Its global route took 5.5 minutes. Its congestion report puts 2,161 of the
+horizontal overflow in 1,150 gcells of the central channel and 10,540 in
+8,850 gcells over the lanes, where the horizontal layers have no capacity,
+and none in the west and east strips. The channel overflow lies mostly
+between 60 and 160 um, under the west lane column (497 at 100 to 120 um).
+
+The overflow over the lanes is west-east wiring that the router pushed out of
+the channel, almost all on M6 (13,065 um2 of M6 route guides over the lanes
+against 1,382 um2 of M2). M2 overflows in the channel itself, which holds
+47,413 um2 of M2 guides, since its cells (carry network, egress, and hold
+buffers in its east half) take M2 for their pins and local wiring. The
+overflowing channel gcells offer a median of 23 horizontal tracks for
+0.57 um of height, about 480 for its 11.88 um, against 795 west-east nets at
+the busiest cut after placement. M2, M4 and M6 give about 737 tracks over
+the channel before rails, straps and the 0.25 adjustment, so no layer
+adjustment, density or blockage in the channel can make room for them.
+
+With M8 open for signals (its straps left in place), the same tree routed
+with 864 overflow after three iterations and 15% of M8 used. The floorplan
+keeps M8 for power, so this run only measures what a west-east layer over
+the lanes would take. Detailed routing was not started.
+
+8.5 Open
+--------
+
+* The operation-list SRAM has to face east or west before any route stage
+  can run.
+* The central channel carries about 800 west-east nets where it offers
+  about 480 tracks after the layer adjustment. M8 over the lane cluster
+  would give the tracks. Otherwise the channel needs fewer nets (carry
+  network, sequencer broadcast) together with an M6 corridor in the lanes.
+* ``out_ready`` reaches the egress clock-gate enables through 630 ps of
+  logic. It needs a register next to its pin, as the data ports have, and
+  the egress a skid entry to absorb the extra cycle.
+* Hold from ``u_core_regs`` to ``s_axi_rdata``, which the repair leaves
+  out, misses by up to 36.8 ps at the slow corner alone. The ``aclk``
+  registers land about 110 ps after the ``clk`` median, so either ``aclk``
+  comes earlier or these paths are repaired one corner at a time.
+* The egress tail (up to 845 ps) and the 4,957 hold buffers remain. Clock
+  gates on their own leaves, or cloned per region, would shorten the gated
+  branches.
+* The ``clk_out`` and ``aclk_out`` port buffers show 158 ps of slew at
+  their outputs, and the largest tree-cell slew (63.6 ps, above the 60 ps
+  clock slew limit) is still at the ``aclk`` test multiplexer's output.

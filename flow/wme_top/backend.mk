@@ -26,8 +26,11 @@ TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
 
 # --- Routing -------------------------------------------------------------------
 # ASAP7 has no antenna rules, so no repair runs. The global router sees M8
-# with no capacity, so that it keeps M7 open over the lanes.
-TOP_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=10 \
+# with no capacity, so that it keeps M7 open over the lanes. Ten rounds of
+# congestion repair in place of the stock thirty bound the stage's time while
+# the central channel overflows.
+TOP_ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -verbose' \
+                      SETUP_SLACK_MARGIN=10 \
                       HOLD_SLACK_MARGIN=10 \
                       SKIP_ANTENNA_REPAIR=1 \
                       SKIP_ANTENNA_REPAIR_POST_DRT=1 \

@@ -12,6 +12,17 @@ proc is_register { inst } {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
+# Flip-flop clock pins of a clock, without the lanes and the SRAMs
+proc register_clock_pins { clock } {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if { [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
 # Nets of an ungated tree below the root, reached through tree buffers alone.
 # Returns the leaves, which clock registers only, and the inner nets that
 # clock registers beside tree buffers. A root that clocks registers with no
@@ -204,6 +215,122 @@ source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
 # =============================================================================
+# Lock synchronizer
+# =============================================================================
+# The lock synchronizer runs on the ungated root clock ahead of the root
+# gate, about 270 ps before the registers that its stages reset, which broke
+# hold by 500 ps at axi_reset_n. Its clock pins get a chain of buffers that
+# brings them to the latest aclk register arrival, since axi_reset_n sits on
+# the aclk tree, which lands about 110 ps after the clk registers. With the
+# chain ending 20 ps after the clk mean, axi_reset_n still missed hold by
+# 50 ps in a session with the fast corner alone. The root gate enable keeps
+# 130 ps of setup slack.
+proc lock_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if { [string match u_clock_reset.u_lock_sync.* [get_full_name $pin]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc latest_arrival { pins } {
+  return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+}
+
+set lock_pins [lock_clock_pins]
+if { [llength $lock_pins] != 7 } {
+  error "expected 7 lock synchronizer clock pins, found [llength $lock_pins]"
+}
+set lock_target [latest_arrival [register_clock_pins aclk]]
+set lock_before [latest_arrival $lock_pins]
+
+# The stages sit on more than one leaf of the root tree. They are joined on
+# one, so that the chain serves all seven.
+set lock_net [[sta::sta_to_db_pin [lindex $lock_pins 0]] getNet]
+foreach pin $lock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [$iterm getNet] != $lock_net } {
+    $iterm disconnect
+    $iterm connect $lock_net
+  }
+}
+estimate_parasitics -placement
+lassign [sink_centre $lock_net] lock_x lock_y
+set lock_buffers 0
+while { [latest_arrival $lock_pins] < $lock_target && $lock_buffers < 32 } {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $lock_pins \
+    -location [list [ord::dbu_to_microns $lock_x] [ord::dbu_to_microns $lock_y]] \
+    -buffer_name lock_clock_delay_$lock_buffers -net_name lock_clock
+  estimate_parasitics -placement
+  incr lock_buffers
+}
+set lock_after [latest_arrival $lock_pins]
+puts [format "Clock tree: lock synchronizer from %.1f to %.1f ps with %d buffers" \
+  $lock_before $lock_after $lock_buffers]
+
+# =============================================================================
+# Early leaves
+# =============================================================================
+# The tree builder hangs the clock gates on leaves beside registers, and the
+# gated branches then land 100 to 150 ps after the free registers around
+# them (egress buffer entries at 700 to 740 ps, the egress channel and east
+# carry registers at 565 to 630 ps), which broke hold on 1,300 egress
+# endpoints. The registers of every leaf that arrive more than 30 ps before
+# the median register arrival get one buffer a round between the leaf and
+# their clock pins, until they are within 30 ps. The clock gates and the aclk
+# divider stay on their leaves.
+proc early_leaf_pins { block divider target } {
+  set found {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { [$net getSigType] != "CLOCK" || $driver == "NULL" || $driver == "" } {
+      continue
+    }
+    if { ![is_tree_cell [$driver getInst]] } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [is_register $inst] && [$inst getName] != $divider } {
+        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if { [llength $pins] > 0 && [latest_arrival $pins] < $target } {
+      lappend found [list $net $pins]
+    }
+  }
+  return $found
+}
+
+set arrivals [lsort -real [lmap pin [register_clock_pins clk] { get_property $pin arrival_max_rise }]]
+set skew_target [expr { [lindex $arrivals [expr { [llength $arrivals] / 2 }]] - 30 }]
+set skew_buffers 0
+for { set round 0 } { $round < 8 } { incr round } {
+  set early [early_leaf_pins $block $divider_name $skew_target]
+  if { [llength $early] == 0 } {
+    break
+  }
+  foreach entry $early {
+    lassign $entry net pins
+    lassign [sink_centre $net] x y
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name skew_buffer -net_name skew_clock
+    incr skew_buffers
+  }
+  estimate_parasitics -placement
+}
+puts [format "Clock tree: %d buffers on early leaves, target %.1f ps" $skew_buffers $skew_target]
+
+# Port delays again, from the mean with the lock synchronizer and the early
+# leaves moved
+source $::env(TOP_SDC_FILE)
+estimate_parasitics -placement
+
+# =============================================================================
 # Figures
 # =============================================================================
 # A pin property gives the worst over both corners, which is the slow corner
@@ -232,17 +359,6 @@ proc figure_line { report name pins } {
     $name $slow_low $slow_high $fast_low $fast_high $slew]
 }
 
-# Flip-flop clock pins of a clock, without the lanes and the SRAMs
-proc register_clock_pins { clock } {
-  set pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if { [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] } {
-      lappend pins $pin
-    }
-  }
-  return $pins
-}
-
 set clock_registers [register_clock_pins clk]
 set axi_registers   [register_clock_pins aclk]
 set lane_pins [get_pins u_lane?/clk]
@@ -266,6 +382,8 @@ puts $report [format "setup_worst_slack_ps      %7.1f" [sta::worst_slack -max]]
 puts $report [format "setup_tns_ps              %7.1f" [sta::total_negative_slack -max]]
 puts $report [format "hold_worst_slack_ps       %7.1f" [sta::worst_slack -min]]
 puts $report "registers_moved_to_leaves  $moved_registers"
+puts $report [format "lock_sync_arrival_ps      %7.1f to %7.1f with %d buffers" $lock_before $lock_after $lock_buffers]
+puts $report [format "early_leaf_buffers        %d to %.1f ps" $skew_buffers $skew_target]
 puts $report "held clock pins"
 foreach line $held_report {
   puts $report "  $line"
@@ -276,7 +394,25 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # =============================================================================
 # Timing repair
 # =============================================================================
+# With both corners loaded, aclk takes the slow corner's latency up to the
+# divider at the fast corner too and arrives about 350 ps late there, so
+# hold between clk and aclk reads as much short. Those paths are left out of
+# hold repair here and are to be judged one corner at a time.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
+set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
+set buffers_before [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
 repair_timing_helper
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks aclk]
+unset_path_exceptions -hold -from [get_clocks aclk] -to [get_clocks clk]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/4_clock_figures.rpt a]
+puts $report "after repair"
+puts $report [format "setup_worst_slack_ps      %7.1f" [sta::worst_slack -max]]
+puts $report [format "setup_tns_ps              %7.1f" [sta::total_negative_slack -max]]
+puts $report [format "hold_worst_slack_ps       %7.1f" [sta::worst_slack -min]]
+puts $report [format "hold_tns_ps               %7.1f" [sta::total_negative_slack -min]]
+puts $report "hold_buffers              [expr { [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]] - $buffers_before }]"
+close $report
