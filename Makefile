@@ -18,7 +18,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
-.PHONY: all lane-synth lane-check lane-floorplan lane-place lane-views lane-eco clean-lane \
+.PHONY: all lane-synth lane-check lane-floorplan lane-place lane-views clean-lane \
         top-synth top-check top-floorplan top-place top-eco clean-top
 
 all: lane-place top-place
@@ -124,10 +124,6 @@ lane-place: lane-floorplan
 	  $(LANE) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	              RUN_LOG_NAME_STEM=3_6_check_floorplan)
 
-# ECO round on the routed database, once routing is part of the flow
-lane-eco:
-	$(LANE) run RUN_SCRIPT=$(ROOT)/flow/wme_lane/eco.tcl RUN_LOG_NAME_STEM=7_eco
-
 clean-lane:
 	rm -rf $(BUILD)/wme_lane/*/asap7/wme_lane/$(VARIANT) $(call stamps,wme_lane)
 
@@ -139,16 +135,17 @@ clean-lane:
 # clock port. The lane's back end is read here, ahead of the views' hash.
 include flow/wme_lane/backend.mk
 
-LANE_VIEWS     := $(call results,wme_lane)
+# The views come from the lane after its ECO round.
+LANE_VIEWS     := $(ECO_RESULTS)
 LANE_VIEWS_SDC := constraints/wme_lane_views.sdc
-LANE_VIEWS_HASH := $(call stage_hash,$(LANE_FINAL_HASH),\
+LANE_VIEWS_HASH := $(call stage_hash,$(LANE_ECO_FINAL_HASH),\
                      scripts/write_views.tcl $(LANE_VIEWS_SDC))
 
-lane_view = $(LANE) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl \
+lane_view = $(LANE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl \
               RUN_LOG_NAME_STEM=5_views_$(1) VIEW_CORNER=$(1) \
               VIEW_SDC=$(ROOT)/$(LANE_VIEWS_SDC)
 
-lane-views: lane-final
+lane-views: lane-eco-final
 	$(call run_stage,$(call stamps,wme_lane)/views,$(LANE_VIEWS_HASH),\
 	  $(call lane_view,slow) VIEW_LEF=1 && \
 	  $(call lane_view,typ) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' && \

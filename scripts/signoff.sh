@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 variant=${VARIANT:-base}
 threads=${SIGNOFF_THREADS:-8}
-lane_results=build/wme_lane/results/asap7/wme_lane/$variant
+lane_results=build/wme_lane/results/asap7/wme_lane/${variant}_eco
 top_results=build/wme_top/results/asap7/wme_top/$variant
 log=build/signoff_logs/$variant
 mkdir -p "$log"
@@ -48,7 +48,8 @@ step fourstate tests/fourstate/run.sh
 
 # --- Timing and layout targets -----------------------------------------------------
 step flat_timing make flat-timing LANE_RESULTS=$PWD/$lane_results TOP_RESULTS=$PWD/$top_results
-step layout_checks make signoff-checks LANE_RESULTS=$PWD/$lane_results TOP_RESULTS=$PWD/$top_results
+step layout_checks make signoff-checks LANE_RESULTS=$PWD/${lane_results%_eco} \
+  LANE_FINAL_ODB=$PWD/$lane_results/6_final.odb TOP_RESULTS=$PWD/$top_results
 
 for name in signoff_lane signoff_top; do
   grep -h "^SIGNOFF" "$log/$name.log"

@@ -6,7 +6,7 @@ include = "signoff/wme_lane.limits.toml"
 design  = "designs/wme_lane.json"
 
 [vars]
-results = "build/wme_lane/results/asap7/wme_lane/base"
+results = "build/wme_lane/results/asap7/wme_lane/base_eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

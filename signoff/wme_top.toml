@@ -7,7 +7,7 @@ design  = "design.json"
 
 [vars]
 results      = "build/wme_top/results/asap7/wme_top/base"
-lane_results = "build/wme_lane/results/asap7/wme_lane/base"
+lane_results = "build/wme_lane/results/asap7/wme_lane/base_eco"
 
 [files]
 synth = "$results/1_2_yosys.v"

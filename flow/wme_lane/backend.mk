@@ -2,7 +2,7 @@
 # backend.mk
 # Clock tree, routing and GDS of wme_lane
 # -----------------------------------------------------------------------------
-.PHONY: lane-cts lane-route lane-final lane-eco-final
+.PHONY: lane-cts lane-route lane-final lane-eco lane-eco-final
 
 # The back-end settings are passed to these targets alone, so the stages up to
 # placement keep their hashes and their results.
@@ -20,9 +20,13 @@ LANE_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
                      HOLD_SLACK_MARGIN=10
 
 # --- Routing -------------------------------------------------------------------
-# ASAP7 has no antenna rules, so no repair runs.
+# ASAP7 has no antenna rules, so no repair runs. The repair after global
+# routing keeps a slew margin, since a net that it left at 300 ps read 339 ps
+# at the slow corner with extracted parasitics.
 LANE_ROUTE_SETTINGS := SETUP_SLACK_MARGIN=10 \
                        HOLD_SLACK_MARGIN=10 \
+                       SLEW_MARGIN=15 \
+                       CAP_MARGIN=10 \
                        SKIP_ANTENNA_REPAIR=1 \
                        SKIP_ANTENNA_REPAIR_POST_DRT=1
 
@@ -66,16 +70,34 @@ lane-final: lane-route
 	  $(LANE_BACKEND) do-gds)
 
 # --- ECO -----------------------------------------------------------------------
-# The ECO round writes 7_eco.odb beside the routed database. Its result is
-# finished in a variant of its own, so the routed database stays as it was.
+# The ECO round reads the routed database before fill and writes 7_eco.odb
+# beside it. Its result is filled and finished in a variant of its own, so
+# the routed database stays as it was.
 ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(BUILD)/wme_lane/results/asap7/wme_lane/$(ECO_VARIANT)
 
-lane-eco-final:
-	test -f $(call results,wme_lane)/7_eco.odb
-	mkdir -p $(ECO_RESULTS)
-	cp $(call results,wme_lane)/1_2_yosys.v $(ECO_RESULTS)/
-	cp $(call results,wme_lane)/7_eco.odb $(ECO_RESULTS)/6_1_fill.odb
-	cp $(call results,wme_lane)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(call results,wme_lane)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(LANE_BACKEND) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+LANE_ECO_HASH       := $(call stage_hash,$(LANE_FINAL_HASH),flow/wme_lane/eco.tcl)
+LANE_ECO_FINAL_HASH := $(call stage_hash,$(LANE_ECO_HASH),flow/wme_lane/backend.mk)
+
+lane-eco: lane-final
+	$(call run_stage,$(call stamps,wme_lane)/eco,$(LANE_ECO_HASH),\
+	  $(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/wme_lane/eco.tcl RUN_LOG_NAME_STEM=7_eco)
+
+# A round that changed no net leaves the finished lane as it was, so its
+# files are copied. The lane finished again from 7_eco.odb lost four M2
+# wires in its GDS, which lvs found, so a changed lane is checked there.
+ECO_REPORT := $(BUILD)/wme_lane/reports/asap7/wme_lane/$(VARIANT)/7_eco.rpt
+FINAL_FILES := 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def
+
+lane-eco-final: lane-eco
+	$(call run_stage,$(call stamps,wme_lane)/eco_final,$(LANE_ECO_FINAL_HASH),\
+	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	  cp $(call results,wme_lane)/1_2_yosys.v $(call results,wme_lane)/3_2_scan_order.txt $(ECO_RESULTS)/ && \
+	  if grep -q '^changed_nets  0$$' $(ECO_REPORT); then \
+	    cp $(addprefix $(call results,wme_lane)/,$(FINAL_FILES)) $(ECO_RESULTS)/; \
+	  else \
+	    cp $(call results,wme_lane)/7_eco.odb $(ECO_RESULTS)/5_route.odb && \
+	    cp $(call results,wme_lane)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+	    $(LANE_BACKEND) FLOW_VARIANT=$(ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	    $(LANE_BACKEND) FLOW_VARIANT=$(ECO_VARIANT) do-gds; \
+	  fi)

@@ -2,8 +2,10 @@
 # eco.tcl
 # ECO round on the routed wme_lane database
 # -----------------------------------------------------------------------------
+# The round starts from the routed database before metal fill, since the
+# router takes fill shapes for obstructions.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -27,10 +29,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The round mends only what the extracted parasitics show as a violation,
+# with no margin, since the flow stages keep theirs. Each change costs a
+# detailed routing pass.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0 -verbose
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -48,7 +54,7 @@ foreach inst $locked {
 }
 
 # Wires of changed nets
-# Every net on a new, moved or resized cell is routed again.
+# Every net on a new, moved or resized cell gets a new route guide.
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -69,13 +75,26 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $changed] nets to route again"
+puts "ECO: [dict size $changed] nets changed"
 global_route -end_incremental
 
-# Routing and filler
+# Detailed routing
+# Routed again on top of the existing wires, the lane started with about
+# 309,000 violations in the router's first iteration. When a net changed,
+# every signal wire is therefore removed and the whole lane is routed again
+# from the global route guides. With no change the wires stay as they are.
+if { [dict size $changed] > 0 } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+}
+
+# Filler
 # Decap cells are left out of the filler, since placed after routing they can
 # break spacing to the signal wires.
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
 filler_placement [lsearch -all -inline -not -glob $::env(FILL_CELLS) DECAP*]
 global_connect
 check_placement
@@ -88,7 +107,7 @@ foreach scene {slow fast} {
 }
 puts $report [format "after   setup %7.1f ps  tns %9.1f ps  hold %7.1f ps" \
   [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
-puts $report "rerouted_nets  [dict size $changed]"
+puts $report "changed_nets  [dict size $changed]"
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
