@@ -198,10 +198,14 @@ R8     open        forwarded clocks constrained; their arrival needs the
                    sign-off timing run on a routed layout
 R9     passes      ``deskew``
 R10    passes      ``carry_limits`` and the model's self-check
-R11    open        scan capture simulation needs stitched chains
+R11    open        the scan-shift and capture simulation passes on the
+                   routed lane and on the placed top with the PLL held in
+                   reset; the routed top is not yet simulated
 R12    open        both levels start at 0.54 in the floorplan report; the
                    final figure needs the routed layouts
 R13    open        the placed top's cut count exceeds the channel's tracks
+                   (about 800 nets against 570), and global routing of the
+                   top still overflows
 R14    open        the routed lane passed its IR drop check in its first
                    sign-off run; the top needs its routed layout
 R15    passes      ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)

@@ -837,17 +837,21 @@ with the registers that feed them.
 The ``aclk`` divider and its test multiplexer sit near the root, and the
 ``aclk`` tree feeds only the AXI4-Lite slave. ``clk_out`` and ``aclk_out``
 are taken from the two trees and routed to their south pins. The clock tree
-figures are listed in the following table.
+figures of the first top clock tree are listed in the following table. They
+come from the clock tree stage with estimated parasitics at the slow corner
+and rest on the typical-only SRAM model, so they are estimates, and the top's
+timing is not met at that stage (run record "Top clock tree and central
+channel"). The lane's own tree has 36.8 ps of register skew.
 
 ====================================================  ==================================
 Figure                                                Value
 ====================================================  ==================================
-Insertion delay to the lane registers (ps)            from the first clock tree run
-Insertion delay to the top registers (ps)             from the first clock tree run
-Skew over the port registers (ps)                     from the first clock tree run
-Skew between the lane ``clk`` pins (ps)               from the first clock tree run
-``aclk`` arrival against ``clk`` at the slave (ps)    from the first clock tree run
-Largest clock slew, slow corner (ps)                  from the first clock tree run
+Insertion delay to the lane registers (ps)            686 to 771
+Insertion delay to the top registers (ps)             672 to 845
+Skew between the lane ``clk`` pins (ps)               36.9
+``aclk`` arrival against ``clk`` at the slave (ps)    about 110 to 120 later
+Largest clock slew at register pins, slow (ps)        50.5
+Largest clock slew at tree cells, slow (ps)           63.6 (``aclk`` test multiplexer)
 ====================================================  ==================================
 
 11 Test
@@ -870,3 +874,33 @@ In test mode both test multiplexers put ``scan_clk`` on the ``clk`` and
 ``aclk`` trees, the root gate is on, the lock term is removed, and the resets
 come straight from their pins. The PLL can then be held in reset. The scan
 outputs are driven low in the RTL until the chains are stitched.
+
+The chains are cut from the flip-flops of each clock domain sorted along a
+Hilbert curve over the core, so each chain covers a compact region and
+changes clock at most once. The top's lock-up latches (DLLx1) sit where chain
+19 passes from ``clk`` to ``aclk`` and at the end of each of the top's
+chains. A lane's chains end on their last flip-flop, since the top passes
+them straight to the ``scan_out`` pins, and a latch there would miss the
+lane's functional output budget. SDFH has only a QN output, so a chain of
+odd length delivers its input inverted. A bit shifted in at ``scan_in``
+appears at ``scan_out`` after as many ``scan_clk`` cycles as the chain has
+flip-flops.
+
+The chain lengths of the first stitched runs are listed in the following
+table.
+
+=====  ==========  ====================  ===================  ========
+Level  Ports       Flip-flops per chain  Lock-up latches      Chains
+=====  ==========  ====================  ===================  ========
+lane   0 to 3      537, 536, 536, 536    none                 4
+top    16 to 19    1,276 to 1,275        5                    4
+=====  ==========  ====================  ===================  ========
+
+12 Design status
+================
+
+The RTL is frozen. From this point an RTL change needs a reason from a
+report, a review finding or a failing test, and is recorded with that
+reason in the run records. The last changes before the freeze were the
+reset sequence of section 7.3 and the assertion on the rise of ``lock_ok``,
+which is judged only while ``LOCK`` is high.

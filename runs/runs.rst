@@ -9,10 +9,10 @@ Run list
 
 The runs that decided something are listed in the following table, oldest
 first. Timing is at the slow corner with 5% derates and 35 ps setup
-uncertainty, with ideal clocks and placement parasitics, and rests on the
-kit's typical-only SRAM model, so every figure is an estimate. Overflow and
-DRC counts need routing, which no run has reached yet. Area is the standard
-cell area after placement.
+uncertainty and rests on the kit's typical-only SRAM model, so every figure
+is an estimate. Placed rows use ideal clocks and placement parasitics, and
+the other stages are described below the table. Area is the standard cell
+area.
 
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 Level  Stage     Change                      WNS (ps)   TNS (ps)  Hold (ps)   Overflow  DRC  Area (um2)  Record
@@ -27,12 +27,27 @@ top    placed    scan stitched, routed lane  -26.1      -341.8    -9.2        57
 top    placed    carry registers fixed       -163.2     -38,230   -17.9       -         -    3,580.4     top_backend.rst
 top    clock     tree without balancing      -401.2     -8,489    -522.7      -         -    -           top_backend.rst
 top    clock     balanced tree (scratch)     -428.3     -7,832    -506.2      -         -    -           top_backend.rst
+top    clock     flow stage, section 7 tree  -428.3     -7,832    -506.2      -         -    -           top_backend.rst
+top    clock     skew buffers, repaired      -235.6     -3,510    -304.1      -         -    4,224.3     top_backend.rst
+top    route     global route (scratch)      -          -         -           50,557    -    -           top_backend.rst
+top    route     M8 open (scratch trial)     -          -         -           864       -    -           top_backend.rst
+lane   routed    scan chains, first run      +26.2      0.0       +1.5        0         0    3,229.8     lane_signoff.rst
+lane   routed    slew margin 15%             +27.3      0.0       +0.9        0         0    3,230.3     lane_signoff.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
 database before the clock tree, and the clock-tree row is timed with the
-propagated tree before repair. The top's back-end rows are described in
-top_backend.rst.
+propagated tree before repair. The row with skew buffers is timed after
+repair, and its hold is that of the paths between ``clk`` and ``aclk``, which
+the repair leaves out. The global route row comes from the global router alone
+on the repaired tree of run B of top_backend.rst, since the route stage stops
+in pin access. The M8 trial ran on the tree of the first flow-stage run before
+repair, with signals on a layer that the floorplan keeps for power. The top's
+back-end rows are described in top_backend.rst.
+
+The routed lane rows come from the sign-off run on extracted parasitics
+(setup at SS, hold at FF), whose figures ``signoff run --record`` writes to
+runs/signoff.csv.
 
 The trial with a wider east strip failed the floorplan check (starting
 utilization 0.492 against 0.54) and was not kept. Hold is repaired only after

@@ -1,0 +1,114 @@
+.. ---------------------------------------------------------------------------
+.. lane_signoff.rst
+.. Lane with scan chains, routed and signed off
+.. ---------------------------------------------------------------------------
+
+========================================
+Lane with scan chains through sign-off
+========================================
+
+1 First run
+===========
+
+The lane was built on the default flow variant with its stitched scan chains
+(runs/scan.rst) and taken to GDS with four threads, then judged by the full
+sign-off run::
+
+  make lane-final NUM_CORES=4
+  signoff run signoff/wme_lane.toml -j 6 --out build/signoff/wme_lane
+
+Hold repair after the clock tree added 1,250 buffers, most of them on the
+scan paths (the worst endpoint was ``u_slots.stored_b[38]`` SI). Detailed
+routing took 71 minutes on four threads and ended with no violation. Every
+check passed but two, as listed in the following table.
+
+============  ========  =====================================================
+Check         Verdict   Figure or cause
+============  ========  =====================================================
+electrical    FAIL      26 pins over the 320 ps slew limit at SS, worst
+                        ``_40821_/B`` at 338.6 ps (7 pins at TT, 20 at FF)
+record        FAIL      runs/signoff.csv had no row for ``wme_lane``
+slack         PASS      setup +26.2 ps, hold +1.5 ps (FF)
+clocks        PASS      clock-pin slew 52.5 ps at TT, port skew 28.7 ps at SS
+ir            PASS      VSS 0.73%, VDD 0.49% (at most 1%)
+gatesim       PASS      24 of 24 runs on the synthesized and final netlists
+drc, lvs      PASS      258 rules run on the GDS
+============  ========  =====================================================
+
+All 26 slew misses are loads of one net, ``net4886``, on which a BUFx6f
+placed by the repair drives 64 AO21 inputs. The repair after global routing
+had taken it as within the limit on its estimated parasitics.
+
+2 ECO round
+===========
+
+The ECO round (``flow/wme_lane/eco.tcl``) reads the routed database with its
+extracted parasitics. On this lane it put one buffer on the slow net and two
+hold buffers, and then ran the detailed router over the existing wires,
+which reported the following in its first iteration.
+
+::
+
+  Completing 40% with 309233 violations.
+
+The count stayed the same when the round started from the database before
+metal fill, and when the route guides of every unchanged net were cleared
+(240 guides left), so the router takes the lane's own routing for a
+violation. The round was stopped. It now repairs with no margin, since the
+flow stages keep theirs, leaves the wires alone when nothing changed, and
+otherwise removes every signal wire and routes the whole lane again from
+its global route guides.
+
+3 Second run
+============
+
+The route stage now repairs with a slew margin of 15% and a capacitance
+margin of 10% (``SLEW_MARGIN`` and ``CAP_MARGIN`` in
+``flow/wme_lane/backend.mk``), and the lane was routed again from its clock
+tree with seven threads::
+
+  make lane-eco-final NUM_CORES=7
+  signoff run signoff/wme_lane.toml -j 10 --record --out build/signoff/wme_lane
+
+Detailed routing took 41 minutes on seven threads and ended with no
+violation. The ECO round found nothing to mend on the extracted parasitics
+(``changed_nets 0``; setup +27.3 ps, hold +0.9 ps in its report), so the
+finished lane is the routed one.
+
+A first finish of that round had re-filled and streamed the lane from the
+round's database, and lvs then found four M2 wires of the database missing
+from the GDS (at 56.994, 43.083 um and three more on the same two columns).
+The GDS of the routed lane itself passed lvs, so a round that changes no net
+now copies the finished lane. The cause in the re-finished GDS was not
+traced, and a round that does change a net will have it checked by lvs.
+
+The verdict is SIGNOFF PASS (27 checks passed, ``record`` written to
+runs/signoff.csv). The figures are listed in the following table.
+
+=================================  ============  ============
+Figure                             First run     Second run
+=================================  ============  ============
+Slew misses at SS                  26            0
+Setup, func, SS (ps)               +26.2         +27.3
+Hold, func, FF (ps)                +1.5          +0.9
+Hold, func, SS (ps)                +26.5         +24.9
+Clock-pin slew, TT (ps)            52.5          52.4
+Port skew, SS (ps)                 28.7          29.3
+IR drop VSS / VDD (%)              0.73 / 0.49   0.73 / 0.49
+Cell area (um2)                    3,229.8       3,230.3
+Wire length (mm)                   147.5         147.4
+Power, workload at TT (mW)         23.52         23.52
+=================================  ============  ============
+
+The scan-shift and capture simulation passes on the final netlist
+(``tests/scan/run.sh lane``: 2,215 shift bits, 1,245 flip-flops clocked by
+capture, no mismatch, 52 s).
+
+4 Open
+======
+
+* Hold at FF is met by 0.9 ps, on a scan path into the register file
+  (``u_slots.stored_a[44]`` to ``u_regfile.registers[122]`` SI). Flat timing
+  may read hold inside a block a few picoseconds worse than the block alone,
+  and it has not run on a routed top.
+* The cause of the four missing M2 wires in a re-finished GDS is unknown.
