@@ -42,7 +42,7 @@ had taken it as within the limit on its estimated parasitics.
 2 ECO round
 ===========
 
-The ECO round (``flow/wme_lane/eco.tcl``) reads the routed database with its
+The ECO round (``flow/lib/eco.tcl``) reads the routed database with its
 extracted parasitics. On this lane it put one buffer on the slow net and two
 hold buffers, and then ran the detailed router over the existing wires,
 which reported the following in its first iteration.

@@ -79,16 +79,18 @@ top-final: top-route
 	  $(TOP_BACKEND) do-gds)
 
 # --- ECO -----------------------------------------------------------------------
-# make top-eco writes 7_eco.odb beside the routed database. Its result is
-# finished in a variant of its own, so the routed database stays as it was.
+# make top-eco reads the routed database before fill and writes 7_eco.odb
+# beside it. Its result is filled and finished in a variant of its own, so
+# the routed database stays as it was.
 TOP_ECO_VARIANT := $(VARIANT)_eco
 TOP_ECO_RESULTS := $(BUILD)/wme_top/results/asap7/wme_top/$(TOP_ECO_VARIANT)
 
 top-eco-final:
 	test -f $(call results,wme_top)/7_eco.odb
+	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(call results,wme_top)/1_2_yosys.v $(TOP_ECO_RESULTS)/
-	cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_RESULTS)/6_1_fill.odb
-	cp $(call results,wme_top)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
-	cp $(call results,wme_top)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
-	$(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
+	cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_RESULTS)/5_route.odb
+	cp $(call results,wme_top)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds

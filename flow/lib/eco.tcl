@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # eco.tcl
-# ECO round on the routed wme_lane database
+# ECO round on a routed database
 # -----------------------------------------------------------------------------
 # The round starts from the routed database before metal fill, since the
 # router takes fill shapes for obstructions.
@@ -81,7 +81,7 @@ global_route -end_incremental
 # Detailed routing
 # Routed again on top of the existing wires, the lane started with about
 # 309,000 violations in the router's first iteration. When a net changed,
-# every signal wire is therefore removed and the whole lane is routed again
+# every signal wire is therefore removed and the whole block is routed again
 # from the global route guides. With no change the wires stay as they are.
 if { [dict size $changed] > 0 } {
   foreach net [$block getNets] {

@@ -17,11 +17,11 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 ## Status
 
 The RTL is frozen (specification, section 12). The lane (`wme_lane`) is
-taken from RTL to GDS by `make`, with four stitched scan chains, and has a
-full sign-off run. The top (`wme_top`) is placed with its scan chains and has
-a clock tree, but its global routing still overflows, so it has no routed
-layout, no GDS and no sign-off verdict, and flat timing has not run on a
-routed design. **Nothing is signed off yet.**
+taken from RTL to GDS by `make`, with four stitched scan chains, and is
+signed off (SIGNOFF PASS). The top (`wme_top`) is placed with its scan chains
+and has a clock tree, but its global routing still overflows, so it has no
+routed layout, no GDS and no sign-off verdict, and flat timing has not run on
+a routed design. **The top, and so the block, is not signed off.**
 
 The lane figures below come from the tree at commit `b6f2c6f`, the rest
 from the runs named in each row. Figures from placement or the clock tree
