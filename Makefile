@@ -138,8 +138,11 @@ include flow/wme_lane/backend.mk
 # The views come from the lane after its ECO round.
 LANE_VIEWS     := $(ECO_RESULTS)
 LANE_VIEWS_SDC := constraints/wme_lane_views.sdc
-LANE_VIEWS_HASH := $(call stage_hash,$(LANE_ECO_FINAL_HASH),\
-                     scripts/write_views.tcl $(LANE_VIEWS_SDC))
+# The abstract leaves M6 to the top over the lane's corridor, so that the
+# top's west-east nets can pass over the lanes as well as through the central
+# channel. Any lane wire found there stays an obstruction.
+LANE_VIEWS_HASH := $(call stage_hash,$(LANE_ECO_FINAL_HASH) $(LANE_CORRIDOR_UM),\
+                     scripts/write_views.tcl scripts/lane_corridor.py $(LANE_VIEWS_SDC))
 
 lane_view = $(LANE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/write_views.tcl \
               RUN_LOG_NAME_STEM=5_views_$(1) VIEW_CORNER=$(1) \
@@ -148,6 +151,8 @@ lane_view = $(LANE) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/scripts/w
 lane-views: lane-eco-final
 	$(call run_stage,$(call stamps,wme_lane)/views,$(LANE_VIEWS_HASH),\
 	  $(call lane_view,slow) VIEW_LEF=1 && \
+	  python3 scripts/lane_corridor.py $(LANE_VIEWS)/wme_lane.lef $(LANE_VIEWS)/6_final.def \
+	    $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(LANE_CORRIDOR_UM) && \
 	  $(call lane_view,typ) TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' && \
 	  $(call lane_view,fast))
 

@@ -92,9 +92,9 @@ tags of several waveforms interleaved as the program emits them.
 ``out_last`` is set on the beat of an emit with ``LAST`` set whose block is
 the last block of its record.
 
-The egress buffer holds 15 beats behind the east port register. The sequencer
-issues an emit only while it holds a credit for a free place, and no beat is
-dropped. ``out_ready`` may stay low for any time, and issue stalls when
+The egress buffer holds 14 beats behind a skid register and the east port
+register. The sequencer issues an emit only while it holds a credit for a free
+place, and no beat is dropped. ``out_ready`` may stay low for any time, and issue stalls when
 the 16 credits are taken.
 
 3 AXI4-Lite slave
@@ -386,7 +386,7 @@ operands.
 8 PLL macro
 ===========
 
-``wme_pll`` is a 40 x 30 um hard macro with its pins on the north edge. Its
+``wme_pll`` is a 30 x 40 um hard macro with its pins on the north edge. Its
 pins are listed in the following table.
 
 ===========  =====  =====  ==================================================================

@@ -223,8 +223,8 @@ the old value.
 An emitting micro-operation writes one beat into the egress buffer. The beat's
 tag is ``DIDX[1:0]``. ``out_last`` is set on the beat of an emit with ``LAST``
 set whose block is the last block of its record. The sequencer holds one
-credit for every free egress buffer entry, and takes one at issue of an emit.
-Beats leave in issue order.
+credit for every free place in the egress (see 6.4), and takes one at issue
+of an emit. Beats leave in issue order.
 
 3.7 Carry network
 -----------------
@@ -593,12 +593,24 @@ STATUS.SAT       T + 4 for a saturated F, T + 5 for a context sum, T + 8 for a
 6.4 Egress buffer
 -----------------
 
-The egress buffer holds 15 beats behind the east port register. The credits
-count 16 places, the buffer entries and the port register, and the sequencer
-starts with 16 credits. An empty buffer is bypassed, and a lone beat reaches
-the port one cycle after the channel register. A credit returns one cycle
-after its beat leaves the east port, and it can be used by the issue decision
-in the cycle after that. No beat is dropped when ``out_ready`` is low.
+The egress buffer holds 14 beats behind a skid register and the east port
+register. The credits count 16 places, the buffer entries, the skid register
+and the port register, and the sequencer starts with 16 credits. The buffer
+moves on registered state alone. Its head, or the channel register when the
+buffer is empty, is taken whenever the skid register is empty. The taken beat
+loads the east port register when the port is free and the skid register when
+the port is stalled, and a free port takes the beat in the skid register
+first. An empty buffer is bypassed, and a lone beat reaches the port one cycle
+after the channel register. A credit returns one cycle after its beat leaves
+the east port, and it can be used by the issue decision in the cycle after
+that. No beat is dropped when ``out_ready`` is low.
+
+``out_ready`` reaches only the load of the east port register, the valid flag
+of the skid register and the credit return register. Its input delay leaves
+about half the period inside the chip, and the buffer's clock gates are
+clocked ahead of the registers after the top's clock tree. A path from
+``out_ready`` through the buffer's pointers and write decode to those gates
+does not fit that budget.
 
 7 Clocks, modes and resets
 ==========================
@@ -774,10 +786,14 @@ column lies between the carry pins of lanes 0 and 1 and whose east column
 between those of lanes 2 and 3.
 
 The west strip holds the PLL in the south-west corner against the south edge,
-the two aligner SRAMs side by side above it with their pins facing east, the
-operation-list SRAM, the ingress registers along the west edge, and the
-sequencer and AXI4-Lite registers next to the cluster. A narrow east strip
-holds the egress buffer and the east port registers.
+aligner SRAM 0 above it with its pins facing east, and, east of the PLL's
+halo, the operation-list SRAM against the south edge and aligner SRAM 1
+against the north edge, both with their pins facing west. The three SRAMs'
+pins face one column between them, which holds the aligner, the sequencer and
+the AXI4-Lite registers, and the ingress registers lie along the west edge.
+No SRAM is turned on its side, since the kit's SRAM pins have no access point
+on a horizontal edge. A narrow east strip holds the egress buffer, the skid
+register and the east port registers.
 
 9.2 Pins and keep-outs
 ----------------------
@@ -788,6 +804,11 @@ edge, with the PLL pins next to the PLL. The PLL blocks M1 to M5 over its
 area, and a 5 um halo around it is kept free of cells. Its supply pins are
 fed from separate bumps and not tied to the core grid. The lanes route on M1
 to M6, the top on M1 to M7, and M8 and M9 carry power.
+
+Each lane keeps its signal wires off M6 in a corridor 36 um deep along its pin
+edge, and its abstract leaves M6 open there, so that the top's west-east nets
+cross over the lanes as well as through the central channel. The lane's M6
+supply straps run through the corridor, since they are its supply pins.
 
 Inside a lane the four banks stand in a row along the edge away from the
 channel, as two face-to-face pairs centered on the quarter points of the
@@ -904,3 +925,6 @@ report, a review finding or a failing test, and is recorded with that
 reason in the run records. The last changes before the freeze were the
 reset sequence of section 7.3 and the assertion on the rise of ``lock_ok``,
 which is judged only while ``LOCK`` is high.
+After the freeze the skid register of 6.4 was added in front of the east
+port, because the path from ``out_ready`` to the egress buffer's clock gates
+missed setup after the top's clock tree.

@@ -1,6 +1,6 @@
 // -----------------------------------------------------------------------------
 // wme_egress.sv
-// Egress buffer and east port registers
+// Egress buffer, skid register and east port registers
 // -----------------------------------------------------------------------------
 module wme_egress #(
   parameter int DEPTH = 16
@@ -19,9 +19,9 @@ module wme_egress #(
   output logic         credit_return
 );
 
-  // The east port register is one of the DEPTH places that the credits count,
-  // so the buffer behind it holds one entry less.
-  localparam int ENTRIES       = DEPTH - 1;
+  // The credits count DEPTH places: the buffer entries, the skid register and
+  // the east port register. The buffer therefore holds DEPTH - 2 entries.
+  localparam int ENTRIES       = DEPTH - 2;
   localparam int POINTER_WIDTH = $clog2(ENTRIES);
   localparam int COUNT_WIDTH   = $clog2(ENTRIES + 1);
   localparam int WIDTH         = 131;
@@ -47,19 +47,21 @@ module wme_egress #(
   // ---------------------------------------------------------------------------
   // Buffer
   // ---------------------------------------------------------------------------
+  // The buffer moves on registered state alone. Its head, or the channel
+  // register when it is empty, is taken whenever the skid register is empty,
+  // so out_ready never reaches the pointers or the entry enables.
   logic [WIDTH-1:0]         buffer_entry [ENTRIES];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   buffer_count;
   logic                     buffer_empty;
-  logic                     port_load;
+  logic                     skid_valid;
   logic                     push;
   logic                     pop;
 
   assign buffer_empty = buffer_count == '0;
-  assign port_load    = ~out_valid | out_ready;
-  assign pop          = port_load & ~buffer_empty;
-  assign push         = channel_valid & ~(port_load & buffer_empty);
+  assign pop          = ~skid_valid & ~buffer_empty;
+  assign push         = channel_valid & (skid_valid | ~buffer_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,13 +88,46 @@ module wme_egress #(
   end
 
   // ---------------------------------------------------------------------------
-  // East port registers
+  // Skid register
   // ---------------------------------------------------------------------------
   // An empty buffer is bypassed, so a lone beat reaches the port one cycle
   // after the channel register.
+  logic             source_valid;
+  logic [WIDTH-1:0] source_beat;
+  logic             take;
+  logic [WIDTH-1:0] skid_beat;
+
+  assign source_valid = channel_valid | ~buffer_empty;
+  assign source_beat  = buffer_empty ? channel_beat : buffer_entry[read_pointer];
+  assign take         = ~skid_valid & source_valid;
+
+  // The taken beat is copied here whatever out_ready is, and it counts only
+  // when the port turns out to be stalled.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      skid_beat <= source_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= (skid_valid | source_valid) & out_valid & ~out_ready;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // East port registers
+  // ---------------------------------------------------------------------------
+  // out_ready reaches only these registers and the skid valid flag
+  logic             port_load;
+  logic             port_fill;
   logic [WIDTH-1:0] port_beat;
 
-  assign port_beat = buffer_empty ? channel_beat : buffer_entry[read_pointer];
+  assign port_load = ~out_valid | out_ready;
+  assign port_fill = skid_valid | source_valid;
+  assign port_beat = skid_valid ? skid_beat : source_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,7 +135,7 @@ module wme_egress #(
       credit_return <= 1'b0;
     end else begin
       if (port_load) begin
-        out_valid <= channel_valid | ~buffer_empty;
+        out_valid <= port_fill;
       end
       credit_return <= out_valid & out_ready;
     end
@@ -112,8 +147,8 @@ module wme_egress #(
       out_last <= 1'b0;
       out_tag  <= 2'd0;
     end else if (port_load) begin
-      out_last <= port_beat[130] & (channel_valid | ~buffer_empty);
-      out_tag  <= port_beat[129:128] & {2{channel_valid | ~buffer_empty}};
+      out_last <= port_beat[130] & port_fill;
+      out_tag  <= port_beat[129:128] & {2{port_fill}};
     end
   end
 

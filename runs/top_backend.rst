@@ -528,3 +528,116 @@ the lanes would take. Detailed routing was not started.
 * The ``clk_out`` and ``aclk_out`` port buffers show 158 ps of slew at
   their outputs, and the largest tree-cell slew (63.6 ps, above the 60 ps
   clock slew limit) is still at the ``aclk`` test multiplexer's output.
+
+9 Corridor, upright operation list and egress skid register
+============================================================
+
+This attempt ran the top's stages on the base variant with eight and four
+threads and the lane views of the routed lane on disk (``make top-route
+VARIANT=base -o lane-views``), and a lane variant ``corr`` with the corridor
+of section 9.3 (``make lane-views VARIANT=corr``). Global-route trials ran in
+scratch sessions on the base variant's clock-tree database, written to DEF and
+read back with trial lane abstracts. Every top figure rests on the
+typical-only SRAM model and on placement or global-route parasitics, so all
+of them are estimates.
+
+9.1 Operation-list SRAM
+-----------------------
+
+The SRAM's pins are 24 nm squares on M4 at one edge, under an M4
+obstruction that covers the whole macro. Turned R90, that edge faces south,
+and neither an M4 wire along the edge nor a via with its M4 enclosure can
+reach a pin without touching the obstruction (``DRT-0073``, section 8.4). The
+SRAM therefore stands upright. An upright SRAM of 16.72 x 42 um does not fit
+above the aligner SRAMs, and a wider west strip would have dropped the
+starting utilization to about 0.48, against 0.54. The PLL abstract was
+therefore redrawn at 30 x 40 um (its area, pins on the north edge and supply
+straps kept), which frees a column east of the PLL's halo. The operation
+list stands there against the south edge and aligner SRAM 1 against the
+north edge, both with their pins facing west, and aligner SRAM 0 stays above
+the PLL with its pins facing east. The floorplan gave a starting utilization
+of 0.539 with the west strip at 55.08 um as before, and pin access ended with
+no macro pin left without an access point (``#macroNoAp = 0``).
+
+9.2 Egress skid register
+------------------------
+
+Section 8.3 left setup misses of up to -235.6 ps from ``out_ready`` to the
+egress buffer's clock-gate enables. The egress now has a skid register beside
+the east port register (specification, section 6.4), and ``out_ready``
+reaches only the port register's load, the skid valid flag and the credit
+return. In the egress unit's own timing run the cone of ``out_ready`` fell
+from 2,114 to 134 flip-flop endpoints, and the worst path from it from 373.2
+to 249.1 ps, for 1.8% more area. On the placed and clock-tree top of this
+attempt the setup slack after repair was +10.3 ps (first run) and +10.6 ps
+(second), with no path from ``out_ready`` among the worst.
+
+9.3 Central channel
+-------------------
+
+The lanes' abstract covered M6 over the whole lane, so every west-east net
+had to cross in the channel. The lane abstract now leaves M6 open over a
+corridor along the lane's pin edge, and the lane keeps its own signal wires
+off M6 there (``flow/wme_lane/corridor.tcl``, ``scripts/lane_corridor.py``).
+The trial global routes are listed in the following table, all on the same
+clock-tree database, ten congestion rounds unless marked.
+
+=====================================================  ========  ========  ========  ========
+Trial                                                  M2        M4        M6        Total
+=====================================================  ========  ========  ========  ========
+No corridor, section 8.4 (run B)                       6,558     6,458     37,451    50,557
+Corridor 20 um, routed lane's wires kept, 0.25         3,086     2,157     9,961     15,267
+Corridor 30 um, 0.25                                   524       413       1,997     2,974
+Corridor 30 um, M6 0.15                                365       299       1,238     1,926
+Corridor 30 um, M6 0.05                                272       288       935       1,511
+Corridor 36 um, M6 0.10                                176       191       395       781
+Corridor 36 um, M6 0.05, 20 rounds                     170       227       1,457     1,948
+Corridor 40 um, M6 0.05                                138       186       385       730
+Corridor 36 um, M6 0.10, M4 0.15                       150       143       321       639
+Corridor 36 um, M6 0.10, M4 0.15, M2 0.20              152       155       308       650
+=====================================================  ========  ========  ========  ========
+
+The 20 um row is a flow stage of the base variant, whose abstract kept the
+routed lane's own M6 wires in the corridor as obstructions. The other trials
+use abstracts with a clean corridor, as the ``corr`` lane gives. The router
+puts a few nets into the gcell rows of the lanes' M6 supply straps, which
+have 3 tracks, but the overflow left with a corridor of 36 um or more lies
+almost all at 110 to 140 um in x and within 12 um of the central channel,
+around the west lanes' ``uop_word`` and ``carry_in`` pins, where the carry
+network's west column and the pins' own access wires meet the through
+traffic. A deeper corridor no longer helps there, and twenty rounds ended
+worse than ten. A global route of the lane with a 40 um obstruction ended
+with no overflow (M6 30.8% used), and the ``corr`` lane was built with 36 um.
+
+9.4 Clock tree
+--------------
+
+The root gate (``ICGx1``) and the two test multiplexers (``AO22x1``) drove
+the first tree buffers and the lock synchronizer with up to 86.9 ps of slew
+at the slow corner. The clock tree stage now sizes them to ``ICGx4`` and
+``AO22x2`` before the tree is built. The largest tree-cell slew before repair
+fell from 94.0 to 62.6 ps, and the register insertion delay by about 50 ps.
+The figures are listed in the following table (slow corner for late arrival
+and slew, fast corner for early arrival, before repair).
+
+=====================================  ==============  ==============
+Figure                                 Slow (ps)       Fast (ps)
+=====================================  ==============  ==============
+``clk`` register arrival               409.0 to 777.6  196.5 to 378.0
+``aclk`` register arrival              709.4 to 722.0  336.1 to 338.6
+Lane ``clk`` pin arrival               451.7 to 503.1  220.1 to 247.2
+SRAM clock pin arrival                 583.9 to 693.1  289.6 to 344.0
+Largest register clock-pin slew        53.5            -
+Largest tree-cell slew                 62.6            -
+``clk_out`` port buffer output         648.3           316.5
+``aclk_out`` port buffer output        783.3           369.1
+=====================================  ==============  ==============
+
+Hold between ``clk`` and ``aclk`` is now repaired in two sessions after the
+tree stage with one corner loaded each (``flow/wme_top/hold_corner.tcl``).
+At the slow corner alone, hold went from -75.2 to +11.0 ps with 62 buffers.
+At the fast corner alone, the worst hold slack was -13.1 ps before and
++1.8 ps after, with 1,100 buffers. Which paths the 1,100 buffers serve was
+not traced, so the session repairs every path at its corner. Before these
+sessions, the stage added 4,998 hold buffers with both corners loaded, and
+the setup slack after that repair was +10.6 ps.

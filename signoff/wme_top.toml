@@ -5,6 +5,10 @@
 include = "signoff/wme_top.limits.toml"
 design  = "design.json"
 
+# The top's layout holds the four lanes flat, about 108,000 cells, so every
+# tool gets three times its usual time.
+patience = 3
+
 [vars]
 results      = "build/wme_top/results/asap7/wme_top/base"
 lane_results = "build/wme_lane/results/asap7/wme_lane/base_eco"

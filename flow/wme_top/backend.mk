@@ -26,10 +26,14 @@ TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
 
 # --- Routing -------------------------------------------------------------------
 # ASAP7 has no antenna rules, so no repair runs. The global router sees M8
-# with no capacity, so that it keeps M7 open over the lanes. Ten rounds of
-# congestion repair in place of the stock thirty bound the stage's time while
-# the central channel overflows.
-TOP_ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -verbose' \
+# with no capacity, so that it keeps M7 open over the lanes. It may end with
+# overflow: the last few hundred around the west lanes' carry pins did not
+# clear in ten rounds, and twenty rounds ended with more. Detailed routing
+# then has to clear them, and its violation count decides the stage. Its
+# first three rounds over the whole top took over an hour on six threads, so
+# it stops after twenty rounds, and what is left shows in sign-off's DRC.
+TOP_ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose' \
+                      DETAILED_ROUTE_END_ITERATION=20 \
                       SETUP_SLACK_MARGIN=10 \
                       HOLD_SLACK_MARGIN=10 \
                       SKIP_ANTENNA_REPAIR=1 \
@@ -50,7 +54,7 @@ TOP_FINAL_SETTINGS := FILL_CELLS='$(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FIL
 
 # --- Stage hashes --------------------------------------------------------------
 TOP_CTS_HASH   := $(call stage_hash,$(TOP_PLACE_HASH) $(TOP_CTS_SETTINGS),\
-                    $(addprefix flow/wme_top/,clock.tcl clock_repair.tcl) $(TOP_SDC),\
+                    $(addprefix flow/wme_top/,clock.tcl clock_repair.tcl hold_corner.tcl) $(TOP_SDC),\
                     $(TOP_CONFIG),Clock tree)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_CTS_HASH) $(TOP_ROUTE_SETTINGS),\
                     $(addprefix flow/wme_top/,global_route.tcl detail_route.tcl) $(TOP_CONFIG))
@@ -62,12 +66,15 @@ TOP_BACKEND = $(TOP) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_FINAL_SETTI
 # =============================================================================
 # Targets
 # =============================================================================
+# Hold is repaired again at each corner alone, as sign-off times it
 top-cts: top-place
 	$(call run_stage,$(call stamps,wme_top)/cts,$(TOP_CTS_HASH),\
-	  $(TOP_BACKEND) do-4_1_cts do-4_cts)
+	  $(TOP_BACKEND) do-4_1_cts do-4_cts && \
+	  $(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(ROOT)/flow/wme_top/hold_corner.tcl \
+	                 RUN_LOG_NAME_STEM=4_2_hold_slow && \
+	  $(TOP_BACKEND) CORNERS=fast run RUN_SCRIPT=$(ROOT)/flow/wme_top/hold_corner.tcl \
+	                 RUN_LOG_NAME_STEM=4_3_hold_fast)
 
-# Global routing stops with an error while any overflow is left, so detailed
-# routing never starts on a congested design.
 top-route: top-cts
 	$(call run_stage,$(call stamps,wme_top)/route,$(TOP_ROUTE_HASH),\
 	  $(TOP_BACKEND) do-5_1_grt do-5_2_route)

@@ -71,3 +71,21 @@ if { $divider_clock == "NULL" } {
 set ::divider_clock_pin [list [$divider getName] [[$divider_clock getNet] getName]]
 $divider_clock disconnect
 puts "Clock tree: [llength $::held_clock_pins] clock pins held off the tree"
+
+# Root cells
+# The clock wrappers name the smallest clock gate and multiplexer. At the
+# root they drive the first tree buffers and the lock synchronizer, and the
+# root gate's output slew read 86.9 ps at the slow corner after the tree,
+# against the clock slew limit of 60 ps. They are sized up before the tree
+# is built, so that its latencies count with them.
+foreach {name master} {
+  u_clock_reset.u_root_gate.u_icg      ICGx4_ASAP7_75t_R
+  u_clock_reset.u_core_test_mux.u_mux  AO22x2_ASAP7_75t_R
+  u_clock_reset.u_axi_test_mux.u_mux   AO22x2_ASAP7_75t_R
+} {
+  set inst [[ord::get_db_block] findInst $name]
+  if { $inst == "NULL" } {
+    error "clock root cell $name not found"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $master]
+}

@@ -36,8 +36,7 @@ set lane_grid       0.432
 set central_channel 11.88
 set middle_channel  4.32
 set ingress_column  6.48
-set aligner_gap     6.48
-set sequencer_gap   6.48
+set cluster_gap     [expr { 2 * $halo }]
 set east_minimum    4.32
 
 set lane_width    [width_of [lindex $lanes 0]]
@@ -45,16 +44,19 @@ set lane_height   [height_of [lindex $lanes 0]]
 set aligner_width [width_of [lindex $aligners 0]]
 set core_height   [expr { 2 * $lane_height + $central_channel }]
 
-# West strip: ingress registers along the west edge, the PLL in the
-# south-west corner, the two aligner SRAMs side by side above it, and the
-# operation-list SRAM on its side against the north edge. The sequencer fills
-# the rest of the strip up to the lanes.
+# West strip
+# The PLL stands in the south-west corner, and aligner SRAM a above it with
+# its pins facing east. East of the PLL's halo, the operation-list SRAM stands
+# against the south edge and aligner SRAM b against the north edge, both with
+# their pins facing west. The three SRAMs' pins face one column between them,
+# which holds the aligner, the sequencer and the AXI4-Lite registers, and the
+# ingress registers lie along the west edge. No SRAM is turned, since an SRAM
+# pin on a horizontal edge has no access point.
+set x_pll       [expr { 0.048 * ceil($margin / 0.048) }]
 set x_aligner_a [snap [expr { $margin + $ingress_column }] 0.054]
-set x_aligner_b [snap [expr { $x_aligner_a + $aligner_width + $aligner_gap }] 0.054]
-set strip_east  [expr { max($x_aligner_b + $aligner_width,
-                            $x_aligner_a + [height_of $oplist],
-                            $margin + [width_of $pll] + $pll_halo) }]
-set x_cluster   [expr { $lane_grid * ceil(($strip_east + $sequencer_gap) / $lane_grid) }]
+set x_column_b  [expr { 0.054 * ceil(($x_pll + [width_of $pll] + $pll_halo + $halo) / 0.054) }]
+set strip_east  [expr { $x_column_b + max($aligner_width, [width_of $oplist]) }]
+set x_cluster   [expr { $lane_grid * ceil(($strip_east + $cluster_gap) / $lane_grid) }]
 set x_east_lanes [expr { $lane_grid * ceil(($x_cluster + $lane_width + $middle_channel) / $lane_grid) }]
 set cluster_east [expr { $x_east_lanes + $lane_width }]
 
@@ -83,7 +85,6 @@ foreach lane $lanes x [list $x_cluster $x_cluster $x_east_lanes $x_east_lanes] \
 
 # PLL in the south-west corner against the south edge, its reference pin
 # close to the pll_ref_clk pin
-set x_pll [expr { 0.048 * ceil($margin / 0.048) }]
 place_macro -macro_name [$pll getName] -location [list $x_pll $margin] -orientation R0 -exact
 
 # PLL keep-out
@@ -94,20 +95,19 @@ set core_bottom [microns [[$block getCoreArea] yMin]]
 set halo_top [expr { $core_bottom + 0.27 * ceil(([microns [$pll_box yMax]] + $pll_halo - $core_bottom) / 0.27)
                      - [microns [$pll_box yMax]] }]
 
-# Aligner SRAMs side by side above the PLL halo, mirrored so that their pins
-# face east toward the aligner logic. Their own halo starts where the PLL
-# halo ends, which leaves no sliver of rows between the two.
-set y_aligner [expr { 0.048 * ceil(([microns [$pll_box yMax]] + $halo_top + $halo) / 0.048) }]
-foreach sram $aligners x [list $x_aligner_a $x_aligner_b] {
-  place_macro -macro_name [$sram getName] -location [list $x $y_aligner] -orientation MY
-}
+# Aligner SRAM a above the PLL halo. Its own halo starts where the PLL halo
+# ends, which leaves no sliver of rows between the two.
+set y_aligner_a [expr { 0.048 * ceil(([microns [$pll_box yMax]] + $halo_top + $halo) / 0.048) }]
+place_macro -macro_name [[lindex $aligners 0] getName] -location [list $x_aligner_a $y_aligner_a] \
+  -orientation MY
 
-# Operation list against the north edge, turned so that its pins face south
-# into the gap above the aligner SRAMs, where the fetch registers sit
-set y_oplist [snap_down [expr { $margin + $core_height - [width_of $oplist] }] 0.048]
-$oplist setOrient R90
-$oplist setLocation [dbu $x_aligner_a] [dbu $y_oplist]
-$oplist setPlacementStatus FIRM
+# Operation list against the south edge and aligner SRAM b against the north
+# edge. The pocket between them takes the south pins' nets, which cross the
+# operation list on M5.
+set y_aligner_b [snap_down [expr { $margin + $core_height - [height_of [lindex $aligners 1]] }] 0.048]
+place_macro -macro_name [$oplist getName] -location [list $x_column_b $margin] -orientation R0
+place_macro -macro_name [[lindex $aligners 1] getName] -location [list $x_column_b $y_aligner_b] \
+  -orientation R0
 
 # --- East strip ----------------------------------------------------------------
 set halos [dict create default $halo wme_pll $pll_halo]

@@ -13,6 +13,16 @@ set_routing_layers -signal M2-M8 -clock M2-M8
 set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M8 1.0
 
+# West-east layers
+# M6 carries the long west-east nets through the channel and over the lanes'
+# corridors, where it has no cell pins and few vias, and M4 has no cell pins
+# either. Their derates are lower than those of the pin layers. On the same
+# placed top, a 30 um corridor with 0.25 on every layer left 2,974 overflow,
+# and a 36 um corridor with M6 at 0.10 and M4 at 0.15 left 639, almost all
+# around the west lanes' carry pins.
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M4 0.15
+
 # Clock spacing rules
 # The central channel has no room for the double spacing of the tree's root
 # nets. Under overflow the router drops the rule from a few nets at a time

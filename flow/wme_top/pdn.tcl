@@ -46,16 +46,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells wme_lane
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 
-# SRAM rails are M4, reached from the M5 straps over the upright SRAMs and
-# from the M6 straps over the operation list, which lies on its side
+# SRAM rails are M4, reached from the M5 straps over the SRAMs
 define_pdn_grid -name srams -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
   -cells {fakeram_256x64 fakeram_256x128} \
   -halo "$::env(MACRO_HALO) $::env(MACRO_HALO)"
 add_pdn_connect -grid srams -layers {M4 M5}
-define_pdn_grid -name turned_srams -voltage_domains CORE -macro -orient {R90 R270 MXR90 MYR90} \
-  -cells {fakeram_256x64} \
-  -halo "$::env(MACRO_HALO) $::env(MACRO_HALO)"
-add_pdn_connect -grid turned_srams -layers {M4 M6}
 
 # --- PLL grid ------------------------------------------------------------------
 define_pdn_grid -name pll -voltage_domains PLL

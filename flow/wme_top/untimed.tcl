@@ -3,15 +3,10 @@
 # Untimed endpoints and warnings accepted by the top checks
 # -----------------------------------------------------------------------------
 
-# The lanes tie scan_out low until their chains are stitched, so the lane
-# view has no arc to these pins and the ports have no arrival. Each name
-# must still be reported untimed, so that the list is cut once the chains
-# are stitched.
-set ::untimed_reason "lane scan output, tied low in the lane until its chains are stitched"
+# No endpoint is untimed by intent. The lanes' scan outputs were listed here
+# until the lane chains were stitched and the lane views gained their arcs.
+set ::untimed_reason ""
 set ::untimed_endpoints {}
-for { set bit 0 } { $bit < 16 } { incr bit } {
-  lappend ::untimed_endpoints "scan_out\[$bit\]"
-}
 
 # pll_lock follows LOCK, which has no timing arc, so its arrival is not
 # clocked and check_setup lists the port. Its path is bounded by the
