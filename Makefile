@@ -208,7 +208,7 @@ top-place: top-floorplan
 	             RUN_LOG_NAME_STEM=3_6_check_floorplan)
 
 top-eco:
-	$(TOP) run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco
+	$(TOP) ECO_REPAIR=1 run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco
 
 clean-top:
 	rm -rf $(BUILD)/wme_top/*/asap7/wme_top/$(VARIANT) $(call stamps,wme_top)

@@ -31,12 +31,18 @@ foreach inst [$block getInsts] {
 # Repair
 # The round mends only what the extracted parasitics show as a violation,
 # with no margin, since the flow stages keep theirs. Each change costs a
-# detailed routing pass.
+# detailed routing pass of the whole block. A lane finished from such a pass
+# read thousands of spacing and minimum-area violations and four M2 wire
+# ends missing from its GDS in sign-off, although the router ended with none
+# and the block finished from the route stage read none. With ECO_REPAIR = 0
+# the round therefore only reports.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0 -verbose
+if { $::env(ECO_REPAIR) } {
+  repair_design -slew_margin 0 -cap_margin 0 -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin 0 -verbose
+}
 
 # Only new and resized cells move in legalization
 set locked {}

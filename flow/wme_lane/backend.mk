@@ -81,12 +81,16 @@ lane-final: lane-route
 ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(BUILD)/wme_lane/results/asap7/wme_lane/$(ECO_VARIANT)
 
-LANE_ECO_HASH       := $(call stage_hash,$(LANE_FINAL_HASH),flow/lib/eco.tcl)
+# The round only reports (flow/lib/eco.tcl), so the lane is finished by the
+# route stage and a residual miss stays in the report and in sign-off.
+LANE_ECO_REPAIR := 0
+
+LANE_ECO_HASH       := $(call stage_hash,$(LANE_FINAL_HASH) $(LANE_ECO_REPAIR),flow/lib/eco.tcl)
 LANE_ECO_FINAL_HASH := $(call stage_hash,$(LANE_ECO_HASH),flow/wme_lane/backend.mk)
 
 lane-eco: lane-final
 	$(call run_stage,$(call stamps,wme_lane)/eco,$(LANE_ECO_HASH),\
-	  $(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco)
+	  $(LANE_BACKEND) ECO_REPAIR=$(LANE_ECO_REPAIR) run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco)
 
 # A round that changed no net leaves the finished lane as it was, so its
 # files are copied. The lane finished again from 7_eco.odb lost four M2

@@ -37,3 +37,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Global route: spacing rule taken off $spaced_nets clock nets"
+
+# Legalization reach
+# The repair after global routing buffers long west-east wires where they
+# run, which is over the lanes' corridors, up to 36 um from the nearest row.
+# The stock reach of 500 sites and 100 rows (27 um) left four such buffers
+# unplaced (DPL-0036), so the stage's legalization reaches 80 um across and
+# 60 um up or down.
+if { [info commands ::detailed_placement_stock] == "" } {
+  rename ::detailed_placement ::detailed_placement_stock
+  proc ::detailed_placement { args } {
+    ::detailed_placement_stock -max_displacement {80 60} {*}$args
+  }
+}
