@@ -125,7 +125,8 @@ passes. Section 2 gives the state of each.
        lane 0's carry pins, against about 330 usable tracks at 12 um.
      - serious
      - Lanes numbered by column, carry network split by column, net count per
-       cut against tracks in the floorplan report.
+       cut against tracks in the floorplan report, and an M6 corridor 36 um
+       deep along each lane's pin edge for the top's west-east nets.
      - global-route congestion map of the top with no overflow in the
        channels
    * - R14
@@ -203,9 +204,10 @@ R11    open        the scan-shift and capture simulation passes on the
                    reset; the routed top is not yet simulated
 R12    open        both levels start at 0.54 in the floorplan report; the
                    final figure needs the routed layouts
-R13    open        the placed top's cut count exceeds the channel's tracks
-                   (about 800 nets against 570), and global routing of the
-                   top still overflows
+R13    open        the west-east nets also cross over an M6 corridor in
+                   each lane; global routing of the top still ends with
+                   1,249 overflow around the west lanes' carry pins, and
+                   detailed routing has not finished
 R14    open        the routed lane passed its IR drop check in its first
                    sign-off run; the top needs its routed layout
 R15    passes      ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)

@@ -829,19 +829,20 @@ Figure                                                Value
 Lane die (core) size (um)                             127.71 x 71.82
                                                       (125.55 x 69.66)
 Lane aspect and starting utilization                  1.80, 0.540
-Top die (core) size (um)                              322.65 x 157.68
-                                                      (320.49 x 155.52)
+Top die (core) size (um)                              322.97 x 157.68
+                                                      (320.81 x 155.52)
 Top aspect and starting utilization                   2.05, 0.539
-West and east strip width (um)                        55.08, 5.51
+West and east strip width (um)                        55.08, 5.83
 Central and middle channel width (um)                 11.88, 4.48
-West-east nets against usable tracks, busiest cut     784 against 570 (placed)
+Busiest cut, west-east nets against channel tracks    779 against 570 (placed)
+Lane M6 corridor depth (um)                           36
 PLL halo (um)                                         5.0
 ====================================================  ===========================
 
-The busiest cut exceeds the channel's tracks, because the egress registers do
-not fit the east strip and spread into the channel. This stays open until the
-channel gains tracks (an M6 corridor along each lane's channel edge) or the
-egress shrinks.
+The busiest cut exceeds the channel's own tracks, and the west-east nets
+also cross over the lanes' M6 corridors. The global route of the top still
+ends with overflow around the west lanes' ``uop_word`` and ``carry_in``
+pins (run record "Top clock tree and central channel", section 9).
 
 10 Clock tree
 =============

@@ -112,3 +112,63 @@ capture, no mismatch, 52 s).
   may read hold inside a block a few picoseconds worse than the block alone,
   and it has not run on a routed top.
 * The cause of the four missing M2 wires in a re-finished GDS is unknown.
+
+5 Lane with its M6 corridor
+===========================
+
+The lane was routed again in a variant of its own with its signals kept off
+M6 in a corridor 36 um deep along its pin edge (``make lane-views
+VARIANT=corr NUM_CORES=6``, placement and clock tree reused). The global
+route ended with no overflow, and detailed routing with no violation after
+the same sequence of rounds as before (6,895, 1,229, 886, 48, 8 and so on to
+0). The abstract then leaves M6 open over the corridor, where it found no
+lane wire (``lane_corridor: ... except 0 lane shapes``).
+
+The ECO round found one setup miss of 1.7 ps, sized one cell and routed the
+whole lane again. The lane finished from that round failed sign-off on
+routing (284 to 8,297 markers a rule in corner spacing on M2 to M5 and
+minimum area on M2 to M4) and on lvs (four M2 wire ends of the database
+missing from the GDS, at the same places as in section 3), while the router
+had ended with no violation. The lane finished by the route stage passed
+routing and lvs in a run of those checks (``--only
+routing,lvs,slack,electrical,parasitics``). The cause in the round's
+database was not traced. The round now only reports, and the lane keeps the
+route stage's layout.
+
+The sign-off run on that lane (``signoff run signoff/wme_lane.toml -j 3
+--record -D results=build/wme_lane/results/asap7/wme_lane/corr_eco``) ended
+with SIGNOFF FAIL: 25 checks passed, and slack and clocks failed. Its
+figures are listed in the following table, next to the second run of
+section 3.
+
+=================================  ============  ============
+Figure                             Section 3     Corridor
+=================================  ============  ============
+Setup, func, SS (ps)               +27.3         -1.7
+Hold, func, FF (ps)                +0.9          +3.7
+Hold, func, SS (ps)                +24.9         +22.3
+Clock-pin slew, TT (ps)            52.4          69.5
+Port skew, SS (ps)                 29.3          37.7
+IR drop (%)                        0.73          0.72
+Cell area (um2)                    3,230.3       3,239.6
+Wire length (mm)                   147.4         153.7
+M6 wire length (mm)                -             13.6
+Power, workload at TT (mW)         23.52         23.60
+=================================  ============  ============
+
+One endpoint of 4,514 misses setup at SS (``index_b_q[0]`` to
+``u_crossbar.operand_b[30]``), and 6 of 2,145 clock pins of register-file
+flip-flops read up to 69.5 ps at TT, against 60 ps. Both came with the new
+route, since the placement and the clock tree are those of section 3. The
+scan-shift and capture simulation passes on the final netlist
+(``tests/scan/run.sh lane``, SCAN PASS, 64 s).
+
+6 Open after the corridor
+=========================
+
+* The setup miss of 1.7 ps and the six clock pins over the slew limit need a
+  route stage with more margin or a working ECO round. Both stand in
+  signoff/pending.
+* The ECO round's whole-block reroute gives a database that fails routing
+  and lvs in sign-off although the router reports none, for a reason not
+  yet traced.

@@ -33,6 +33,11 @@ top    route     global route (scratch)      -          -         -           50
 top    route     M8 open (scratch trial)     -          -         -           864       -    -           top_backend.rst
 lane   routed    scan chains, first run      +26.2      0.0       +1.5        0         0    3,229.8     lane_signoff.rst
 lane   routed    slew margin 15%             +27.3      0.0       +0.9        0         0    3,230.3     lane_signoff.rst
+top    route     corridor 36 um (scratch)    -          -         -           639       -    -           top_backend.rst
+top    route     detailed trial (scratch)    -          -         -           656       21   -           top_backend.rst
+lane   routed    M6 corridor 36 um           -1.7       -1.7      +3.7        0         0    3,239.6     lane_signoff.rst
+top    clock     corridor lanes, repaired    +10.9      0.0       -15.3       -         -    -           top_backend.rst
+top    route     corridor lanes (global)     -          -         -           1,249     -    -           top_backend.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -47,7 +52,14 @@ back-end rows are described in top_backend.rst.
 
 The routed lane rows come from the sign-off run on extracted parasitics
 (setup at SS, hold at FF), whose figures ``signoff run --record`` writes to
-runs/signoff.csv.
+runs/signoff.csv; that file now holds the corridor lane's run.
+
+The scratch route rows ran on the base variant's clock-tree database with
+trial lane abstracts (top_backend.rst, sections 9.3 and 9.5); the detailed
+trial's DRC figure is the router's count in its ninth round, when its time
+limit stopped it. The corridor top's clock row is timed after the repair
+with both corners loaded, and its hold is that of the slow corner alone
+after the one-corner repair.
 
 The trial with a wider east strip failed the floorplan check (starting
 utilization 0.492 against 0.54) and was not kept. Hold is repaired only after

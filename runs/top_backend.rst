@@ -641,3 +641,51 @@ At the fast corner alone, the worst hold slack was -13.1 ps before and
 not traced, so the session repairs every path at its corner. Before these
 sessions, the stage added 4,998 hold buffers with both corners loaded, and
 the setup slack after that repair was +10.6 ps.
+
+9.5 Detailed routing trial
+--------------------------
+
+The global route of the last trial in the table of section 9.3 (636 and then
+656 overflow) was followed by the detailed router in the same scratch
+session, on six threads. The violations after each round were 16,820,
+4,007, 3,442, 626, 133, 130, 124 and 21. Round zero took 33 minutes and
+round one 19. The session was stopped by its own time limit of 100 minutes
+in the ninth round, so no routed database of it exists.
+
+9.6 Flow stages on the corridor lane
+------------------------------------
+
+The top was then built on the ``corr`` lane's views with twelve threads::
+
+  make top-final VARIANT=corr NUM_CORES=12
+
+Placement reproduced the floorplan of section 9.1 (starting utilization
+0.539). The clock tree stage's figures are listed in the following table
+(slow corner for late arrival and slew, fast corner for early arrival, before
+repair).
+
+=====================================  ==============  ==============
+Figure                                 Slow (ps)       Fast (ps)
+=====================================  ==============  ==============
+``clk`` register arrival               408.2 to 764.5  196.2 to 376.6
+``aclk`` register arrival              706.4 to 715.9  334.3 to 336.6
+Lane ``clk`` pin arrival               450.5 to 526.0  219.1 to 258.8
+SRAM clock pin arrival                 670.7 to 719.8  324.7 to 356.0
+Largest register clock-pin slew        47.5            -
+Largest tree-cell slew                 52.8            -
+``clk_out`` port buffer output         735.0           351.5
+``aclk_out`` port buffer output        779.5           367.6
+=====================================  ==============  ==============
+
+After the repair with both corners loaded, setup was +10.9 ps with 5,385
+hold buffers. At the slow corner alone, hold went from -75.3 to -15.3 ps
+with 49 buffers, and the repair stopped there. At the fast corner alone it
+went from -10.1 to +5.5 ps with 1,082 buffers.
+
+The global route ended with 1,249 overflow (M6 716, M2 229, M4 220, M3 33,
+M7 26, M5 25), against 639 in the trial on the base variant's tree. The
+repair after it stopped in legalization, with four buffers on wires over
+the lanes' corridors left unplaced (``DPL-0036``). With the wider reach of
+``global_route.tcl`` they were placed, the farthest 92.2 um from where the
+repair put it. The incremental global route after that repair then ran for
+more than 20 minutes.

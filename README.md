@@ -16,17 +16,24 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 
 ## Status
 
-The RTL is frozen (specification, section 12). The lane (`wme_lane`) is
-taken from RTL to GDS by `make`, with four stitched scan chains, and is
-signed off (SIGNOFF PASS). The top (`wme_top`) is placed with its scan chains
-and has a clock tree, but its global routing still overflows, so it has no
-routed layout, no GDS and no sign-off verdict, and flat timing has not run on
-a routed design. **The top, and so the block, is not signed off.**
+The RTL is frozen (specification, section 12); one change after the freeze,
+the egress skid register, has its reason in
+[runs/top_backend.rst](runs/top_backend.rst), section 9.2. Each lane now
+leaves the top an M6 corridor 36 um deep along its pin edge, so the lane was
+routed again. That lane passes 25 sign-off checks and fails two (setup by
+1.7 ps at one endpoint, and six clock pins at 69.5 ps against 60 ps at TT),
+so **the lane is no longer signed off**; both misses stand in
+[signoff/pending](signoff/pending). The top is placed, has its clock tree and
+passes pin access, and its global route ends with 1,249 overflow around the
+west lanes' carry pins. Its first detailed route was still running when these
+figures were taken, so the top has no routed layout, no GDS and no sign-off
+verdict, and flat timing has not run on a routed design. **The top, and so
+the block, is not signed off.**
 
-The lane figures below come from the tree at commit `b6f2c6f`, the rest
-from the runs named in each row. Figures from placement or the clock tree
-use estimated parasitics, and every timing figure rests on the kit's
-typical-only SRAM model, so all of them are estimates.
+The figures below come from the tree at commit `b19d9d9` (variant `corr` of
+both levels), the rest from the runs named in each row. Figures from
+placement or the clock tree use estimated parasitics, and every timing figure
+rests on the kit's typical-only SRAM model, so all of them are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -34,23 +41,24 @@ typical-only SRAM model, so all of them are estimates.
 | Add latency, west port to east port | at most 16 cycles | 10 | same run (`+test=latency`) |
 | Divide error | within 1 ulp | 0.61 ulp worst | model self-check, 200,000 random pairs; bench checks every quotient |
 | Testbench runs, top and lane | all pass | 12 of 12 at both levels | `signoff run ... --only bench` |
-| Gate simulation, lane | all pass | 24 of 24 (synthesized and final netlists, random and all-ones starts) | `signoff run signoff/wme_lane.toml`, [runs/first_lock.rst](runs/first_lock.rst) |
-| Coverage, lines and branches | 90% | passes | `signoff run signoff/wme_top.toml --only coverage` |
-| Mutants caught | 85% all, 70% control | 28 of 30, 18 of 20 | `--only mutants`, [runs/function.rst](runs/function.rst) |
+| Gate simulation, lane | all pass | 24 of 24 (synthesized and final netlists, random and all-ones starts) | `signoff run signoff/wme_lane.toml`, [runs/lane_signoff.rst](runs/lane_signoff.rst) |
+| Coverage, lines and branches | 90% | passes (lane: 99.3% lines, 99.0% branches) | `signoff run ... --only coverage` |
+| Mutants caught | 85% all, 70% control | top 28 of 30, 18 of 20; lane 86.7%, 80% | `--only mutants`, [runs/function.rst](runs/function.rst) |
 | Lane cells | about 24,000 | 24,428 at `RF_DEPTH` 12 | `make lane-place`, [runs/lane_seed_path.rst](runs/lane_seed_path.rst) |
 | Lane scan chains | 4, flushed | 537, 536, 536, 536 flip-flops; SCAN PASS on the routed netlist | `tests/scan/run.sh lane`, [runs/scan.rst](runs/scan.rst) |
-| Lane setup and hold, routed | met at SS and FF | setup +27.3 ps (SS), hold +0.9 ps (FF), 0 slew misses | `signoff run signoff/wme_lane.toml`, [runs/lane_signoff.rst](runs/lane_signoff.rst) |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks pass, the rest not applicable) | same |
-| Lane IR drop | at most 1% (its share of 3%) | VSS 0.73%, VDD 0.49% | same |
-| Lane starting utilization, aspect | 54%, about 2:1 | 0.540 (final 0.588), 1.78 | `make signoff-checks`, [runs/project_checks.rst](runs/project_checks.rst) |
+| Lane setup and hold, routed | met at SS and FF | setup -1.7 ps at one endpoint (SS), hold +3.7 ps (FF) (open) | `signoff run signoff/wme_lane.toml -D results=...corr_eco`, [runs/lane_signoff.rst](runs/lane_signoff.rst) section 5 |
+| Lane clock-pin slew | at most 60 ps | 69.5 ps at 6 of 2,145 pins, TT (open) | same |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack and clocks fail (both now listed in signoff/pending) | same |
+| Lane IR drop | at most 1% (its share of 3%) | 0.72% | same |
+| Lane starting utilization, aspect | 54%, about 2:1 | 0.540, 1.78 | `make signoff-checks`, [runs/project_checks.rst](runs/project_checks.rst) |
 | Project layout checks | all pass | lane: outline and pin sides pass; top checks and the IR sum cannot run without a routed top | `make signoff-checks` |
-| Top cells | about 12,000 | 22,775 (open) | `make top-synth`, [runs/synthesis.rst](runs/synthesis.rst) |
+| Top cells | about 12,000 | 22,650 (open) | `make top-synth`, [runs/synthesis.rst](runs/synthesis.rst) |
 | Top starting utilization, aspect | 54%, about 2:1 | 0.539, 2.05 | `make top-place` floorplan report |
 | Channels between partitions | at most 12 um | 11.88 and 4.48 um | same |
 | Top scan chains | 4, flushed | 1,276 to 1,275 flip-flops, 5 lock-up latches; SCAN PASS flat with the lanes on the placed netlists | [runs/scan.rst](runs/scan.rst) |
-| Top clock tree | clock-pin slew at most 60 ps | 50.5 ps at register pins, 63.6 ps at the `aclk` test multiplexer (estimate) | [runs/top_backend.rst](runs/top_backend.rst) |
-| Top setup and hold after the tree | met | setup -235.6 ps, hold -36.8 ps at SS (open) | same |
-| Top global routing | no overflow | 50,557 (open) | same |
+| Top clock tree | clock-pin slew at most 60 ps | 47.5 ps at register pins, 52.8 ps at tree cells, SS (estimate) | [runs/top_backend.rst](runs/top_backend.rst) section 9.6 |
+| Top setup and hold after the tree | met | setup +10.9 ps; hold at SS alone -15.3 ps, at FF alone +5.5 ps (open) | same |
+| Top global routing | no overflow | 1,249 (open) | same |
 | SLVT share | at most 25% | 0% (LVT and RVT only) | `make signoff-checks` |
 | Top sign-off, flat timing | SIGNOFF PASS, met | not run (no routed top) | |
 
@@ -61,15 +69,17 @@ typical-only SRAM model, so all of them are estimates.
 - Bit-exact reference model with self-checks, and its generated cases.
 - RTL of every unit at full size, pipelined for 1.0667 ns, with SRAMs, clock
   gates, clock multiplexers and synchronizers behind wrappers.
-- PLL LEF, Liberty (SS, TT, FF) and simulation model.
+- PLL LEF (30 x 40 um), Liberty (SS, TT, FF) and simulation model.
 - Testbench: twelve runs pass at both levels, coverage and mutants pass, in
   CI.
 - Four-state simulation: no control output is unknown after reset.
 - Constraints for the `func`, `shift` and `capture` modes at both levels.
 - Scan chains stitched by location at both levels, with a shift and capture
   simulation that flushes every chain.
-- The lane from RTL to GDS through `make`, with its ECO stage and its timing
-  views written from the routed lane.
+- The lane from RTL to GDS through `make`, with its M6 corridor, its ECO
+  report and its timing views written from the routed lane.
+- The top's floorplan with every SRAM upright and reachable by the router,
+  and its clock tree within the clock slew limit at the slow corner.
 - Project checks of utilization, aspect, channels, pin sides, PLL keep-out,
   SLVT share, IR drop across the levels and clock-pin slew
   (`make signoff-checks`), and flat timing (`make flat-timing`), each seen to
@@ -77,24 +87,21 @@ typical-only SRAM model, so all of them are estimates.
 
 ### Open
 
-- The top does not route. The central channel carries about 800 west-east
-  nets against about 480 usable tracks (R13), since the lanes leave the top
-  no horizontal layer over them. Signals on M8 over the lanes cut the
-  overflow to 864 in a trial, but the layer plan keeps M8 for power. The
-  other ways are fewer west-east nets (the egress buffer and carry network)
-  or a corridor through the lanes.
-- The route stage of the top stops in pin access on the operation-list SRAM,
-  whose pins face south after its R90 turn.
-- After the clock tree the top misses setup by 235.6 ps from `out_ready` to
-  the egress clock-gate enables (about 630 ps of logic behind an unregistered
-  port) and hold by up to 36.8 ps between `clk` and `aclk`.
+- The top has no routed layout yet. Its global route ends with 1,249
+  overflow around the west lanes' `uop_word` and `carry_in` pins (R13). A
+  detailed routing trial of a similar global route came down to 21
+  violations in its ninth round before its time limit
+  ([runs/top_backend.rst](runs/top_backend.rst), section 9.5).
+- Hold at the slow corner alone is -15.3 ps after the top's clock tree
+  stage.
+- The lane misses setup by 1.7 ps at one endpoint and the clock slew limit at
+  six register-file clock pins since it was routed again with its corridor.
+- The ECO round's whole-block reroute gives a lane that fails routing and
+  lvs in sign-off, so the round only reports (cause not traced).
 - The top holds about twice the planned 12,000 cells, mostly the egress
-  buffer (2,242 flip-flops) and the carry network.
+  buffer and the carry network.
 - Flat timing, the scan simulation of the routed top, the top's sign-off run
   and the forwarded-clock arrivals (R8) wait for the routed top.
-- The ECO round's detailed routing over existing wires fails on this kit
-  (runs/lane_signoff.rst), so a round that changes a net routes the whole
-  lane again.
 - Surviving mutants and other weaknesses are listed in
   [runs/function.rst](runs/function.rst) and [signoff/pending](signoff/pending).
 
@@ -128,9 +135,9 @@ Python 3 with pytest.
 | `make ci` | the test command: model self-checks, case regeneration, testbench, coverage and mutants, the lane from RTL to GDS with its ECO stage and views, early constraint checks of both levels, floorplan targets, the scan simulation of the routed lane |
 | `make lane-place` | lane synthesis, scan swap, floorplan, power grid, placement and scan stitching |
 | `make lane-final` | lane clock tree, routing, fill and GDS |
-| `make lane-views` | lane ECO round, then LEF and Liberty from the routed lane, a corner a session |
+| `make lane-views` | lane ECO report, then LEF and Liberty from the routed lane, a corner a session, and the abstract's M6 corridor |
 | `make top-place` | top synthesis with the lanes as black boxes, floorplan, placement and scan stitching |
-| `make top-final` | top clock tree, routing and GDS (does not route yet) |
+| `make top-final` | top clock tree, per-corner hold repair, routing and GDS (its detailed routing has not finished yet) |
 | `make signoff` | both levels to GDS, then `scripts/signoff.sh`: the sign-off command at both levels, scan and four-state simulations, flat timing and `make signoff-checks` |
 | `make signoff-checks` | the project's layout checks on both levels |
 | `make flat-timing` | flat timing of the top with its four lanes |
