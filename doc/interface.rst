@@ -94,8 +94,8 @@ the last block of its record.
 
 The egress buffer holds 14 beats behind a skid register and the east port
 register. The sequencer issues an emit only while it holds a credit for a free
-place, and no beat is dropped. ``out_ready`` may stay low for any time, and issue stalls when
-the 16 credits are taken.
+place, and no beat is dropped. ``out_ready`` may stay low for any time, and
+issue stalls when the 16 credits are taken.
 
 3 AXI4-Lite slave
 =================

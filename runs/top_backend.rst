@@ -688,4 +688,20 @@ repair after it stopped in legalization, with four buffers on wires over
 the lanes' corridors left unplaced (``DPL-0036``). With the wider reach of
 ``global_route.tcl`` they were placed, the farthest 92.2 um from where the
 repair put it. The incremental global route after that repair then ran for
-more than 20 minutes.
+more than 45 minutes on twelve threads without ending or writing to its log,
+and the stage had not reached detailed routing when the session ended. The
+next run of the stage should set ``SKIP_INCREMENTAL_REPAIR`` or bound the
+incremental route's congestion rounds, and judge the repair by the ECO round
+of the routed top.
+
+9.7 Open
+--------
+
+* The top has no routed layout, no GDS, no sign-off run, no flat timing and
+  no scan simulation of its final netlist.
+* Global routing ends with overflow around the west lanes' ``uop_word`` and
+  ``carry_in`` pins (1,249 on the corridor lanes' flow stage).
+* Hold at the slow corner alone was left at -15.3 ps after the one-corner
+  repair.
+* The lanes of the ``corr`` variant fail setup by 1.7 ps at one endpoint and
+  the clock slew limit at six pins (lane sign-off record, section 5).

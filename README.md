@@ -22,12 +22,13 @@ the egress skid register, has its reason in
 leaves the top an M6 corridor 36 um deep along its pin edge, so the lane was
 routed again. That lane passes 25 sign-off checks and fails two (setup by
 1.7 ps at one endpoint, and six clock pins at 69.5 ps against 60 ps at TT),
-so **the lane is no longer signed off**; both misses stand in
-[signoff/pending](signoff/pending). The top is placed, has its clock tree and
-passes pin access, and its global route ends with 1,249 overflow around the
-west lanes' carry pins. Its first detailed route was still running when these
-figures were taken, so the top has no routed layout, no GDS and no sign-off
-verdict, and flat timing has not run on a routed design. **The top, and so
+so the verdict is SIGNOFF OPEN and **the lane is no longer signed off**;
+both misses stand in [signoff/pending](signoff/pending). The top is placed,
+has its clock tree and passes pin access, and its global route ends with
+1,249 overflow around the west lanes' carry pins. The incremental global
+route after the repair that follows it had run for over 45 minutes without
+ending when these figures were taken, so the top has no routed layout, no
+GDS and no sign-off verdict, and flat timing has not run on a routed design. **The top, and so
 the block, is not signed off.**
 
 The figures below come from the tree at commit `b19d9d9` (variant `corr` of
@@ -48,7 +49,7 @@ rests on the kit's typical-only SRAM model, so all of them are estimates.
 | Lane scan chains | 4, flushed | 537, 536, 536, 536 flip-flops; SCAN PASS on the routed netlist | `tests/scan/run.sh lane`, [runs/scan.rst](runs/scan.rst) |
 | Lane setup and hold, routed | met at SS and FF | setup -1.7 ps at one endpoint (SS), hold +3.7 ps (FF) (open) | `signoff run signoff/wme_lane.toml -D results=...corr_eco`, [runs/lane_signoff.rst](runs/lane_signoff.rst) section 5 |
 | Lane clock-pin slew | at most 60 ps | 69.5 ps at 6 of 2,145 pins, TT (open) | same |
-| Lane sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack and clocks fail (both now listed in signoff/pending) | same |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass, slack and clocks open (listed in signoff/pending) | same, run a second time with the pending rows |
 | Lane IR drop | at most 1% (its share of 3%) | 0.72% | same |
 | Lane starting utilization, aspect | 54%, about 2:1 | 0.540, 1.78 | `make signoff-checks`, [runs/project_checks.rst](runs/project_checks.rst) |
 | Project layout checks | all pass | lane: outline and pin sides pass; top checks and the IR sum cannot run without a routed top | `make signoff-checks` |
