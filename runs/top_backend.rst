@@ -689,10 +689,17 @@ the lanes' corridors left unplaced (``DPL-0036``). With the wider reach of
 ``global_route.tcl`` they were placed, the farthest 92.2 um from where the
 repair put it. The incremental global route after that repair then ran for
 more than 45 minutes on twelve threads without ending or writing to its log,
-and the stage had not reached detailed routing when the session ended. The
-next run of the stage should set ``SKIP_INCREMENTAL_REPAIR`` or bound the
-incremental route's congestion rounds, and judge the repair by the ECO round
-of the routed top.
+and the run was stopped. A run of the stage alone with the repairs skipped
+(``SKIP_INCREMENTAL_REPAIR=1``) showed why: its one incremental route, after
+the power recovery, stopped with ``GRT-0116``, since every ``global_route``
+call sets its own congestion options and the incremental calls carry no
+``-allow_congestion``. ``global_route.tcl`` now gives the incremental calls
+that allowance and five congestion rounds, and the same stage alone then
+ended (8.5 minutes on twelve threads) with the overflow of the first route.
+Without the repairs, its report (both corners loaded, global-route
+parasitics) gives a worst setup slack of -339.7 ps and a TNS of -69.5 ns;
+those paths were not read. The stage with its repairs and the bounded
+incremental routes has not run.
 
 9.7 Open
 --------
@@ -700,7 +707,8 @@ of the routed top.
 * The top has no routed layout, no GDS, no sign-off run, no flat timing and
   no scan simulation of its final netlist.
 * Global routing ends with overflow around the west lanes' ``uop_word`` and
-  ``carry_in`` pins (1,249 on the corridor lanes' flow stage).
+  ``carry_in`` pins (1,249 on the corridor lanes' flow stage), and the route
+  stage with its repairs and bounded incremental routes has not run.
 * Hold at the slow corner alone was left at -15.3 ps after the one-corner
   repair.
 * The lanes of the ``corr`` variant fail setup by 1.7 ps at one endpoint and

@@ -50,3 +50,18 @@ if { [info commands ::detailed_placement_stock] == "" } {
     ::detailed_placement_stock -max_displacement {80 60} {*}$args
   }
 }
+
+# Incremental routes
+# Each global_route call sets its own congestion options, so the stage's
+# incremental routes after the repairs stopped on the overflow that the
+# first route was allowed to leave (GRT-0116), one of them after more than
+# 45 minutes of congestion rounds. They get the same allowance and a bound.
+if { [info commands ::global_route_stock] == "" } {
+  rename ::global_route ::global_route_stock
+  proc ::global_route { args } {
+    if { "-end_incremental" in $args && "-allow_congestion" ni $args } {
+      lappend args -allow_congestion -congestion_iterations 5
+    }
+    ::global_route_stock {*}$args
+  }
+}

@@ -26,8 +26,9 @@ so the verdict is SIGNOFF OPEN and **the lane is no longer signed off**;
 both misses stand in [signoff/pending](signoff/pending). The top is placed,
 has its clock tree and passes pin access, and its global route ends with
 1,249 overflow around the west lanes' carry pins. The incremental global
-route after the repair that follows it had run for over 45 minutes without
-ending when these figures were taken, so the top has no routed layout, no
+routes after the repairs that follow it stopped on that overflow (one after
+more than 45 minutes); they are now allowed it with five rounds, but the
+stage has not run again with its repairs. So the top has no routed layout, no
 GDS and no sign-off verdict, and flat timing has not run on a routed design. **The top, and so
 the block, is not signed off.**
 
