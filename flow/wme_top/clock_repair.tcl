@@ -176,6 +176,91 @@ foreach root [list $clock_root $axi_root] {
 }
 puts "Clock tree: $moved_registers registers moved from inner nets to leaves"
 
+# Wide leaves
+# A leaf whose registers spread wider than the tree builder's 30 um cluster
+# diameter, by its own clustering or by the moves above, was buffered as a
+# long wire by the repair that follows: a BUFx24 then drove 55 carry-network
+# registers spread over 30 um of the central channel, at 69 ps of slew at the
+# slow corner against the 60 ps limit. Such a leaf is cut in halves along its
+# wider side until each part spans at most 30 um; each part but the first
+# gets a copy of the leaf driver on the same parent net, at its centre.
+proc register_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [is_register [$iterm getInst]] } {
+      lassign [$iterm getAvgXY] found x y
+      if { $found } {
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sink_span { sinks } {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  return [list [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }] \
+               [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
+}
+
+# Groups of at most max_span along both sides, by halving along the wider side
+proc split_sinks { sinks max_span } {
+  if { [llength $sinks] < 2 } {
+    return [list $sinks]
+  }
+  lassign [sink_span $sinks] span_x span_y
+  if { max($span_x, $span_y) <= $max_span } {
+    return [list $sinks]
+  }
+  set axis [expr { $span_x >= $span_y ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $max_span] \
+                 [split_sinks [lrange $sorted $half end] $max_span]]
+}
+
+set leaf_limit [ord::microns_to_dbu 30.0]
+set split_leaves 0
+set leaf_copies 0
+foreach root [list $clock_root $axi_root] {
+  foreach net [lindex [ungated_tree_nets $root] 0] {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![is_tree_cell $driver] } {
+      continue
+    }
+    set groups [split_sinks [register_sinks $net] $leaf_limit]
+    if { [llength $groups] < 2 } {
+      continue
+    }
+    incr split_leaves
+    set parent [[$driver findITerm A] getNet]
+    foreach group [lrange $groups 1 end] {
+      set copy [odb::dbInst_create $block [$driver getMaster] leaf_copy_$leaf_copies]
+      set copy_net [odb::dbNet_create $block leaf_copy_clock_$leaf_copies]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $copy_net
+      set xs {}
+      set ys {}
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $copy_net
+        lappend xs $x
+        lappend ys $y
+      }
+      $copy setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
+                        [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+      $copy setPlacementStatus PLACED
+      incr leaf_copies
+    }
+  }
+}
+global_connect
+detailed_placement
+puts "Clock tree: $split_leaves leaves wider than 30 um split with $leaf_copies driver copies"
+
 # aclk divider on the root net
 # Joined after the move above, which would take it to a leaf and delay aclk
 # by a whole insertion delay.
@@ -308,6 +393,7 @@ proc early_leaf_pins { block divider target } {
 set arrivals [lsort -real [lmap pin [register_clock_pins clk] { get_property $pin arrival_max_rise }]]
 set skew_target [expr { [lindex $arrivals [expr { [llength $arrivals] / 2 }]] - 30 }]
 set skew_buffers 0
+set skew_stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 for { set round 0 } { $round < 8 } { incr round } {
   set early [early_leaf_pins $block $divider_name $skew_target]
   if { [llength $early] == 0 } {
@@ -316,9 +402,16 @@ for { set round 0 } { $round < 8 } { incr round } {
   foreach entry $early {
     lassign $entry net pins
     lassign [sink_centre $net] x y
+    set driver [[$net getFirstOutput] getInst]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name skew_buffer -net_name skew_clock
+    # A skew buffer of an earlier round now drives one buffer input, so it
+    # becomes the smallest buffer. Eight BUFx12 stacked at one leaf's sink
+    # centre crowded the central channel's west mouth.
+    if { [string match skew_buffer* [$driver getName]] } {
+      $driver swapMaster $skew_stage_master
+    }
     incr skew_buffers
   }
   estimate_parasitics -placement
@@ -363,7 +456,7 @@ set clock_registers [register_clock_pins clk]
 set axi_registers   [register_clock_pins aclk]
 set lane_pins [get_pins u_lane?/clk]
 set sram_pins [get_pins {*u_ram/clk}]
-set tree_pins [get_pins -of_objects [get_cells {clkbuf* delaybuf* held_clock_buffer*}]]
+set tree_pins [get_pins -of_objects [get_cells {clkbuf* delaybuf* held_clock_buffer* leaf_copy_*}]]
 
 set report [open $::env(REPORTS_DIR)/4_clock_figures.rpt w]
 puts $report "arrival in ps, slew in ps at the slow corner"
@@ -382,6 +475,7 @@ puts $report [format "setup_worst_slack_ps      %7.1f" [sta::worst_slack -max]]
 puts $report [format "setup_tns_ps              %7.1f" [sta::total_negative_slack -max]]
 puts $report [format "hold_worst_slack_ps       %7.1f" [sta::worst_slack -min]]
 puts $report "registers_moved_to_leaves  $moved_registers"
+puts $report "wide_leaves_split          $split_leaves with $leaf_copies driver copies"
 puts $report [format "lock_sync_arrival_ps      %7.1f to %7.1f with %d buffers" $lock_before $lock_after $lock_buffers]
 puts $report [format "early_leaf_buffers        %d to %.1f ps" $skew_buffers $skew_target]
 puts $report "held clock pins"
