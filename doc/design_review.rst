@@ -181,8 +181,8 @@ passes. Section 2 gives the state of each.
 
 The state of each finding at this stage of the implementation is listed in
 the following table. "Passes" names a testbench run that was run on the RTL
-and passed. Sign-off runs on a routed layout have not been made yet, so the
-findings that need one stay open.
+and passed. Both levels have had a sign-off run on a routed layout; the
+findings whose run still misses stay open.
 
 =====  ==========  =========================================================
 ID     State       Evidence
@@ -195,25 +195,33 @@ R5     passes      ``divide`` and ``divide_limits`` against the exact
                    quotient, worst error 0.61 ulp in the model's self-check
 R6     passes      ``banks`` phases 1 and 2
 R7     passes      ``resets`` and ``pll``
-R8     open        forwarded clocks constrained; their arrival needs the
-                   sign-off timing run on a routed layout
+R8     open        forwarded clocks constrained; flat timing of the routed
+                   top puts the ``clk_out`` and ``aclk_out`` port buffers'
+                   outputs at 829.5 and 1,034.5 ps at SS (474.0 and 572.0 ps
+                   at FF), against a mean ``clk`` register arrival of 744 ps
+                   at SS in sign-off; their budget at the neighbors is not
+                   yet checked against these figures
 R9     passes      ``deskew``
 R10    passes      ``carry_limits`` and the model's self-check
-R11    open        the scan-shift and capture simulation passes on the
-                   routed lane and on the placed top with the PLL held in
-                   reset; the routed top is not yet simulated
-R12    open        both levels start at 0.54 in the floorplan report; the
-                   final figure needs the routed layouts
-R13    open        the west-east nets also cross over an M6 corridor in
-                   each lane; global routing of the top still ends with
-                   1,249 overflow around the west lanes' carry pins, and
-                   detailed routing left 113 violations after round
-                   19, most of them at the channel's west mouth
-R14    open        the routed lane passed its IR drop check in its first
-                   sign-off run; the top needs its routed layout
+R11    passes      the scan-shift and capture simulation passes on the
+                   routed lane and on the routed top with the PLL held in
+                   reset (SCAN PASS, 20 chains)
+R12    passes      both levels start at 0.54 (0.540 and 0.539); final 0.591
+                   in the lane and 0.706 at the top
+R13    open        aligner SRAM b stands clear of the channel's west mouth;
+                   global routing of the top still ends with 1,208 overflow
+                   around the west lanes' carry pins, and detailed routing
+                   leaves 24 violations on three ``uop_word`` nets that cut
+                   into lane edges
+R14    open        the lane passes (0.73%); the routed top reads 2.38% (VDD)
+                   and 2.34% (VSS) against 2%, and VSS over both levels
+                   3.07% against 3%
 R15    passes      ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)
 R16    passes      ``banks`` phases 0 and 4
 R17    passes      ``latency`` (gap pattern and random gaps)
-R18    open        capture mode constrained; hold needs routed layouts
+R18    open        capture mode timed on the routed top: hold between the
+                   ``aclk`` and ``clk`` trees misses by up to 258.5 ps at
+                   SS (136 endpoints), since the flow repairs hold in the
+                   functional mode only
 R19    passes      ``resets``; the four-state simulation passes
 =====  ==========  =========================================================

@@ -151,16 +151,35 @@ the PLL clock net, which the placement estimate leaves without parasitics.
 5 Routed top
 ============
 
-The routed top of variant ``backend`` had not reached routing when this
-record was written (its clock tree stage was running), so no flat figure of
-the routed design exists yet, and neither the lane's nor the top's sign-off
-reports hold timing figures to compare against. The lane's own sign-off
-slack (Lane clock tree, routing and sign-off, section 6) was +18.1 ps setup
-and +26.6 ps hold at SS and +7.4 ps hold at FF in func. The flat run's lane
-columns (worst path that ends inside a lane) are the figures to set against
-these, and the run is made with::
+The routed top of variant ``m2`` on its lane (``m2_eco``, the same lane as
+variant ``c4``) was timed flat with::
 
-  make flat-timing LANE_RESULTS=build/wme_lane/results/asap7/wme_lane/backend \
-                   TOP_RESULTS=build/wme_top/results/asap7/wme_top/backend
+  FLAT_JOBS=3 make -j2 flat-timing \
+    LANE_RESULTS=build/wme_lane/results/asap7/wme_lane/m2_eco \
+    TOP_RESULTS=build/wme_top/results/asap7/wme_top/m2
 
-Its extraction of the routed lane has been run through the fragment (10 s).
+Slack in ps (summary.txt of the run):
+
+=======  ======  =========  =========  ========  ============  ==========  ==========  =========
+Mode     Corner  Setup WNS  Setup TNS  Hold WNS  Cross setup   Cross hold  Lane setup  Lane hold
+=======  ======  =========  =========  ========  ============  ==========  ==========  =========
+func     SS      -115.6     -8,667.0   -1.1      -47.4         +51.3       +12.3       +23.0
+func     FF      +174.3     0.0        -1.8      +345.4        +8.3        +462.9      +4.3
+shift    SS      +972.8     0.0        -521.3    +5,892.2      -424.4      +6,551.2    -424.4
+shift    FF      +1,015.6   0.0        -320.2    +6,347.9      -281.0      +6,811.5    -281.0
+capture  SS      +972.8     0.0        -517.5    +5,900.8      -420.6      +6,542.6    -420.6
+capture  FF      +1,015.6   0.0        -320.9    +6,349.1      -281.7      +6,810.3    -281.7
+=======  ======  =========  =========  ========  ============  ==========  ==========  =========
+
+The run fails, as it should with these misses. In the functional mode, the
+lane columns agree with the lane's own sign-off (+12.3 ps setup at SS, +4.4
+ps hold at FF): flat, the worst path that ends in a lane reads +12.3 ps at
+SS and +4.3 ps at FF. The worst setup across a boundary is
+``u_lane2/u_accumulator.carry_out[11]`` to the east carry network (-47.4
+ps), and the functional setup misses are those of the top's own sign-off
+(-115.6 ps, AXI4-Lite slave to core registers). The scan modes' hold misses
+start at the ports: ``scan_in[0]`` into lane 0's first scan flip-flop
+(-424.4 ps at SS) and ``rst_n`` into the core reset synchronizer (-521.3
+ps), under the top's shift and capture constraints; they were not traced
+further. The forwarded-clock figures of this run are in the top's back-end
+record (section 10.5).

@@ -40,6 +40,10 @@ top    clock     corridor lanes, repaired    +10.9      0.0       -15.3       - 
 top    route     corridor lanes (global)     -          -         -           1,249     -    -           top_backend.rst
 lane   routed    route margin 20 ps          +12.3      0.0       +4.4        0         0    3,244.6     lane_signoff.rst
 top    route     corridor lanes, repaired    -47.6      -6,493    -305.4      1,249     113  -           top_backend.rst
+top    clock     street, skew stages (m1)    +14.9      0.0       +17.0       -         -    -           top_backend.rst
+top    clock     wide leaves split (m2)      +16.2      0.0       +17.6       -         -    -           top_backend.rst
+top    route     street, present lane        +10.6      0.0       -283.9      1,208     24   -           top_backend.rst
+top    routed    first sign-off run          -115.6     -8,396    -318.2      1,208     24   4,519.0     top_backend.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -55,7 +59,11 @@ back-end rows are described in top_backend.rst.
 The routed lane rows come from the sign-off run on extracted parasitics
 (setup at SS, hold at FF), whose figures ``signoff run --record`` writes to
 runs/signoff.csv; that file now holds the run of the lane routed with a
-setup margin of 20 ps (lane_signoff.rst, section 8).
+setup margin of 20 ps (lane_signoff.rst, section 8), and the top's first
+sign-off run on its routed layout. In that top row, TNS is the sum over the
+313 missing endpoints and hold is the worst of every mode and corner (output
+hold of the AXI4-Lite outputs in the scan modes at SS); its clock rows give
+hold at the slow corner alone after the stage's repair at that corner.
 
 The scratch route rows ran on the base variant's clock-tree database with
 trial lane abstracts (top_backend.rst, sections 9.3 and 9.5); the detailed

@@ -170,3 +170,31 @@ order or a missing tool (run with ``iverilog`` off the path). On the lane
 netlist with the SI of chain 2's 269th flip-flop left open, it reported 554
 shift mismatches, 268 load mismatches (every flip-flop behind the cut) and
 815 mismatches in all, and ended with ``SCAN FAIL``.
+
+4 Routed top
+============
+
+The same bench on the routed top's final netlist with the lane's final
+netlist (top variant ``m2``, lane ``m2_eco``)::
+
+  tests/scan/run.sh top build/wme_top/results/asap7/wme_top/m2/6_final.v \
+    --lane-netlist build/wme_lane/results/asap7/wme_lane/m2_eco/6_final.v
+
+==================================  ==========
+Figure                              Top, flat
+==================================  ==========
+Chains                              20
+Chain flip-flops                    13,683
+Shift cycles                        2,568
+Bits compared in shift              37,677
+Flip-flops clocked by capture       7,037
+Flip-flops changed by capture       3,298
+Unknown data inputs at capture      32
+Data inputs following reset pins    69
+Mismatches                          0
+Build and simulation (s)            36 + 986
+Result                              SCAN PASS
+==================================  ==========
+
+The routed top has one chain flip-flop more than the placed one, and the
+capture edge reaches 207 more flip-flops; neither difference was traced.

@@ -286,6 +286,26 @@ foreach {check side} {setup max hold min} {
 }
 
 # =============================================================================
+# Forwarded clocks
+# =============================================================================
+# Clock arrival at the output of each forwarded-clock port buffer, the last
+# cell before the port, so that the neighbors' budget can be read against
+# the top's own arrival. A port buffer that no clock reaches in this mode
+# reads none. The property is in the user unit, ps with the kit's Liberty.
+foreach port {clk_out aclk_out} {
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    fail "found [llength $drivers] drivers of the $port port"
+  }
+  set arrival [get_property [lindex $drivers 0] arrival_max_rise]
+  if {$arrival eq "" || ![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    dict set figures ${port}_arrival none
+  } else {
+    dict set figures ${port}_arrival [format %.1f $arrival]
+  }
+}
+
+# =============================================================================
 # Verdict
 # =============================================================================
 foreach line $unmatched {

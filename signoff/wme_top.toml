@@ -122,6 +122,11 @@ reason = "scan flip-flops are swapped in and stitched after synthesis, so the RT
 # Structure
 # =============================================================================
 [[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the AXI4-Lite slave answers OKAY (0) or SLVERR (2) only (interface notes, section 3), so bit 0 of each response is zero by design"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lock-up latch where a scan chain passes from clk to aclk and at the end of each chain, open while the launching clock is low"

@@ -7,6 +7,8 @@ to the raw channels. The block runs at 937.5 MHz from an integrated PLL in
 ASAP7, as a top level (`wme_top`) with four identical hardened lane partitions
 (`wme_lane`) and 19 SRAMs.
 
+![Routed top: four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
+
 ![Routed lane, cells colored by unit](runs/wme_lane_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
@@ -25,25 +27,33 @@ meets setup (+12.3 ps) and hold (+4.4 ps); six register-file clock pins read
 67.9 ps at TT against 60 ps, so its verdict is SIGNOFF OPEN and **the lane is
 not signed off**; the miss stands in [signoff/pending](signoff/pending).
 
-The top was built through its route stage on the views of the earlier
-corridor lane (variant `corr`, which misses setup by 1.7 ps and the same
-clock slew limit). Global routing ends with 1,249 overflow; the repairs after
-it and their incremental routes now end, leaving setup at -47.6 ps in the
-carry network. Detailed routing came down from 21,865 violations to
-113 in round 19, most of them in one 10 um window at the central
-channel's west mouth, where large clock buffers and the carry network's
-registers pile up ([runs/top_backend.rst](runs/top_backend.rst), section
-9.7). The top has no finished layout, no GDS and no sign-off verdict, and
-flat timing has not run on a routed design. **The top, and so the block, is
-not signed off.**
+The top is routed and has its GDS (variant `m2`, built on the present lane,
+[runs/top_backend.rst](runs/top_backend.rst), section 10). Aligner SRAM b
+now stands 3.24 um west of its column, which cleared the pile of router
+violations at the central channel's west mouth; detailed routing ended with
+24 violations on three `uop_word` nets that cut into two lanes' edges. Its
+first sign-off run on the routed layout gave **SIGNOFF FAIL** with 20 checks
+passing (bench, coverage, mutants, gate simulation, equivalence, power,
+crossings and more) and routing, drc, lvs, IR drop, slack, clocks and
+electrical failing, plus one constant-output item that the configuration
+now allows with its reason. Every failing item now stands in
+[signoff/pending](signoff/pending) with its figure, and the run of this
+commit's configuration on the same layout reads SIGNOFF OPEN with 21 checks
+passing; **the top, and so the block, is not signed off.** The
+largest misses are setup at the slow corner (-115.6 ps, from the AXI4-Lite
+slave to the core registers and in the carry network, which the route stage
+repaired only with global-route parasitics), hold in the scan modes between
+the `aclk` and `clk` trees (-258.5 ps, R18) and the top's IR drop (2.38%
+against 2%). Flat timing across both levels and the scan simulation of the
+routed top have run (section 10 of the record).
 
 The lane figures come from the lane of commit `eaf69d9` (variant `c4`),
-the top figures from the top of this commit's flow on the `corr` lane
-(variant `corr`, lane flow of commit `9e6d947`); the rest from the runs named
-in each row. A fresh `make` builds the top on the present lane, which has
-not run. Figures from placement, the clock tree or global routing use
-estimated parasitics, and every timing figure rests on the kit's
-typical-only SRAM model, so all of them are estimates.
+which the present flow reproduces byte for byte (variant `l5`, section 10.2
+of the top record); the top figures from commit `72b7368` (variant `m2`),
+and its sign-off from the run of this commit's configuration; the rest from
+the runs named in each row. Figures from placement, the clock tree or
+global routing use estimated parasitics, and every timing figure rests on
+the kit's typical-only SRAM model, so all of them are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -61,18 +71,22 @@ typical-only SRAM model, so all of them are estimates.
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, clocks open (listed in signoff/pending) | same |
 | Lane IR drop | at most 1% (its share of 3%) | 0.73% | same |
 | Lane starting utilization, aspect | 54%, about 2:1 | 0.540, 1.78 | `make signoff-checks`, [runs/project_checks.rst](runs/project_checks.rst) |
-| Project layout checks | all pass | lane: outline and pin sides pass; top checks and the IR sum cannot run without a routed top | `make signoff-checks` |
+| Project layout checks | all pass | outline, utilization, channels, pin sides, PLL keep-out and SLVT share pass at both levels; IR drop over lane and top fails (VSS 3.07% against 3%); clock-path slew N/A (no SDC sets it) | `make signoff-checks`, [runs/top_backend.rst](runs/top_backend.rst) section 10.5 |
 | Top cells | about 12,000 | 22,650 (open) | `make top-synth`, [runs/synthesis.rst](runs/synthesis.rst) |
-| Top starting utilization, aspect | 54%, about 2:1 | 0.539, 2.05 | `make top-place` floorplan report |
+| Top starting and final utilization, aspect | 54%, about 2:1 | 0.539 and 0.706, 2.05 | `make signoff-checks` (outline_top) |
 | Channels between partitions | at most 12 um | 11.88 and 4.48 um | same |
-| Top scan chains | 4, flushed | 1,276 to 1,275 flip-flops, 5 lock-up latches; SCAN PASS flat with the lanes on the placed netlists | [runs/scan.rst](runs/scan.rst) |
-| Top clock tree | clock-pin slew at most 60 ps | 47.5 ps at register pins, 52.8 ps at tree cells, SS (estimate) | [runs/top_backend.rst](runs/top_backend.rst) section 9.6 |
-| Top setup and hold after the tree | met | setup +10.9 ps; hold at SS alone -15.3 ps, at FF alone +5.5 ps (open) | same, reproduced in section 9.7 |
-| Top setup after global routing | met | -47.6 ps after repair, 289 endpoints in the carry network (open) | [runs/top_backend.rst](runs/top_backend.rst) section 9.7 |
-| Top global routing | no overflow | 1,249 (open) | [runs/top_backend.rst](runs/top_backend.rst) sections 9.6 and 9.7 |
-| Top detailed routing | no violation | 113 after round 19; round 20 had not ended when the run was stopped, so no routed database (open) | [runs/top_backend.rst](runs/top_backend.rst) section 9.7 |
+| Top scan chains | 4, flushed | 1,276 to 1,275 flip-flops, 5 lock-up latches; SCAN PASS flat with the lanes on the routed netlists (20 chains, 13,683 flip-flops) | `tests/scan/run.sh top`, [runs/top_backend.rst](runs/top_backend.rst) section 10.5 |
+| Top clock tree | clock-pin slew at most 60 ps | 54.5 ps at register pins at SS in the tree stage (estimate); 81.2 ps at 36 of 5,120 pins at TT in sign-off (open) | [runs/top_backend.rst](runs/top_backend.rst) sections 10.3 and 10.4 |
+| Top setup and hold after the tree | met | setup +16.2 ps, -5.9 ps after the hold repair at SS alone; hold at SS alone +17.6 ps, at FF alone +10.0 ps | [runs/top_backend.rst](runs/top_backend.rst) section 10.3 |
+| Top setup after global routing | met | +10.6 ps after repair (global-route parasitics) | same |
+| Top global routing | no overflow | 1,208, around the west lanes' carry pins (open) | same |
+| Top detailed routing | no violation | 24 after round 20, on three `uop_word` nets (open) | same |
 | SLVT share | at most 25% | 0% (LVT and RVT only) | `make signoff-checks` |
-| Top sign-off, flat timing | SIGNOFF PASS, met | not run (no routed top) | |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 21 checks pass; routing, drc, lvs, IR drop, slack, clocks and electrical open, each item listed (open) | `signoff run signoff/wme_top.toml --record -D results=...m2 -D lane_results=...m2_eco`, [runs/top_backend.rst](runs/top_backend.rst) section 10.4 |
+| Top setup and hold, routed | met at every corner and mode | setup -115.6 ps (func SS); hold -2.0 ps (func FF), -258.5 ps (shift and capture SS), output hold -318.2 ps (scan modes) (open) | same |
+| Top IR drop | at most 2% | VDD 2.38%, VSS 2.34% (open) | same |
+| Flat timing, both levels | met | func SS setup -115.6 ps, -47.4 ps across the levels; hold in the scan modes to -521.3 ps (open) | `make flat-timing`, [runs/top_backend.rst](runs/top_backend.rst) section 10.5 |
+| Cells over all levels | about 108,000 | 113,761 as placed | same sign-off run |
 
 ### Closed
 
@@ -91,7 +105,10 @@ typical-only SRAM model, so all of them are estimates.
 - The lane from RTL to GDS through `make`, with its M6 corridor, its ECO
   report and its timing views written from the routed lane.
 - The top's floorplan with every SRAM upright and reachable by the router,
-  and its clock tree within the clock slew limit at the slow corner.
+  and a street beside aligner SRAM b at the central channel's west mouth.
+- The top from RTL to GDS through `make`, on the present lane, and its first
+  sign-off run on the routed layout; flat timing across both levels and the
+  scan simulation of the routed top.
 - Project checks of utilization, aspect, channels, pin sides, PLL keep-out,
   SLVT share, IR drop across the levels and clock-pin slew
   (`make signoff-checks`), and flat timing (`make flat-timing`), each seen to
@@ -99,23 +116,30 @@ typical-only SRAM model, so all of them are estimates.
 
 ### Open
 
-- The top has no finished layout yet. Its global route ends with 1,249
-  overflow around the west lanes' `uop_word` and `carry_in` pins (R13), and
-  detailed routing left 113 violations after round 19, most of them
-  at the central channel's west mouth
-  ([runs/top_backend.rst](runs/top_backend.rst), section 9.7).
-- Setup after global routing is -47.6 ps in the carry network after repair.
-- Hold at the slow corner alone is -15.3 ps after the top's clock tree
-  stage.
-- The lane misses the clock slew limit at six register-file clock pins
-  (67.9 ps at TT), whose clock leaf spans 27 um on M2 and M3; the remedy
-  lies in the clock tree stage.
+- Top detailed routing leaves 24 violations on `uop_word[19]`, `[58]` and
+  `[60]`, which cut into lanes 1 and 3 where their global routes overflowed
+  onto M6 outside the lanes' corridors; sign-off's routing, drc and lvs
+  checks fail on them. Global
+  routing ends with 1,208 overflow around the west lanes' carry pins (R13).
+- Top setup at the slow corner is -115.6 ps in sign-off (AXI4-Lite slave to
+  core registers, carry network), since the route stage repairs with
+  global-route parasitics and no repair has run on the routed top; 149 pins
+  break the slew limit, among them `test_mode`, which has no buffer.
+- Hold between the `aclk` and `clk` trees in the scan modes (-258.5 ps) and
+  output hold of the AXI4-Lite outputs there (-318.2 ps) (R18); the flow
+  repairs hold in the functional mode only.
+- Top IR drop 2.38% (VDD) and 2.34% (VSS) against 2%, and VSS over lane and
+  top 3.07% against 3% (R14).
+- Clock slew at TT: 81.2 ps at 36 carry-network clock pins of the top, and
+  67.9 ps at six register-file clock pins of the lane; port registers of
+  `clk` spread up to 199.8 ps from their mean at the top.
 - The ECO round's whole-block reroute gives a lane that fails routing and
   lvs in sign-off, so the round only reports (cause not traced).
 - The top holds about twice the planned 12,000 cells, mostly the egress
   buffer and the carry network.
-- Flat timing, the scan simulation of the routed top, the top's sign-off run
-  and the forwarded-clock arrivals (R8) wait for the routed top.
+- Forwarded-clock arrivals (R8) are reported by flat timing (829.5 ps for
+  `clk_out` and 1,034.5 ps for `aclk_out` at SS), but not yet checked
+  against the neighbors' budget.
 - Surviving mutants and other weaknesses are listed in
   [runs/function.rst](runs/function.rst) and [signoff/pending](signoff/pending).
 
@@ -151,7 +175,7 @@ Python 3 with pytest.
 | `make lane-final` | lane clock tree, routing, fill and GDS |
 | `make lane-views` | lane ECO report, then LEF and Liberty from the routed lane, a corner a session, and the abstract's M6 corridor |
 | `make top-place` | top synthesis with the lanes as black boxes, floorplan, placement and scan stitching |
-| `make top-final` | top clock tree, per-corner hold repair, routing and GDS (its detailed routing has not finished yet) |
+| `make top-final` | top clock tree, per-corner hold repair, routing, fill and GDS with the lanes merged |
 | `make signoff` | both levels to GDS, then `scripts/signoff.sh`: the sign-off command at both levels, scan and four-state simulations, flat timing and `make signoff-checks` |
 | `make signoff-checks` | the project's layout checks on both levels |
 | `make flat-timing` | flat timing of the top with its four lanes |
