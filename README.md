@@ -48,7 +48,8 @@ against 2%). Flat timing across both levels and the scan simulation of the
 routed top have run (section 10 of the record).
 
 The lane figures come from the lane of commit `eaf69d9` (variant `c4`),
-which the present flow reproduces byte for byte (variant `l5`, section 10.2
+which the present flow reproduces (variant `l5`: identical databases,
+netlist and views, GDS and SPEF apart from their date stamps; section 10.2
 of the top record); the top figures from commit `72b7368` (variant `m2`),
 and its sign-off from the run of this commit's configuration; the rest from
 the runs named in each row. Figures from placement, the clock tree or
