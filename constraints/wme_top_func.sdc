@@ -14,10 +14,9 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
 
 # AXI clock
-# Created on the buffer after the divider register, because a generated clock
-# on the register output itself stops the clock tree builder.
+# The aclk gate passes every other root edge, one half period high.
 create_generated_clock -name aclk -source [get_pins u_pll/CLK_OUT] -master_clock clk \
-  -divide_by 2 [get_pins u_clock_reset.u_aclk_divider_buffer/Y]
+  -edges {1 2 5} [get_pins u_clock_reset.u_aclk_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 35 [get_clocks aclk]
 set_clock_uncertainty -hold  8  [get_clocks aclk]
 
@@ -32,14 +31,14 @@ set_clock_uncertainty -hold  8  [get_clocks ref_clk]
 # of the built tree.
 create_generated_clock -name clk_out -source [get_pins u_pll/CLK_OUT] -master_clock clk \
   -divide_by 1 [get_ports clk_out]
-create_generated_clock -name aclk_out -source [get_pins u_clock_reset.u_aclk_divider_buffer/Y] \
+create_generated_clock -name aclk_out -source [get_pins u_clock_reset.u_aclk_gate.u_icg/GCLK] \
   -master_clock aclk -divide_by 1 [get_ports aclk_out]
 
 # =============================================================================
 # Mode
 # =============================================================================
-# Test mode low selects the PLL clock and the divided clock at both test
-# multiplexers and keeps the lock term in the resets
+# Test mode low selects the PLL clock at the test multiplexer, leaves both
+# root gates to their enables and keeps the lock term in the resets
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan enable low selects the functional data input of every scan flip-flop

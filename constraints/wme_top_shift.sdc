@@ -6,8 +6,8 @@
 # =============================================================================
 # Mode
 # =============================================================================
-# Test mode high selects scan_clk at both test multiplexers, forces the root
-# clock gate on and takes the resets from their pins
+# Test mode high selects scan_clk at the test multiplexer, forces both root
+# gates on and takes the resets from their pins
 set_case_analysis 1 [get_ports test_mode]
 
 # Scan enable high selects the scan input of every scan flip-flop

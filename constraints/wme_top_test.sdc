@@ -8,8 +8,8 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # =============================================================================
 # Scan clock
-# With test_mode high both test multiplexers put scan_clk on the clk and aclk
-# trees, bypassing the PLL and the aclk divider.
+# With test_mode high the test multiplexer puts scan_clk on the root, and both
+# root gates pass every edge to the clk and aclk trees.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 35 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8  [get_clocks scan_clk]

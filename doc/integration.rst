@@ -21,10 +21,13 @@ the core clock exists only inside the block.
 ==================
 
 ``clk_out`` forwards the core clock and ``aclk_out`` the AXI4-Lite clock.
-Both are taken after the root clock gate. They stop while the PLL is
+Each is taken from its own root clock gate. They stop while the PLL is
 unlocked and carry ``scan_clk`` in test mode. The first rising edge of
 ``aclk_out`` after lock falls on the second edge of ``clk_out``, and every
 rising edge of ``aclk_out`` coincides with a rising edge of ``clk_out``.
+``aclk_out`` passes every other ``clk`` pulse, so it is high for 0.533 ns and
+low for 1.6 ns in each 2.133 ns period. The AXI4-Lite master samples and
+launches on its rising edge only.
 
 The port budgets are counted from the mean clock arrival at the port
 registers. The arrival of each forwarded clock at its pin relative to that

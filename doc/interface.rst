@@ -100,7 +100,9 @@ issue stalls when the 16 credits are taken.
 3 AXI4-Lite slave
 =================
 
-The slave runs on ``aclk``, which ``aclk_out`` forwards. It takes one access
+The slave runs on ``aclk``, which ``aclk_out`` forwards. ``aclk`` passes every
+other ``clk`` pulse, so it is high for half a ``clk`` period, and the master
+uses its rising edge only. The slave takes one access
 at a time and answers it before it takes the next. A write is taken only when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and ``s_axi_awready``
 and ``s_axi_wready`` then rise together for one cycle. ``s_axi_arready`` also

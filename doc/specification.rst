@@ -624,20 +624,25 @@ The clocks are listed in the following table, under their constraint names.
 Clock         Source                                      Period     Mode
 ============  ==========================================  =========  ======
 ``clk``       ``u_pll/CLK_OUT``, six times the reference  1.0667 ns  func
-``aclk``      ``clk`` divided by two                      2.1334 ns  func
+``aclk``      ``clk`` gated on every other edge           2.1334 ns  func
 ``ref_clk``   port ``pll_ref_clk``                        6.4 ns     func
 ``scan_clk``  port ``scan_clk``, PLL bypassed             10.0 ns    shift
 ============  ==========================================  =========  ======
 
 A test multiplexer follows the PLL output and selects ``scan_clk`` in test
-mode. A root clock gate follows it. The gate is held off until the PLL reports
-lock and is forced on in test mode. The ``aclk`` divider is a toggle register
-on the gated clock, and in test mode a second test multiplexer puts
-``scan_clk`` on the ``aclk`` tree. The rising edges of ``aclk`` coincide with
-every other rising edge of ``clk``, and paths between the two are fully timed.
-The divider restarts low at each lock, and the first rising edge of ``aclk``
-falls on the second edge of the gated clock. ``clk_out`` and ``aclk_out``
-forward both clocks to the neighbors, and they stop with the gated clock.
+mode. Two root clock gates of the same cell follow it, one for ``clk`` and
+one for ``aclk``, so that both trees leave the root through matched cells
+in every mode. The ``clk`` gate is held off until the PLL reports lock. The
+``aclk`` gate passes every other root edge: its enable comes from a toggle
+register on ``clk``, so ``aclk`` is high for half a ``clk`` period and low
+for one and a half. Test mode forces both gates on, which puts ``scan_clk``
+on both trees. The rising edges of ``aclk`` coincide with every other
+rising edge of ``clk``, and paths between the two are fully timed in every
+mode. The toggle register restarts low at each lock, and the first rising
+edge of ``aclk`` falls on the second edge of the gated clock. The ``aclk``
+tree is built to the insertion delay of the ``clk`` tree. ``clk_out`` and
+``aclk_out`` forward both clocks to the neighbors, and they stop with the
+gated clock.
 
 7.2 Modes
 ---------
@@ -715,7 +720,7 @@ in the following table.
 Stage  Rises at root edge  Use
 =====  ==================  ======================================================
 1      2                   root clock gate opens, first gated edge at root edge 3
-2      3                   ``aclk`` divider restarts, first ``aclk`` edge at 4
+2      3                   ``aclk`` enable starts, first ``aclk`` edge at 4
 3      4                   core reset released at root edge 5
 4      5                   AXI reset released at the ``aclk`` edge at root edge 6
 6      7                   handshake outputs open
@@ -856,8 +861,9 @@ balanced to the arrival at the lane registers, which includes the lane's
 insertion delay. The SRAM clock pins are on the register tree and balanced
 with the registers that feed them.
 
-The ``aclk`` divider and its test multiplexer sit near the root, and the
-``aclk`` tree feeds only the AXI4-Lite slave. ``clk_out`` and ``aclk_out``
+The ``aclk`` gate sits beside the root gate, and the ``aclk`` tree feeds
+only the AXI4-Lite slave. A chain of buffers after the ``aclk`` gate brings
+the mean ``aclk`` register arrival to the mean ``clk`` register arrival. ``clk_out`` and ``aclk_out``
 are taken from the two trees and routed to their south pins. The clock tree
 figures of the first top clock tree are listed in the following table. They
 come from the clock tree stage with estimated parasitics at the slow corner
@@ -884,16 +890,17 @@ chains are stitched by location. Each lane has four chains and the top has
 four, which gives 20 chains at the ``scan_in`` and ``scan_out`` ports. Lane i
 uses bits ``4i+3 : 4i`` and the top bits 19:16. A lock-up latch is placed
 where a chain crosses from one clock branch to another, and no chain ends on
-the first stage of a synchronizer. The synchronizer flip-flops and the
-``aclk`` divider register keep plain flip-flops and are not on a chain, since
-a scan multiplexer in the divider would put a test path into the clock. Clock
+the first stage of a synchronizer. The synchronizer flip-flops keep plain
+flip-flops and are not on a chain. The ``aclk`` toggle register drives only a
+gate enable, which test mode overrides, so it is on a chain. Clock
 gates inferred by synthesis take ``scan_enable`` on their test pin, and the
 root gate takes ``test_mode``.
 
 Scan shift runs with ``test_mode`` = 1 and ``scan_enable`` = 1, and scan
 capture with ``test_mode`` = 1 and ``scan_enable`` = 0, both on ``scan_clk``.
-In test mode both test multiplexers put ``scan_clk`` on the ``clk`` and
-``aclk`` trees, the root gate is on, the lock term is removed, and the resets
+In test mode the test multiplexer puts ``scan_clk`` on the root and both
+root gates are on, so ``scan_clk`` reaches the ``clk`` and ``aclk`` trees
+through matched cells, the lock term is removed, and the resets
 come straight from their pins. The PLL can then be held in reset. The scan
 outputs are driven low in the RTL until the chains are stitched.
 

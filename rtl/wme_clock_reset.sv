@@ -29,7 +29,7 @@ module wme_clock_reset (
   logic                   core_lock_ok;
   logic                   axi_lock_ok;
   logic                   divider;
-  logic                   divided_clk;
+  logic                   aclk_enable;
   logic                   core_pin_rst_n;
   logic                   axi_pin_rst_n;
   logic                   core_reset_n;
@@ -69,22 +69,23 @@ module wme_clock_reset (
     .gated_clk   (clk)
   );
 
-  // aclk divider, restarted low at every lock so that its phase is fixed
+  // aclk gate beside the root gate
+  // aclk is the root clock passed on every other edge, so both trees leave
+  // the root through matched gates and clk and aclk stay in phase in every
+  // mode. The divider register sets the pass enable and restarts low at
+  // every lock, so the first aclk edge always falls on the second gated
+  // edge. Test mode forces the gate on, which puts scan_clk on both trees.
   always_ff @(posedge clk) begin
-    divider <= divider_enable && !divider;
+    divider <= aclk_enable;
   end
 
-  // The generated clock aclk is defined on this cell's output
-  BUFx4_ASAP7_75t_R u_aclk_divider_buffer (
-    .A (divider),
-    .Y (divided_clk)
-  );
+  assign aclk_enable = divider_enable && !divider;
 
-  wme_clock_mux u_axi_test_mux (
-    .clock_0   (divided_clk),
-    .clock_1   (scan_clk),
-    .select    (test_mode),
-    .clock_out (aclk)
+  wme_clock_gate u_aclk_gate (
+    .clk         (root_clk),
+    .enable      (aclk_enable),
+    .test_enable (test_mode),
+    .gated_clk   (aclk)
   );
 
   assign clk_out  = clk;

@@ -23,3 +23,7 @@ uncertainty_ns = [0.008, 0.035]
 
 [power]
 macro_mw.fakeram_256x64 = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 9360

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 45000
 
 [limits]
 ir_drop_pct = 2.0
@@ -63,3 +63,7 @@ min = 3990
 [[goal]]
 figure = "bench_add_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 51950

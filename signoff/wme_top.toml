@@ -29,9 +29,9 @@ sdc  = ["constraints/wme_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/wme_top_shift.sdc"]
 
-# Scan capture differs from shift in the hold checks between the clk and aclk
-# trees, which scan_clk drives without the divider. Setup at 10 ns is not at
-# risk there, so the mode is timed at the slow and fast corners only.
+# Scan capture differs from shift in the data paths that scan_clk times
+# between the clk and aclk trees. Setup at 10 ns is not at risk there, so the
+# mode is timed at the slow and fast corners only.
 [[mode]]
 name    = "capture"
 sdc     = ["constraints/wme_top_capture.sdc"]

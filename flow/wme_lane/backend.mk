@@ -48,7 +48,7 @@ LANE_FINAL_SETTINGS := FILL_CELLS='$(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FI
 
 # --- Stage hashes --------------------------------------------------------------
 LANE_CTS_HASH   := $(call stage_hash,$(LANE_PLACE_HASH) $(LANE_CTS_SETTINGS),\
-                     $(addprefix flow/wme_lane/,clock.tcl clock_repair.tcl) $(LANE_SDC),\
+                     $(addprefix flow/wme_lane/,clock.tcl clock_repair.tcl) flow/lib/clock_tree.tcl $(LANE_SDC),\
                      $(LANE_CONFIG),Clock tree)
 LANE_ROUTE_HASH := $(call stage_hash,$(LANE_CTS_HASH) $(LANE_ROUTE_SETTINGS),\
                      $(addprefix flow/wme_lane/,global_route.tcl corridor.tcl) $(LANE_CONFIG))

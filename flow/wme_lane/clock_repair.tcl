@@ -4,79 +4,7 @@
 # -----------------------------------------------------------------------------
 set block [ord::get_db_block]
 
-proc is_tree_cell { inst } {
-  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
-}
-
-proc is_register { inst } {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-# Nets of an ungated tree below the root, reached through tree buffers alone.
-# Returns the leaves, which clock registers only, and the inner nets that
-# clock registers beside tree buffers.
-proc ungated_tree_nets { root } {
-  set leaves {}
-  set inner {}
-  set pending [list $root]
-  while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    set buffers 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [is_tree_cell $inst] } {
-        incr buffers
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend pending [$output getNet]
-          }
-        }
-      } elseif { [is_register $inst] } {
-        incr registers
-      }
-    }
-    if { $registers > 0 && $buffers == 0 } {
-      lappend leaves $net
-    } elseif { $registers > 0 } {
-      lappend inner $net
-    }
-  }
-  return [list $leaves $inner]
-}
-
-proc nearest_net { nets x y } {
-  set best -1
-  foreach net $nets {
-    lassign [sink_centre $net] net_x net_y
-    set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
-    if { $best < 0 || $distance < $best } {
-      set best $distance
-      set nearest $net
-    }
-  }
-  return $nearest
-}
-
-proc sink_centre { net } {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      if { $found } {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-  }
-  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
-               [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
-}
+source [file join [file dirname [info script]] .. lib clock_tree.tcl]
 
 # =============================================================================
 # Bank clock pins
@@ -127,25 +55,13 @@ global_connect
 detailed_placement
 
 # =============================================================================
-# Registers on inner tree nets
+# Leaves
 # =============================================================================
-# The tree builder can hang a register on a net that also drives tree
-# buffers, where the slew exceeds the 60 ps clock slew limit at the slow
-# corner. Each such register moves to the nearest leaf.
-set moved_registers 0
-lassign [ungated_tree_nets [$block findNet clk]] leaves inner
-foreach net $inner {
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] || ![is_register [$iterm getInst]] } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    $iterm disconnect
-    $iterm connect [nearest_net $leaves $x $y]
-    incr moved_registers
-  }
-}
-puts "Clock tree: $moved_registers registers moved from inner nets to leaves"
+set clock_root [$block findNet clk]
+set moved_registers [move_inner_registers [list $clock_root]]
+lassign [split_wide_leaves $block [list $clock_root] 20.0] split_leaves leaf_copies
+global_connect
+detailed_placement
 
 # =============================================================================
 # Scan enable
@@ -178,25 +94,9 @@ estimate_parasitics -placement
 # =============================================================================
 # Figures
 # =============================================================================
-# A pin property gives the worst over both corners, which is the slow corner
-# for late arrival and slew and the fast corner for early arrival.
-proc pin_figures { pins } {
-  set late {}
-  set early {}
-  set slews {}
-  foreach pin $pins {
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
-    lappend slews [get_property $pin slew_max]
-  }
-  return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
-               [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
-               [tcl::mathfunc::max {*}$slews]]
-}
-
 set register_pins [all_registers -clock_pins]
 set bank_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
-set tree_pins [get_pins -of_objects [get_cells {clkbuf* bank_clock_buffer*}]]
+set tree_pins [get_pins -of_objects [get_cells {clkbuf* bank_clock_buffer* leaf_copy_*}]]
 
 lassign [pin_figures $register_pins] slow_low slow_high fast_low fast_high register_slew
 lassign [pin_figures $bank_pins] bank_slow_low bank_slow_high bank_fast_low bank_fast_high bank_slew
@@ -214,6 +114,7 @@ puts $report [format "setup_worst_slack_ps      %7.1f" [sta::worst_slack -max]]
 puts $report [format "setup_tns_ps              %7.1f" [sta::total_negative_slack -max]]
 puts $report [format "hold_worst_slack_ps       %7.1f" [sta::worst_slack -min]]
 puts $report "registers_moved_to_leaves  $moved_registers"
+puts $report "wide_leaves_split          $split_leaves with $leaf_copies driver copies at 20 um"
 puts $report "bank clock buffers"
 foreach line $bank_report {
   puts $report "  $line"

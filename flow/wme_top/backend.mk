@@ -54,7 +54,7 @@ TOP_FINAL_SETTINGS := FILL_CELLS='$(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FIL
 
 # --- Stage hashes --------------------------------------------------------------
 TOP_CTS_HASH   := $(call stage_hash,$(TOP_PLACE_HASH) $(TOP_CTS_SETTINGS),\
-                    $(addprefix flow/wme_top/,clock.tcl clock_repair.tcl hold_corner.tcl) $(TOP_SDC),\
+                    $(addprefix flow/wme_top/,clock.tcl clock_repair.tcl hold_corner.tcl) flow/lib/clock_tree.tcl $(TOP_SDC),\
                     $(TOP_CONFIG),Clock tree)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_CTS_HASH) $(TOP_ROUTE_SETTINGS),\
                     $(addprefix flow/wme_top/,global_route.tcl detail_route.tcl) $(TOP_CONFIG))

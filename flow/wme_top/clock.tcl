@@ -51,25 +51,6 @@ foreach port {clk_out aclk_out} {
   $pin disconnect
 }
 
-# aclk divider
-# The divider register is clocked from the root net, next to the root gate,
-# so that aclk starts one clock-to-output after the root and its tree lands
-# near the arrival of the clk registers. As a sink of the tree it would add
-# its clock-to-output to a full insertion delay.
-# Synthesis puts an inverter after the QN output, so the register is found
-# by walking back from the divider buffer.
-set divider [[ord::get_db_block] findInst u_clock_reset.u_aclk_divider_buffer]
-for { set depth 0 } { $depth < 4 && [$divider findITerm CLK] == "NULL" } { incr depth } {
-  set input [lindex [lmap iterm [$divider getITerms] {
-    expr { [$iterm isInputSignal] ? $iterm : [continue] } }] 0]
-  set divider [[[$input getNet] getFirstOutput] getInst]
-}
-set divider_clock [$divider findITerm CLK]
-if { $divider_clock == "NULL" } {
-  error "no divider register found behind u_aclk_divider_buffer"
-}
-set ::divider_clock_pin [list [$divider getName] [[$divider_clock getNet] getName]]
-$divider_clock disconnect
 puts "Clock tree: [llength $::held_clock_pins] clock pins held off the tree"
 
 # Root cells
@@ -77,11 +58,12 @@ puts "Clock tree: [llength $::held_clock_pins] clock pins held off the tree"
 # root they drive the first tree buffers and the lock synchronizer, and the
 # root gate's output slew read 86.9 ps at the slow corner after the tree,
 # against the clock slew limit of 60 ps. They are sized up before the tree
-# is built, so that its latencies count with them.
+# is built, so that its latencies count with them. Both root gates get the
+# same cell, so clk and aclk leave the root alike.
 foreach {name master} {
   u_clock_reset.u_root_gate.u_icg      ICGx4_ASAP7_75t_R
+  u_clock_reset.u_aclk_gate.u_icg      ICGx4_ASAP7_75t_R
   u_clock_reset.u_core_test_mux.u_mux  AO22x2_ASAP7_75t_R
-  u_clock_reset.u_axi_test_mux.u_mux   AO22x2_ASAP7_75t_R
 } {
   set inst [[ord::get_db_block] findInst $name]
   if { $inst == "NULL" } {

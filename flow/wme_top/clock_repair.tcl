@@ -4,13 +4,7 @@
 # -----------------------------------------------------------------------------
 set block [ord::get_db_block]
 
-proc is_tree_cell { inst } {
-  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
-}
-
-proc is_register { inst } {
-  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
+source [file join [file dirname [info script]] .. lib clock_tree.tcl]
 
 # Flip-flop clock pins of a clock, without the lanes and the SRAMs
 proc register_clock_pins { clock } {
@@ -23,76 +17,9 @@ proc register_clock_pins { clock } {
   return $pins
 }
 
-# Nets of an ungated tree below the root, reached through tree buffers alone.
-# Returns the leaves, which clock registers only, and the inner nets that
-# clock registers beside tree buffers. A root that clocks registers with no
-# buffer below it is its own leaf.
-proc ungated_tree_nets { root } {
-  set leaves {}
-  set inner {}
-  set pending [list $root]
-  while { [llength $pending] > 0 } {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    set buffers 0
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      if { [is_tree_cell $inst] } {
-        incr buffers
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend pending [$output getNet]
-          }
-        }
-      } elseif { [is_register $inst] } {
-        incr registers
-      }
-    }
-    if { $registers > 0 && $buffers == 0 } {
-      lappend leaves $net
-    } elseif { $registers > 0 } {
-      lappend inner $net
-    }
-  }
-  return [list $leaves $inner]
-}
-
-proc sink_centre { net } {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lassign [$iterm getAvgXY] found x y
-      if { $found } {
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-  }
-  return [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
-               [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]
-}
-
-proc nearest_net { nets x y } {
-  set best -1
-  foreach net $nets {
-    lassign [sink_centre $net] net_x net_y
-    set distance [expr { abs($net_x - $x) + abs($net_y - $y) }]
-    if { $best < 0 || $distance < $best } {
-      set best $distance
-      set nearest $net
-    }
-  }
-  return $nearest
-}
-
 # Root nets of the two trees
 set clock_root [[[$block findInst u_clock_reset.u_root_gate.u_icg] findITerm GCLK] getNet]
-set axi_root   [[[$block findInst u_clock_reset.u_axi_test_mux.u_mux] findITerm Y] getNet]
+set axi_root   [[[$block findInst u_clock_reset.u_aclk_gate.u_icg] findITerm GCLK] getNet]
 
 # =============================================================================
 # Held clock pins
@@ -154,123 +81,17 @@ detailed_placement
 
 
 # =============================================================================
-# Registers on inner tree nets
+# Leaves
 # =============================================================================
-# The tree builder can hang a register on a net that also drives tree
-# buffers, where the slew exceeds the 60 ps clock slew limit at the slow
-# corner. Each such register moves to the nearest leaf.
-set moved_registers 0
-foreach root [list $clock_root $axi_root] {
-  lassign [ungated_tree_nets $root] leaves inner
-  foreach net $inner {
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] || ![is_register [$iterm getInst]] } {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      $iterm disconnect
-      $iterm connect [nearest_net $leaves $x $y]
-      incr moved_registers
-    }
-  }
-}
-puts "Clock tree: $moved_registers registers moved from inner nets to leaves"
-
-# Wide leaves
-# A leaf whose registers spread wider than the tree builder's 30 um cluster
-# diameter, by its own clustering or by the moves above, was buffered as a
-# long wire by the repair that follows: a BUFx24 then drove 55 carry-network
-# registers spread over 30 um of the central channel, at 69 ps of slew at the
-# slow corner against the 60 ps limit. Such a leaf is cut in halves along its
-# wider side until each part spans at most 30 um; each part but the first
-# gets a copy of the leaf driver on the same parent net, at its centre.
-proc register_sinks { net } {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [is_register [$iterm getInst]] } {
-      lassign [$iterm getAvgXY] found x y
-      if { $found } {
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-  }
-  return $sinks
-}
-
-proc sink_span { sinks } {
-  set xs [lmap sink $sinks { lindex $sink 1 }]
-  set ys [lmap sink $sinks { lindex $sink 2 }]
-  return [list [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }] \
-               [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
-}
-
-# Groups of at most max_span along both sides, by halving along the wider side
-proc split_sinks { sinks max_span } {
-  if { [llength $sinks] < 2 } {
-    return [list $sinks]
-  }
-  lassign [sink_span $sinks] span_x span_y
-  if { max($span_x, $span_y) <= $max_span } {
-    return [list $sinks]
-  }
-  set axis [expr { $span_x >= $span_y ? 1 : 2 }]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $max_span] \
-                 [split_sinks [lrange $sorted $half end] $max_span]]
-}
-
-set leaf_limit [ord::microns_to_dbu 30.0]
-set split_leaves 0
-set leaf_copies 0
-foreach root [list $clock_root $axi_root] {
-  foreach net [lindex [ungated_tree_nets $root] 0] {
-    set driver [[$net getFirstOutput] getInst]
-    if { ![is_tree_cell $driver] } {
-      continue
-    }
-    set groups [split_sinks [register_sinks $net] $leaf_limit]
-    if { [llength $groups] < 2 } {
-      continue
-    }
-    incr split_leaves
-    set parent [[$driver findITerm A] getNet]
-    foreach group [lrange $groups 1 end] {
-      set copy [odb::dbInst_create $block [$driver getMaster] leaf_copy_$leaf_copies]
-      set copy_net [odb::dbNet_create $block leaf_copy_clock_$leaf_copies]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect $parent
-      [$copy findITerm Y] connect $copy_net
-      set xs {}
-      set ys {}
-      foreach sink $group {
-        lassign $sink iterm x y
-        $iterm disconnect
-        $iterm connect $copy_net
-        lappend xs $x
-        lappend ys $y
-      }
-      $copy setLocation [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] \
-                        [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-      $copy setPlacementStatus PLACED
-      incr leaf_copies
-    }
-  }
-}
+set moved_registers [move_inner_registers [list $clock_root $axi_root]]
+lassign [split_wide_leaves $block [list $clock_root $axi_root] 20.0] split_leaves leaf_copies
 global_connect
 detailed_placement
-puts "Clock tree: $split_leaves leaves wider than 30 um split with $leaf_copies driver copies"
-
-# aclk divider on the root net
-# Joined after the move above, which would take it to a leaf and delay aclk
-# by a whole insertion delay.
-lassign $::divider_clock_pin divider_name divider_root
-[[$block findInst $divider_name] findITerm CLK] connect [$block findNet $divider_root]
 
 # Long clock wires
 # The tree builder leaves the wire from a clock gate or test multiplexer to
 # its first tree buffer unbuffered, which reached 100 um and 490 ps of slew
-# at the slow corner, and the divider adds one more from the root gate.
+# at the slow corner.
 # Clock wires get a buffer every 40 um, while the PLL output still counts as
 # a driver.
 estimate_parasitics -placement
@@ -280,14 +101,16 @@ repair_clock_nets -max_wire_length 40
 $::pll_clock_pin setSigType CLOCK
 
 # =============================================================================
-# Scan enable
+# Static test nets
 # =============================================================================
-# The constraints hold scan_enable constant in every mode, so repair_design
-# leaves its loads on one unbuffered net. Case analysis is lifted for one
-# repair, which builds the net's buffer tree, and the constraints read below
-# set it again.
+# The constraints hold scan_enable and test_mode constant in every mode, so
+# repair_design leaves their loads on unbuffered nets: test_mode read 1.33 ns
+# of slew at its sinks in sign-off. Case analysis is lifted for one repair,
+# which builds the nets' buffer trees, and the constraints read below set it
+# again.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports test_mode]
 repair_design
 
 # =============================================================================
@@ -298,6 +121,38 @@ repair_design
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
+
+# =============================================================================
+# aclk insertion delay
+# =============================================================================
+# The aclk tree feeds only the AXI4-Lite slave and lands far ahead of the clk
+# registers. Buffers go between the aclk gate and its tree, one a round,
+# until the mean aclk register arrival reaches the mean clk register arrival,
+# so that paths between the two clocks see one insertion delay.
+proc mean_arrival { pins } {
+  set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+}
+
+set axi_gate [$block findInst u_clock_reset.u_aclk_gate.u_icg]
+lassign [[$axi_gate findITerm GCLK] getAvgXY] found axi_x axi_y
+set axi_target [mean_arrival [register_clock_pins clk]]
+set axi_before [mean_arrival [register_clock_pins aclk]]
+set axi_buffers 0
+while { [mean_arrival [register_clock_pins aclk]] < $axi_target - 10 && $axi_buffers < 48 } {
+  set gate_net [[$axi_gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$gate_net getITerms] {
+    expr { [$iterm isInputSignal] ? [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue] } }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+    -location [list [ord::dbu_to_microns $axi_x] [ord::dbu_to_microns $axi_y]] \
+    -buffer_name aclk_delay_$axi_buffers -net_name aclk_delay
+  estimate_parasitics -placement
+  incr axi_buffers
+}
+set axi_after [mean_arrival [register_clock_pins aclk]]
+puts [format "Clock tree: aclk mean arrival from %.1f to %.1f ps against %.1f ps with %d buffers" \
+  $axi_before $axi_after $axi_target $axi_buffers]
+detailed_placement
 
 # =============================================================================
 # Lock synchronizer
@@ -364,9 +219,9 @@ puts [format "Clock tree: lock synchronizer from %.1f to %.1f ps with %d buffers
 # carry registers at 565 to 630 ps), which broke hold on 1,300 egress
 # endpoints. The registers of every leaf that arrive more than 30 ps before
 # the median register arrival get one buffer a round between the leaf and
-# their clock pins, until they are within 30 ps. The clock gates and the aclk
-# divider stay on their leaves.
-proc early_leaf_pins { block divider target } {
+# their clock pins, until they are within 30 ps. The clock gates stay on
+# their leaves.
+proc early_leaf_pins { block target } {
   set found {}
   foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -379,7 +234,7 @@ proc early_leaf_pins { block divider target } {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [is_register $inst] && [$inst getName] != $divider } {
+      if { [$iterm isInputSignal] && [is_register $inst] } {
         lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
@@ -395,7 +250,7 @@ set skew_target [expr { [lindex $arrivals [expr { [llength $arrivals] / 2 }]] - 
 set skew_buffers 0
 set skew_stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 for { set round 0 } { $round < 8 } { incr round } {
-  set early [early_leaf_pins $block $divider_name $skew_target]
+  set early [early_leaf_pins $block $skew_target]
   if { [llength $early] == 0 } {
     break
   }
@@ -426,22 +281,6 @@ estimate_parasitics -placement
 # =============================================================================
 # Figures
 # =============================================================================
-# A pin property gives the worst over both corners, which is the slow corner
-# for late arrival and slew and the fast corner for early arrival.
-proc pin_figures { pins } {
-  set late {}
-  set early {}
-  set slews {}
-  foreach pin $pins {
-    lappend late [get_property $pin arrival_max_rise]
-    lappend early [get_property $pin arrival_min_rise]
-    lappend slews [get_property $pin slew_max]
-  }
-  return [list [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
-               [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
-               [tcl::mathfunc::max {*}$slews]]
-}
-
 proc figure_line { report name pins } {
   if { [llength $pins] == 0 } {
     puts $report [format "%-26s none" $name]
@@ -456,7 +295,7 @@ set clock_registers [register_clock_pins clk]
 set axi_registers   [register_clock_pins aclk]
 set lane_pins [get_pins u_lane?/clk]
 set sram_pins [get_pins {*u_ram/clk}]
-set tree_pins [get_pins -of_objects [get_cells {clkbuf* delaybuf* held_clock_buffer* leaf_copy_*}]]
+set tree_pins [get_pins -of_objects [get_cells {clkbuf* delaybuf* held_clock_buffer* leaf_copy_* aclk_delay_*}]]
 
 set report [open $::env(REPORTS_DIR)/4_clock_figures.rpt w]
 puts $report "arrival in ps, slew in ps at the slow corner"
@@ -475,9 +314,11 @@ puts $report [format "setup_worst_slack_ps      %7.1f" [sta::worst_slack -max]]
 puts $report [format "setup_tns_ps              %7.1f" [sta::total_negative_slack -max]]
 puts $report [format "hold_worst_slack_ps       %7.1f" [sta::worst_slack -min]]
 puts $report "registers_moved_to_leaves  $moved_registers"
-puts $report "wide_leaves_split          $split_leaves with $leaf_copies driver copies"
+puts $report "wide_leaves_split          $split_leaves with $leaf_copies driver copies at 20 um"
 puts $report [format "lock_sync_arrival_ps      %7.1f to %7.1f with %d buffers" $lock_before $lock_after $lock_buffers]
 puts $report [format "early_leaf_buffers        %d to %.1f ps" $skew_buffers $skew_target]
+puts $report [format "aclk_mean_arrival_ps      %7.1f to %7.1f against %.1f with %d buffers" \
+  $axi_before $axi_after $axi_target $axi_buffers]
 puts $report "held clock pins"
 foreach line $held_report {
   puts $report "  $line"
@@ -488,10 +329,10 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # =============================================================================
 # Timing repair
 # =============================================================================
-# With both corners loaded, aclk takes the slow corner's latency up to the
-# divider at the fast corner too and arrives about 350 ps late there, so
-# hold between clk and aclk reads as much short. Those paths are left out of
-# hold repair here and are to be judged one corner at a time.
+# With both corners loaded, a generated clock takes the slow corner's source
+# latency at the fast corner too, which read aclk about 350 ps late there
+# with the earlier divider. Hold between clk and aclk is left out of repair
+# here and is repaired one corner at a time.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
 set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
 set buffers_before [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]

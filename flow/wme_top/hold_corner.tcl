@@ -3,9 +3,9 @@
 # Hold repair at one corner
 # -----------------------------------------------------------------------------
 # The clock tree stage repairs hold with both corners loaded and leaves the
-# paths between clk and aclk out, since aclk then reads about 350 ps late at
-# the fast corner. This session loads one corner (CORNERS), where the
-# divider's latency is that corner's own, as in sign-off, and repairs every
+# paths between clk and aclk out, since a generated clock then takes the slow
+# source latency at the fast corner. This session loads one corner (CORNERS),
+# where aclk's latency is that corner's own, as in sign-off, and repairs every
 # hold miss left at that corner. At the fast corner alone, 1,100 buffers were
 # added in one run, against misses of up to 13.1 ps that the session with
 # both corners had not shown.
