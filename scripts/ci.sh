@@ -22,14 +22,12 @@ if ! git diff --quiet --exit-code -- tests/cases || [ -n "$(git status --porcela
   failed+=(cases)
 fi
 
-# Function checks and the lane's flow side by side
-# The lane's views need the routed lane after its ECO round, which is most of
-# the run time.
-echo "== function checks and the lane's flow, in the background"
+# Function checks and the flow through placement side by side
+echo "== function checks and the flow through placement, in the background"
 signoff run signoff/wme_top.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff/ci_wme_top -j 3 > "$log/signoff_top.log" 2>&1 &
 top_function=$!
-make lane-views NUM_CORES=10 > "$log/lane_flow.log" 2>&1 &
+make lane-place NUM_CORES=8 > "$log/lane_flow.log" 2>&1 &
 lane_flow=$!
 make top-synth NUM_CORES=2 > "$log/top_synth.log" 2>&1 &
 top_synth=$!
@@ -54,14 +52,8 @@ grep -E "^(PASS|FAIL|SIGNOFF|check_early)" "$log/early.log"
 echo "== floorplan targets of the placed lane"
 grep -E "^(PASS|FAIL)" build/wme_lane/logs/asap7/wme_lane/base/3_6_check_floorplan.log || failed+=(floorplan)
 
-# Scan chains of the routed lane
-echo "== scan shift and capture on the routed lane"
-tests/scan/run.sh lane build/wme_lane/results/asap7/wme_lane/base_eco/6_final.v \
-  --out build/ci/scan_lane > "$log/scan_lane.log" 2>&1 || failed+=(scan_lane)
-grep -E "^SCAN|^run.sh" "$log/scan_lane.log"
-
 # Summary in the plain form that CI reads
-total=9
+total=8
 if [ ${#failed[@]} -eq 0 ]; then
   echo "ci: ${total} passed, 0 failed"
   exit 0

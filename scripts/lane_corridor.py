@@ -11,12 +11,20 @@ The abstract covers M6 over the whole lane. This replaces that rectangle with
 one that starts HEIGHT_UM above the pin edge, and adds the lane's own M6
 wires and via pads inside the strip as obstructions of their exact size, so
 that the top routes west-east over the strip between them.
+
+The global router halves a layer's capacity over a macro obstruction on the
+layer below, which left the top's router 3 of 9 M6 tracks per cell over the
+strip. The M5 obstruction is therefore cut back to the pin row and to the
+part above the strip, and the top closes M5 over the strip with an
+obstruction of its own (flow/wme_top/global_route.tcl).
 """
 
 import re
 import sys
 
 LAYER = "M6"
+BELOW = "M5"
+PIN_ROW_UM = 1.0
 
 
 def fail(message):
@@ -183,10 +191,21 @@ def main():
     for sx1, sy1, sx2, sy2 in inside:
         lines.append(f"     RECT  {sx1 / units:.3f} {sy1 / units:.3f} {sx2 / units:.3f} {sy2 / units:.3f} ;\n")
     new_obs = obs.group(1).replace(block.group(0), block.group(1) + "".join(lines))
+
+    below = re.search(rf"(    LAYER {BELOW} ;\n)((?:\s+RECT[^;]*;\n)+)", new_obs)
+    if not below:
+        fail(f"no {BELOW} obstruction in the LEF")
+    below_rects = re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", below.group(2))
+    if len(below_rects) != 1 or [float(value) for value in below_rects[0]] != [x1, 0.0, x2, y2]:
+        fail(f"expected one {BELOW} obstruction over the whole lane, found {below_rects}")
+    below_lines = [f"     RECT  {x1:.3f} 0.000 {x2:.3f} {PIN_ROW_UM:.3f} ;\n",
+                   f"     RECT  {x1:.3f} {height:.3f} {x2:.3f} {y2:.3f} ;\n"]
+    new_obs = new_obs.replace(below.group(0), below.group(1) + "".join(below_lines))
     lef = lef.replace(obs.group(0), "  OBS\n" + new_obs + "  END\n")
     open(lef_path, "w").write(lef)
     print(f"lane_corridor: {LAYER} open from y = 0 to {height:.3f} um except "
-          f"{len(inside)} lane shapes ({len(shapes)} {LAYER} shapes in all)")
+          f"{len(inside)} lane shapes ({len(shapes)} {LAYER} shapes in all), "
+          f"{BELOW} open from {PIN_ROW_UM:.3f} to {height:.3f} um")
 
 
 if __name__ == "__main__":

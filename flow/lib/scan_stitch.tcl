@@ -44,7 +44,23 @@ proc port_net { name } {
 
 # --- Scan flip-flops -----------------------------------------------------------
 # The domain of a flip-flop is the net at the root of its clock, found
-# through the clock gates and buffers in front of it.
+# through the clock gates and buffers in front of it. A root clock gate,
+# whose test pin takes test_mode, starts a domain of its own: clk and aclk
+# leave one root net through two such gates, and a chain that passes from
+# one to the other needs a lock-up latch.
+proc is_root_gate { inst } {
+  set test_net [[$inst findITerm SE] getNet]
+  if { $test_net == "NULL" } {
+    return 0
+  }
+  foreach bterm [$test_net getBTerms] {
+    if { [$bterm getName] == "test_mode" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc clock_root { net } {
   for { set depth 0 } { $depth < 32 && $net != "NULL" } { incr depth } {
     set driver [$net getFirstOutput]
@@ -52,7 +68,9 @@ proc clock_root { net } {
       return $net
     }
     set master [[$driver getInst] getMaster]
-    if { [string match ICG* [$master getName]] } {
+    if { [string match ICG* [$master getName]] && [is_root_gate [$driver getInst]] } {
+      return $net
+    } elseif { [string match ICG* [$master getName]] } {
       set net [[[$driver getInst] findITerm CLK] getNet]
     } elseif { [string match BUF* [$master getName]] } {
       set net [[[$driver getInst] findITerm A] getNet]

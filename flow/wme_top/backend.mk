@@ -39,6 +39,7 @@ TOP_ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_r
                       SKIP_ANTENNA_REPAIR=1 \
                       SKIP_ANTENNA_REPAIR_POST_DRT=1 \
                       PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/wme_top/global_route.tcl \
+                      LANE_CORRIDOR_UM=$(LANE_CORRIDOR_UM) \
                       PRE_DETAIL_ROUTE_TCL=$(ROOT)/flow/wme_top/detail_route.tcl
 
 # --- Finishing -----------------------------------------------------------------

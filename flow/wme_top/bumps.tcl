@@ -55,7 +55,10 @@ proc add_bump { net_name layer x y length } {
 # Core bumps
 # VDD and VSS alternate in a staggered checkerboard: VDD on the grid points,
 # VSS at the centres of the grid squares. Each pad is 16 um along its strap.
-set pitch  [dbu 35.0]
+# At a 35 um pitch the first routed top dropped 2.38% (VDD) and 2.34% (VSS)
+# against 2%. The drop of a mesh fed at points goes with the square of the
+# pitch, so 30 um is expected to give about 1.75%.
+set pitch  [dbu 30.0]
 set length [dbu 16.0]
 set die    [$block getDieArea]
 set pll_box [[$block findInst u_pll] getBBox]

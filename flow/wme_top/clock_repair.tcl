@@ -128,87 +128,43 @@ estimate_parasitics -placement
 # The aclk tree feeds only the AXI4-Lite slave and lands far ahead of the clk
 # registers. Buffers go between the aclk gate and its tree, one a round,
 # until the mean aclk register arrival reaches the mean clk register arrival,
-# so that paths between the two clocks see one insertion delay.
+# so that paths between the two clocks see one insertion delay. The chain is
+# topped up after the early leaves below have moved the clk mean.
+proc latest_arrival { pins } {
+  return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+}
+
 proc mean_arrival { pins } {
   set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
   return [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
 }
 
-set axi_gate [$block findInst u_clock_reset.u_aclk_gate.u_icg]
-lassign [[$axi_gate findITerm GCLK] getAvgXY] found axi_x axi_y
-set axi_target [mean_arrival [register_clock_pins clk]]
-set axi_before [mean_arrival [register_clock_pins aclk]]
-set axi_buffers 0
-while { [mean_arrival [register_clock_pins aclk]] < $axi_target - 10 && $axi_buffers < 48 } {
-  set gate_net [[$axi_gate findITerm GCLK] getNet]
-  set loads [lmap iterm [$gate_net getITerms] {
-    expr { [$iterm isInputSignal] ? [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue] } }]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
-    -location [list [ord::dbu_to_microns $axi_x] [ord::dbu_to_microns $axi_y]] \
-    -buffer_name aclk_delay_$axi_buffers -net_name aclk_delay
-  estimate_parasitics -placement
-  incr axi_buffers
-}
-set axi_after [mean_arrival [register_clock_pins aclk]]
-puts [format "Clock tree: aclk mean arrival from %.1f to %.1f ps against %.1f ps with %d buffers" \
-  $axi_before $axi_after $axi_target $axi_buffers]
-detailed_placement
-
-# =============================================================================
-# Lock synchronizer
-# =============================================================================
-# The lock synchronizer runs on the ungated root clock ahead of the root
-# gate, about 270 ps before the registers that its stages reset, which broke
-# hold by 500 ps at axi_reset_n. Its clock pins get a chain of buffers that
-# brings them to the latest aclk register arrival, since axi_reset_n sits on
-# the aclk tree, which lands about 110 ps after the clk registers. With the
-# chain ending 20 ps after the clk mean, axi_reset_n still missed hold by
-# 50 ps in a session with the fast corner alone. The root gate enable keeps
-# 130 ps of setup slack.
-proc lock_clock_pins {} {
-  set pins {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    if { [string match u_clock_reset.u_lock_sync.* [get_full_name $pin]] } {
-      lappend pins $pin
+proc balance_aclk { block } {
+  set gate [$block findInst u_clock_reset.u_aclk_gate.u_icg]
+  lassign [[$gate findITerm GCLK] getAvgXY] found x y
+  set target [mean_arrival [register_clock_pins clk]]
+  while { [mean_arrival [register_clock_pins aclk]] < $target - 10 } {
+    if { $::axi_buffers >= 48 } {
+      error [format "aclk chain: 48 buffers reach %.1f ps of a %.1f ps target" \
+        [mean_arrival [register_clock_pins aclk]] $target]
     }
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set loads [lmap iterm [$gate_net getITerms] {
+      expr { [$iterm isInputSignal] ? [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue] } }]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name aclk_delay_$::axi_buffers -net_name aclk_delay
+    estimate_parasitics -placement
+    incr ::axi_buffers
   }
-  return $pins
+  return $target
 }
 
-proc latest_arrival { pins } {
-  return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-}
-
-set lock_pins [lock_clock_pins]
-if { [llength $lock_pins] != 7 } {
-  error "expected 7 lock synchronizer clock pins, found [llength $lock_pins]"
-}
-set lock_target [latest_arrival [register_clock_pins aclk]]
-set lock_before [latest_arrival $lock_pins]
-
-# The stages sit on more than one leaf of the root tree. They are joined on
-# one, so that the chain serves all seven.
-set lock_net [[sta::sta_to_db_pin [lindex $lock_pins 0]] getNet]
-foreach pin $lock_pins {
-  set iterm [sta::sta_to_db_pin $pin]
-  if { [$iterm getNet] != $lock_net } {
-    $iterm disconnect
-    $iterm connect $lock_net
-  }
-}
+set ::axi_buffers 0
+set axi_before [mean_arrival [register_clock_pins aclk]]
+balance_aclk $block
+detailed_placement
 estimate_parasitics -placement
-lassign [sink_centre $lock_net] lock_x lock_y
-set lock_buffers 0
-while { [latest_arrival $lock_pins] < $lock_target && $lock_buffers < 32 } {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $lock_pins \
-    -location [list [ord::dbu_to_microns $lock_x] [ord::dbu_to_microns $lock_y]] \
-    -buffer_name lock_clock_delay_$lock_buffers -net_name lock_clock
-  estimate_parasitics -placement
-  incr lock_buffers
-}
-set lock_after [latest_arrival $lock_pins]
-puts [format "Clock tree: lock synchronizer from %.1f to %.1f ps with %d buffers" \
-  $lock_before $lock_after $lock_buffers]
 
 # =============================================================================
 # Early leaves
@@ -234,7 +190,8 @@ proc early_leaf_pins { block target } {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [is_register $inst] } {
+      if { [$iterm isInputSignal] && [is_register $inst] &&
+           ![string match u_clock_reset.u_lock_sync.* [$inst getName]] } {
         lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
@@ -272,6 +229,65 @@ for { set round 0 } { $round < 8 } { incr round } {
   estimate_parasitics -placement
 }
 puts [format "Clock tree: %d buffers on early leaves, target %.1f ps" $skew_buffers $skew_target]
+
+# aclk chain topped up to the clk mean after the early leaves
+set axi_target [balance_aclk $block]
+set axi_after [mean_arrival [register_clock_pins aclk]]
+puts [format "Clock tree: aclk mean arrival from %.1f to %.1f ps against %.1f ps with %d buffers" \
+  $axi_before $axi_after $axi_target $::axi_buffers]
+detailed_placement
+estimate_parasitics -placement
+
+# =============================================================================
+# Lock synchronizer
+# =============================================================================
+# The lock synchronizer runs on the ungated root clock ahead of the root
+# gate, about 270 ps before the registers that its stages reset, which broke
+# hold by 500 ps at axi_reset_n. Its clock pins get a chain of buffers that
+# brings them to the latest aclk register arrival, since axi_reset_n sits on
+# the aclk tree. With the chain ending 20 ps after the clk mean, axi_reset_n
+# still missed hold by 50 ps in a session with the fast corner alone.
+proc lock_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if { [string match u_clock_reset.u_lock_sync.* [get_full_name $pin]] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+
+set lock_pins [lock_clock_pins]
+if { [llength $lock_pins] != 7 } {
+  error "expected 7 lock synchronizer clock pins, found [llength $lock_pins]"
+}
+set lock_target [latest_arrival [register_clock_pins aclk]]
+set lock_before [latest_arrival $lock_pins]
+
+# The stages sit on more than one leaf of the root tree. They are joined on
+# one, so that the chain serves all seven.
+set lock_net [[sta::sta_to_db_pin [lindex $lock_pins 0]] getNet]
+foreach pin $lock_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { [$iterm getNet] != $lock_net } {
+    $iterm disconnect
+    $iterm connect $lock_net
+  }
+}
+estimate_parasitics -placement
+lassign [sink_centre $lock_net] lock_x lock_y
+set lock_buffers 0
+while { [latest_arrival $lock_pins] < $lock_target && $lock_buffers < 32 } {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $lock_pins \
+    -location [list [ord::dbu_to_microns $lock_x] [ord::dbu_to_microns $lock_y]] \
+    -buffer_name lock_clock_delay_$lock_buffers -net_name lock_clock
+  estimate_parasitics -placement
+  incr lock_buffers
+}
+set lock_after [latest_arrival $lock_pins]
+puts [format "Clock tree: lock synchronizer from %.1f to %.1f ps with %d buffers" \
+  $lock_before $lock_after $lock_buffers]
 
 # Port delays again, from the mean with the lock synchronizer and the early
 # leaves moved
@@ -313,12 +329,16 @@ puts $report [format "aclk mean register arrival  %s" [mean_clock_arrival aclk s
 puts $report [format "setup_worst_slack_ps      %7.1f" [sta::worst_slack -max]]
 puts $report [format "setup_tns_ps              %7.1f" [sta::total_negative_slack -max]]
 puts $report [format "hold_worst_slack_ps       %7.1f" [sta::worst_slack -min]]
+foreach gate {root_gate aclk_gate} {
+  puts $report [format "%-25s %7.1f" ${gate}_enable_setup_ps \
+    [get_property [get_pins u_clock_reset.u_$gate.u_icg/ENA] slack_max]]
+}
 puts $report "registers_moved_to_leaves  $moved_registers"
 puts $report "wide_leaves_split          $split_leaves with $leaf_copies driver copies at 20 um"
 puts $report [format "lock_sync_arrival_ps      %7.1f to %7.1f with %d buffers" $lock_before $lock_after $lock_buffers]
 puts $report [format "early_leaf_buffers        %d to %.1f ps" $skew_buffers $skew_target]
 puts $report [format "aclk_mean_arrival_ps      %7.1f to %7.1f against %.1f with %d buffers" \
-  $axi_before $axi_after $axi_target $axi_buffers]
+  $axi_before $axi_after $axi_target $::axi_buffers]
 puts $report "held clock pins"
 foreach line $held_report {
   puts $report "  $line"

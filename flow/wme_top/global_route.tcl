@@ -23,6 +23,38 @@ set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M4 0.15
 
+# Lane corridors on M5
+# The lanes' abstract leaves M5 open over their corridors, since the global
+# router halves M6 over a macro's M5 obstruction (3 of 8 tracks a cell). The
+# lanes' own M5 wires lie there, so the top closes M5 over each corridor with
+# an obstruction of its own, which leaves M6 its full capacity.
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set m5       [[ord::get_db_tech] findLayer M5]
+set pin_row  [expr { round(1.0 * $dbu) }]
+set corridor [expr { round($::env(LANE_CORRIDOR_UM) * $dbu) }]
+set lanes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "wme_lane" } {
+    lappend lanes $inst
+  }
+}
+if { [llength $lanes] != 4 } {
+  error "lane corridors: found [llength $lanes] lanes"
+}
+foreach lane $lanes {
+  set box [$lane getBBox]
+  switch [$lane getOrient] {
+    R0 { set y1 [expr { [$box yMin] + $pin_row }]
+         set y2 [expr { [$box yMin] + $corridor }] }
+    MX { set y1 [expr { [$box yMax] - $corridor }]
+         set y2 [expr { [$box yMax] - $pin_row }] }
+    default { error "lane corridors: [$lane getName] is [$lane getOrient]" }
+  }
+  odb::dbObstruction_create $block $m5 [$box xMin] $y1 [$box xMax] $y2
+}
+puts "Global route: M5 closed over [llength $lanes] lane corridors"
+
 # Clock spacing rules
 # The central channel has no room for the double spacing of the tree's root
 # nets. Under overflow the router drops the rule from a few nets at a time
