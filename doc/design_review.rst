@@ -10,12 +10,13 @@ Baalbek-WME Design Review Findings
 1 Findings
 ==========
 
-The design was reviewed before any RTL was written, by reviewers who had no
-part in it, and again after the specification was complete. Each finding was
-shown with a concrete failing case. The findings, their fixes and the test or
-run that covers each are listed in the following table. Test names are the
-testbench runs (``+test=NAME``). A finding stays open until its test or run
-passes. Section 2 gives the state of each.
+The design was reviewed before any RTL was written and again after the
+specification was complete. Each finding is stated with a concrete failing
+case. The findings, their fixes and the test or run that covers each are
+listed in the following table. Test names are the testbench runs
+(``+test=NAME``). A finding stays open until its test or run passes. Section
+2 gives the state of each, and section 3 the findings on the clock structure
+that replaced the ``aclk`` divider.
 
 .. list-table::
    :header-rows: 1
@@ -164,8 +165,10 @@ passes. Section 2 gives the state of each.
        capture, where ``scan_clk`` bypasses the divider.
      - serious
      - A capture mode (test mode on, scan enable off) is timed for hold at the
-       slow and fast corners.
-     - sign-off timing in the capture mode
+       slow and fast corners. Both trees leave one test multiplexer through
+       matched root clock gates, so ``scan_clk`` reaches the ``clk`` and
+       ``aclk`` registers through the same cells (section 3).
+     - sign-off timing in the shift and capture modes
    * - R19
      - A pin reset alone clears the handshake outputs asynchronously while the
        neighbors run, inside their setup and hold window.
@@ -181,8 +184,9 @@ passes. Section 2 gives the state of each.
 
 The state of each finding at this stage of the implementation is listed in
 the following table. "Passes" names a testbench run that was run on the RTL
-and passed. Both levels have had a sign-off run on a routed layout; the
-findings whose run still misses stay open.
+and passed. Both levels have had a sign-off run on a routed layout, and the
+findings whose run still misses stay open. The routed top of those runs has
+the earlier clock structure.
 
 =====  ==========  =========================================================
 ID     State       Evidence
@@ -196,16 +200,18 @@ R5     passes      ``divide`` and ``divide_limits`` against the exact
 R6     passes      ``banks`` phases 1 and 2
 R7     passes      ``resets`` and ``pll``
 R8     open        forwarded clocks constrained; flat timing of the routed
-                   top puts the ``clk_out`` and ``aclk_out`` port buffers'
-                   outputs at 829.5 and 1,034.5 ps at SS (474.0 and 572.0 ps
-                   at FF), against a mean ``clk`` register arrival of 744 ps
-                   at SS in sign-off; their budget at the neighbors is not
-                   yet checked against these figures
+                   top of the earlier clock structure puts the ``clk_out``
+                   and ``aclk_out`` port buffers' outputs at 829.5 and
+                   1,034.5 ps at SS (474.0 and 572.0 ps at FF), against a
+                   mean ``clk`` register arrival of 744 ps at SS in
+                   sign-off; their budget at the neighbors is not yet
+                   checked against these figures
 R9     passes      ``deskew``
 R10    passes      ``carry_limits`` and the model's self-check
 R11    passes      the scan-shift and capture simulation passes on the
-                   routed lane and on the routed top with the PLL held in
-                   reset (SCAN PASS, 20 chains)
+                   routed lane and on the routed top of the earlier clock
+                   structure with the PLL held in reset (SCAN PASS, 20
+                   chains); the present structure's run is that of C1
 R12    passes      both levels start at 0.54 (0.540 and 0.539); final 0.591
                    in the lane and 0.706 at the top
 R13    open        aligner SRAM b stands clear of the channel's west mouth;
@@ -219,9 +225,118 @@ R14    open        the lane passes (0.73%); the routed top reads 2.38% (VDD)
 R15    passes      ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)
 R16    passes      ``banks`` phases 0 and 4
 R17    passes      ``latency`` (gap pattern and random gaps)
-R18    open        capture mode timed on the routed top: hold between the
-                   ``aclk`` and ``clk`` trees misses by up to 258.5 ps at
-                   SS (136 endpoints), since the flow repairs hold in the
-                   functional mode only
+R18    fix built,  capture mode timed on the routed top of the earlier
+       awaiting    clock structure: hold between the ``aclk`` and ``clk``
+       the routed  trees missed by up to 258.5 ps at SS (136 endpoints),
+       top's       since ``scan_clk`` reached the ``aclk`` registers
+       sign-off    through the ``aclk`` test multiplexer without the
+                   divider's latency. That structure is replaced in the
+                   RTL, the constraints and the flow (section 3), and no
+                   routed top with the present structure is recorded yet.
+                   The flow still repairs hold in the functional mode only
 R19    passes      ``resets``; the four-state simulation passes
 =====  ==========  =========================================================
+
+3 Clock structure
+=================
+
+The clock structure of Baalbek-WME Waveform Math Engine, section 7.1 replaced
+the ``aclk`` divider register, its buffer and the ``aclk`` test multiplexer
+with a second root clock gate beside the ``clk`` gate, behind the one test
+multiplexer. The changed clocking was reviewed on its RTL, constraints and
+clock tree stage and against the records of the routed top of variant
+``m2``, which has the earlier structure. Its findings are listed in the
+following table with their state. Figures of variant ``m2`` rest on the
+typical-only SRAM model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 26 18 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - State
+   * - C1
+     - The scan stitch traces each clock pin back through clock gates to its
+       root net, and both root gates hang on one root net, so ``clk`` and
+       ``aclk`` formed one scan domain. A chain passing between ``clk`` and
+       ``aclk`` registers had no lock-up latch, and the first stitch with
+       the present clocks placed only the 4 latches at the chain ends.
+     - serious
+     - A root clock gate, whose test enable is joined to ``test_mode``,
+       starts a scan domain of its own (``flow/lib/scan_stitch.tcl``), so a
+       latch is placed where a chain changes between the two.
+     - stitch report of the next top build, scan shift and capture
+       simulation
+     - fixed, check pending on the routed top
+   * - C2
+     - The buffer chain that brings ``aclk`` to the ``clk`` tree's mean
+       register arrival is sized with placement parasitics. On the routed
+       top of variant ``m2`` the mean register arrival rose from the clock
+       tree stage's estimate to sign-off by 143.6 ps for ``clk`` and by
+       225.6 ps for ``aclk`` at SS, so trees balanced at the clock stage can
+       end 82 ps apart once routed.
+     - serious
+     - The chain is topped up after the early-leaf buffers have moved the
+       ``clk`` mean. No rebalance follows global routing.
+     - mean register arrivals in the clock stage's figures and in sign-off
+       of the routed top
+     - open, partly addressed
+   * - C3
+     - On loss of lock both gates close on their own enables as the lock
+       stages clear, so ``aclk`` can pass one edge more than ``clk``.
+     - minor
+     - None. The AXI reset term is already low at that edge, so the edge
+       resets the AXI domain and nothing reaches a port (Baalbek-WME
+       Waveform Math Engine, section 7.4).
+     - ``pll`` (loss of lock in mid-traffic, handshake outputs quiet while
+       unlocked)
+     - no change
+   * - C4
+     - The testbench has no assertion on the phase of ``aclk`` against
+       ``clk``, so an ``aclk`` edge off a ``clk`` edge, or on the wrong
+       ``clk`` edge, passes every run.
+     - moderate
+     - Bench assertions on the phase of ``aclk_out`` against ``clk_out``
+       after lock and in test mode.
+     - every testbench run
+     - open until a bench run shows them
+   * - C5
+     - Below the two root gates the ``clk`` and ``aclk`` trees share no
+       cell, so on-chip variation acts on the whole of both trees on every
+       path between the two clocks, about 46 ps at SS (estimate).
+     - note
+     - None needed. The 5% early and late derates of the constraints apply
+       to the whole path.
+     - sign-off timing, every mode and corner
+     - note
+   * - C6
+     - Section 10 of the specification still gave the clock tree figures of
+       the structure with the ``aclk`` test multiplexer.
+     - minor
+     - Section 10 describes the present structure and its build, and gives
+       no figure until the tree is measured.
+     - none (document)
+     - fixed
+   * - C7
+     - The ``aclk`` chain stopped at 48 buffers without a message, so the
+       clock stage could end with ``aclk`` short of its target and report
+       nothing.
+     - moderate
+     - The clock stage stops with an error at 48 buffers, giving the
+       arrival reached and the target.
+     - clock tree stage of the next top build; not yet seen to fail on a
+       bad input
+     - fixed
+   * - C8
+     - On the routed top of variant ``m2`` the root gate's enable setup
+       slack read -14.1 ps at SS, and no report of the clock stage showed
+       the gate enables.
+     - moderate
+     - The clock stage's figures report gives the enable setup slack of
+       both root gates.
+     - clock tree stage figures of the next top build, sign-off timing
+     - fixed in the report, figure pending

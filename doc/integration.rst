@@ -12,57 +12,79 @@ Baalbek-WME Integration Notes
 
 Baalbek-WME is a hard block, ``wme_top``, that holds four instances of the
 hardened lane partition ``wme_lane``, 19 SRAMs and its own PLL. Records enter
-on the west edge and results leave on the east edge, both on the core clock.
-Control is AXI4-Lite on the south edge at half the core clock. The neighbors
-and the AXI4-Lite master are clocked from the block's forwarded clocks, since
-the core clock exists only inside the block.
+on the west edge and results leave on the east edge, both on the core clock
+``clk`` at 937.5 MHz. Control is AXI4-Lite on the south edge on ``aclk``, at
+half the core clock. The neighbors and the AXI4-Lite master are clocked from
+the block's forwarded clocks, since the core clock exists only inside the
+block.
 
-2 Forwarded clocks
-==================
+The PLL output passes a test multiplexer and then two matched root clock
+gates, one for ``clk`` and one for ``aclk``. The ``aclk`` gate passes every
+other root edge. In test mode the multiplexer selects ``scan_clk`` and both
+gates are forced open (Baalbek-WME Waveform Math Engine, sections 7.1 and
+10.1).
 
-``clk_out`` forwards the core clock and ``aclk_out`` the AXI4-Lite clock.
-Each is taken from its own root clock gate. They stop while the PLL is
-unlocked and carry ``scan_clk`` in test mode. The first rising edge of
-``aclk_out`` after lock falls on the second edge of ``clk_out``, and every
-rising edge of ``aclk_out`` coincides with a rising edge of ``clk_out``.
-``aclk_out`` passes every other ``clk`` pulse, so it is high for 0.533 ns and
-low for 1.6 ns in each 2.133 ns period. The AXI4-Lite master samples and
-launches on its rising edge only.
+Every figure in these notes names its run. Timing figures rest on the kit's
+typical-only SRAM model, and power and IR figures on the macros' own power
+figures, so all of them are estimates. The last routed top, variant ``m2``,
+was built with the earlier clock structure, in which ``aclk`` came from a
+divider register behind a test multiplexer of its own. Its figures are given
+where no run of the present structure exists, and the present structure's
+cells then read "not yet measured".
 
-The port budgets are counted from the mean clock arrival at the port
-registers. The arrival of each forwarded clock at its pin relative to that
-mean is listed in the following table.
+2 Pins
+======
 
-============  =========  ======================================  ======================================
-Clock         Load (fF)  Arrival against port registers, slow    Arrival against port registers, fast
-============  =========  ======================================  ======================================
-``clk_out``   20         from the sign-off timing run            from the sign-off timing run
-``aclk_out``  20         from the sign-off timing run            from the sign-off timing run
-============  =========  ======================================  ======================================
+Every signal pin lies on the die edge. The pins of a group are spread evenly
+over a segment of their edge, from south or west in the order of the table
+with names under one pattern in name order and buses in bit order, on the
+routing tracks of their layer, and each pin is four wire widths deep. The
+segments are listed in the following table. Their positions follow from the
+floorplan script on the die of 322.97 x 157.68 um (Baalbek-WME Waveform Math
+Engine, section 9.3).
 
-3 Resets and lock
-=================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 45 7 33
 
-``pll_lock`` low must also reset the ingress and egress neighbors and the
-AXI4-Lite master. When lock is lost, all handshake outputs of the block
-fall at once and both forwarded clocks stop, and a transfer in progress on
-any interface is cut off. After lock returns, the block's handshake outputs
-stay low until both of its domains have been reset.
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+     - Segment (um)
+   * - west
+     - M4
+     - ``in_data``, ``in_last``, ``in_ready``, ``in_valid``
+     - 131
+     - y = 47.2 to 156.1, above the PLL's halo
+   * - east
+     - M4
+     - ``out_data``, ``out_last``, ``out_ready``, ``out_tag``, ``out_valid``
+     - 133
+     - y = 1.6 to 156.1
+   * - south
+     - M5
+     - ``pll_*``, ``rst_n``, ``axi_rst_n``, ``clk_out``, ``aclk_out``,
+       ``test_mode``, ``scan_clk``, ``scan_enable``
+     - 17
+     - x = 36.1 to 41.8, east of the PLL's halo
+   * - south
+     - M5
+     - ``s_axi_*``
+     - 106
+     - x = 41.8 to 55.1, west of the lane cluster
+   * - south
+     - M5
+     - ``scan_in``, ``scan_out``
+     - 40
+     - x = 183.9 to 188.4, under the middle channel
 
-The block's own resets are ``rst_n`` for the core domain, ``axi_rst_n`` for
-the AXI domain and ``pll_reset`` for the PLL. Their minimum lengths are
-given in Baalbek-WME Waveform Math Engine, section 7.3. A start-up sequence
-that meets them is as follows.
+The supply connections are bumps on M9 (section 7). The top routes signals
+on M2 to M7, and M8 and M9 carry power. The layout check ``pin_sides``, which
+requires every signal pin on its edge, passed on the routed top of variant
+``m2`` (run record "Top clock tree and central channel", section 10.5).
 
-#. Hold ``pll_reset`` high with ``pll_enable`` = 1 and ``pll_div`` = 6 for at
-   least 4 reference cycles, with ``rst_n`` and ``axi_rst_n`` low.
-#. Release ``pll_reset`` and wait for ``pll_lock``.
-#. Hold ``rst_n`` low for at least 16 cycles of ``clk_out`` and
-   ``axi_rst_n`` low for at least 8 cycles of ``aclk_out``, then release
-   both.
-#. Poll RSTAT until bit 0 reads 0, then write the program.
-
-4 Port budgets
+3 Port budgets
 ==============
 
 Each interface is timed against its own clock from the mean clock arrival at
@@ -95,59 +117,415 @@ minimum external delay is 0 ps.
      - 960
      - BUFx4_ASAP7_75t_R
      - 10
+   * - ``clk_out``, ``aclk_out``
+     - generated
+     - none, clock sources
+     - -
+     - 20
 
-The driving cell is set on all inputs and the load of 10 fF on all outputs,
-with 20 fF on ``clk_out`` and ``aclk_out``. ``rst_n``, ``axi_rst_n``,
-``pll_reset``, ``pll_enable`` and ``pll_div`` are asynchronous. Their wires
-are bounded to one core clock period (1066.7 ps), and hold is not checked on
-them. ``pll_lock`` is asynchronous to all clocks and is bounded the same way
-from the PLL's ``LOCK`` pin. In the scan modes all data ports are timed on
-``scan_clk`` with 3000 ps of external delay in both directions.
+``rst_n``, ``axi_rst_n``, ``pll_reset``, ``pll_enable`` and ``pll_div`` are
+asynchronous. Their wires are bounded to one core clock period (1066.7 ps),
+and hold is not checked on them. ``pll_lock`` is asynchronous to all clocks
+and is bounded the same way from the PLL's ``LOCK`` pin. In the scan modes
+every data port is timed on ``scan_clk`` with 3000 ps of external delay in
+both directions.
 
-5 Lane partition budgets
+4 Forwarded clocks
+==================
+
+``clk_out`` forwards ``clk`` and ``aclk_out`` forwards ``aclk``. Each port
+buffer hangs on a leaf buffer of its own, a copy of the nearest leaf driver of
+its tree, so that it sees the arrival of the registers near it. Both clocks
+stop while the PLL is unlocked and carry ``scan_clk`` in test mode. The first
+rising edge of ``aclk_out`` after lock falls on the second edge of
+``clk_out``, and every rising edge of ``aclk_out`` coincides with a rising
+edge of ``clk_out``. ``aclk_out`` is high for 0.533 ns and low for 1.6 ns in
+each 2.133 ns period, and the AXI4-Lite master samples and launches on its
+rising edge only. When lock is lost, ``aclk_out`` can pass one edge more than
+``clk_out`` (Baalbek-WME Waveform Math Engine, section 7.4).
+
+The port budgets of section 3 count from the mean clock arrival at the port
+registers. A forwarded clock that arrives later than that mean delays a
+neighbor's launch by the difference, which comes off the budget of the
+block's inputs and adds to their hold margin, and it acts the other way on
+the block's outputs. The arrivals of variant ``m2`` are listed in the
+following table at the output of each port buffer, from its flat timing run,
+beside the mean register arrival of the clock from its sign-off run (run
+record "Top clock tree and central channel", sections 10.4 and 10.5). The
+mean at FF was not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 9 17 17 19 26
+
+   * - Clock
+     - Load (fF)
+     - ``m2`` port buffer, SS (ps)
+     - ``m2`` port buffer, FF (ps)
+     - ``m2`` mean register arrival, SS (ps)
+     - Present clock structure, SS and FF
+   * - ``clk_out``
+     - 20
+     - 829.5
+     - 474.0
+     - 744
+     - not yet measured
+   * - ``aclk_out``
+     - 20
+     - 1,034.5
+     - 572.0
+     - 904
+     - not yet measured
+
+These arrivals have not yet been checked against the neighbors' budget, so
+design review finding R8 stays open.
+
+5 Resets and lock
+=================
+
+The block's own resets are ``rst_n`` for the core domain, ``axi_rst_n`` for
+the AXI domain and ``pll_reset`` for the PLL. Each pin reset passes a
+two-stage synchronizer in its own domain for assertion and release. Their
+minimum lengths are listed in the following table (Baalbek-WME Waveform Math
+Engine, section 7.3).
+
+==============  ======  =====================================
+Reset           Active  Minimum asserted length
+==============  ======  =====================================
+``rst_n``       low     16 ``clk`` cycles with the PLL locked
+``axi_rst_n``   low     8 ``aclk`` cycles with the PLL locked
+``pll_reset``   high    4 reference clock cycles
+==============  ======  =====================================
+
+``pll_lock`` low must also reset the ingress and egress neighbors and the
+AXI4-Lite master. When lock is lost, all handshake outputs of the block fall
+at once and both forwarded clocks stop, and a transfer in progress on any
+interface is cut off. After lock returns, the handshake outputs stay low
+until both domains have been reset. In test mode the resets come straight
+from their pins, past the synchronizers and the lock term.
+
+A start-up sequence that meets the minimum lengths is as follows.
+
+#. Hold ``pll_reset`` high with ``pll_enable`` = 1 and ``pll_div`` = 6 for at
+   least 4 reference cycles, with ``rst_n`` and ``axi_rst_n`` low.
+#. Release ``pll_reset`` and wait for ``pll_lock``.
+#. Hold ``rst_n`` low for at least 16 cycles of ``clk_out`` and
+   ``axi_rst_n`` low for at least 8 cycles of ``aclk_out``, then release
+   both.
+#. Poll RSTAT until bit 0 reads 0, then write the program.
+
+6 PLL
+=====
+
+``wme_pll`` is a 30 x 40 um hard macro with its signal pins on its north edge
+on M5. It stands in the south-west corner against the south edge, with its
+lower-left corner at (1.10, 1.08) um in R0, and with its reference pin close
+to the ``pll_ref_clk`` pin. A halo of 5 um around it, rounded up to a row
+boundary on its north side, is kept free of cells, and the top has
+obstructions on M1 to M5 over the macro. The PLL has its own supply and ground
+pins, ``VDDPLL`` and ``VSSPLL``, fed from two bumps of their own above the PLL
+by a grid that never meets the core grid. The PLL draws 3 mW, and its rails
+are held to a static IR drop of 2%.
+
+The constraints on the PLL pins are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Pin
+     - Port
+     - Constraint
+   * - ``REF_CLK``
+     - ``pll_ref_clk``
+     - clock ``ref_clk``, 6.4 ns (156.25 MHz), 35 ps setup and 8 ps hold
+       uncertainty
+   * - ``CLK_OUT``
+     - none
+     - clock ``clk``, 1066.7 ps, 35 ps setup uncertainty, which includes 15
+       ps of period jitter, and 8 ps hold uncertainty
+   * - ``RESET``
+     - ``pll_reset``
+     - input delay 0 on ``ref_clk``, at most 1066.7 ps of wire without clock
+       latency, no hold check; held at least 4 reference cycles
+   * - ``DIV``
+     - ``pll_div``
+     - as ``RESET``; changes only while ``RESET`` is asserted, 6 for 937.5
+       MHz
+   * - ``ENABLE``
+     - ``pll_enable``
+     - as ``DIV``
+   * - ``LOCK``
+     - ``pll_lock``, and the lock synchronizer's clear pins
+     - asynchronous, paths from ``LOCK`` at most 1066.7 ps without clock
+       latency, no hold or removal check; rises 32 reference cycles after
+       ``RESET`` is released
+
+The layout check ``pll_keep_out`` requires no instance within 5 um of the
+PLL, no wire, via or supply shape of another net on M1 to M5 over it, and
+``VDDPLL`` and ``VSSPLL`` on their own nets and bumps within the PLL's area.
+It passed on the routed top of variant ``m2`` (run record "Top clock tree
+and central channel", section 10.5).
+
+7 Power grid and bumps
+======================
+
+The core grid (``VDD``, ``VSS``) and the PLL grid (``VDDPLL``, ``VSSPLL``)
+are separate voltage domains, and the core grid stops at the PLL's edge. The
+straps of the core grid are listed in the following table.
+
+=======  ==========  ==========  ===============================================
+Layer    Width (um)  Pitch (um)  Use
+=======  ==========  ==========  ===============================================
+M1, M2   0.018       0.54        rails along the cell rows
+M5       0.12        5.4         strips and channels, and the SRAMs' M4 rails
+M6       0.288       5.4         strips and channels
+M7       0.544       5.4         whole die, reaches the lanes' M6 supply pins
+M8       1.6         17.5        whole die
+M9       1.6         17.5        whole die, carries the bumps
+=======  ==========  ==========  ===============================================
+
+The PLL grid has M7, M8 and M9 straps of the same widths and pitches over
+the macro, which meet its M6 supply pins. The bumps are pads on the M9
+straps of their net, listed in the following table for a bump pitch p.
+
+==========  ==========  ==================================================  ========
+Bump        Net         Position (um)                                       Pad (um)
+==========  ==========  ==================================================  ========
+Core        ``VDD``     x = p/2 + k p, y = j p, on the nearest VDD strap    16 long
+Core        ``VSS``     x = k p, y = p/2 + j p, on the nearest VSS strap    16 long
+PLL supply  ``VDDPLL``  10 west of the PLL's centre, 13 above its south     8 long
+                        edge
+PLL ground  ``VSSPLL``  10 east of the PLL's centre, 13 above its south     8 long
+                        edge
+==========  ==========  ==================================================  ========
+
+Core bumps are left out over the PLL and within half a pitch of it. The
+pitch p was 35 um in variant ``m2``. The power grid script now sets 30 um,
+whose drop is not yet measured. The static IR drop of each rail is listed in
+the following table. Of the 3% allowed over both levels, the lane takes 1%
+and the top 2%.
+
+==========  ==============  ==========  ============================  ==========================================
+Rail        Level           Limit       Result                        Run
+==========  ==============  ==========  ============================  ==========================================
+``VDD``     top             2%          2.38% (16.7 mV, over lane 2)  sign-off of ``m2`` (run record "Top clock
+                                                                      tree and central channel", section 10.4)
+``VSS``     top             2%          2.34% (16.4 mV, west strip)   same
+``VDDPLL``  top             2% at 3 mW  1.28%                         same
+``VSSPLL``  top             2% at 3 mW  0.72%                         same
+``VDD``     lane            1%          not recorded                  lane sign-off ``c4r`` (run record "Lane
+                                                                      with scan chains through sign-off",
+                                                                      section 8)
+``VSS``     lane            1%          0.73%                         same
+``VDD``     lane and top    3%          2.94%                         ``make signoff-checks`` on ``m2`` (run
+                                                                      record "Top clock tree and central
+                                                                      channel", section 10.5)
+``VSS``     lane and top    3%          3.07%                         same
+each        top, p = 30 um  as above    not yet measured              no run yet
+==========  ==============  ==========  ============================  ==========================================
+
+Sign-off of variant ``m2`` gives 124.6 mW at TT on the workload, of which
+113.7 mW are the lanes' and the macros' own figures.
+
+8 Lane partition budgets
 ========================
 
 Every ``wme_lane`` port is registered at the lane boundary, so each path
-across the boundary runs from one flip-flop to another. Of each such path,
-the top takes 650 ps in both directions and the lane the rest of the 1066.7
-ps period. The lane's constraints therefore set the values listed in the
-following table on all data ports, counted from the mean clock arrival at
-the lane registers.
+across the boundary runs from one flip-flop to another. At present every
+port group has the same split of the 1066.7 ps period, 650 ps to the top and
+the rest to the lane, counted from the mean clock arrival at the lane
+registers. The lane's constraints set the values listed in the following
+table on all data ports.
 
-==========================  ==========================
+==========================  ============================
 Setting                     Value
-==========================  ==========================
+==========================  ============================
 Input delay                 650 ps maximum, 0 ps minimum
 Output delay                650 ps maximum, 0 ps minimum
 Driving cell                BUFx4_ASAP7_75t_R
 Load                        10 fF
 Clock uncertainty           35 ps setup, 8 ps hold
-==========================  ==========================
+==========================  ============================
 
-The scan shift mode keeps the same split on ``scan_clk``, so paths across the
-boundary see the same hold assumption.
+The budget of each port group is to be derived in the timing closure from
+the paths on both sides of the boundary. The groups are listed in the
+following table, whose last column is to be filled from that derivation.
 
-6 PLL supply and bumps
-======================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 8 16 20
 
-The PLL has its own supply and ground pins, ``VDDPLL`` and ``VSSPLL``. They
-are fed from two bumps of their own above the PLL, by straps that are never
-tied to the core grid. The PLL draws 3 mW, and its rail is held to a static
-IR drop of 2%. The core grid is fed by VDD and VSS bumps in a checkerboard at
-a pitch that the IR analysis sets. The bump map is listed in the following
-table.
+   * - Group
+     - Ports
+     - Dir
+     - Present split, top and lane (ps)
+     - Derived budget, top and lane (ps)
+   * - Samples
+     - ``sample_valid``, ``sample_slot``, ``sample_a``, ``sample_b``
+     - in
+     - 650 and 416.7
+     - not yet derived
+   * - Micro-operations
+     - ``uop_valid``, ``uop_word``, ``uop_addr``, ``uop_last``
+     - in
+     - 650 and 416.7
+     - not yet derived
+   * - Early bank read
+     - ``uop_rd_en``, ``uop_rd_bank``, ``uop_rd_addr``
+     - in
+     - 650 and 416.7
+     - not yet derived
+   * - Results
+     - ``result_valid``, ``result_data``, ``result_tag``, ``result_last``
+     - out
+     - 650 and 416.7
+     - not yet derived
+   * - Carry out
+     - ``carry_out``, ``carry_out_code``
+     - out
+     - 650 and 416.7
+     - not yet derived
+   * - Carry in
+     - ``carry_in``, ``carry_in_code``
+     - in
+     - 650 and 416.7
+     - not yet derived
+   * - Status
+     - ``status_sat``
+     - out
+     - 650 and 416.7
+     - not yet derived
+   * - Reset
+     - ``rst_n``
+     - in
+     - 650 and 416.7
+     - not yet derived
+   * - Scan
+     - ``scan_enable``, ``scan_in``, ``scan_out``
+     - in, out
+     - 650 and 416.7
+     - not yet derived
 
-==========  ==========  ==========================================
-Bump        Net         Position (um)
-==========  ==========  ==========================================
-PLL supply  ``VDDPLL``  from the power grid run
-PLL ground  ``VSSPLL``  from the power grid run
-Core        ``VDD``     pitch and origin from the power grid run
-Core        ``VSS``     pitch and origin from the power grid run
-==========  ==========  ==========================================
+The scan shift mode keeps the same split on ``scan_clk``. In the flat timing
+run of variant ``m2`` (run record "Flat timing", section 5), the worst setup
+path across the boundary ran from ``u_lane2``'s ``carry_out[11]`` register to
+the east carry network and missed by 47.4 ps at SS in the functional mode.
+The worst hold across the boundary in the functional mode was +51.3 ps at SS
+and +8.3 ps at FF.
 
-7 Hand-off views
+9 Timing results
 ================
+
+Flat timing (``make flat-timing``) times the top's final netlist with the
+lanes' final netlist bound under each lane instance and each level's
+extracted parasitics, in one session for each mode and corner (run record
+"Flat timing", section 1). Its results are listed in the following table,
+for variant ``m2`` on lane ``m2_eco`` (run record "Flat timing", section 5)
+and for the present clock structure, which is to be filled from the same run
+on its routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 9 15 18 15 32
+
+   * - Mode
+     - Corner
+     - ``m2`` setup WNS (ps)
+     - ``m2`` setup across levels (ps)
+     - ``m2`` hold WNS (ps)
+     - Present clock structure
+   * - func
+     - SS
+     - -115.6
+     - -47.4
+     - -1.1
+     - not yet measured
+   * - func
+     - FF
+     - +174.3
+     - +345.4
+     - -1.8
+     - not yet measured
+   * - shift
+     - SS
+     - +972.8
+     - +5,892.2
+     - -521.3
+     - not yet measured
+   * - shift
+     - FF
+     - +1,015.6
+     - +6,347.9
+     - -320.2
+     - not yet measured
+   * - capture
+     - SS
+     - +972.8
+     - +5,900.8
+     - -517.5
+     - not yet measured
+   * - capture
+     - FF
+     - +1,015.6
+     - +6,349.1
+     - -320.9
+     - not yet measured
+
+In variant ``m2`` the functional setup miss at SS ran from the AXI4-Lite
+slave to the core registers, where ``aclk`` arrived 160 ps after ``clk``, and
+the scan-mode hold misses started at the ``rst_n`` and ``scan_in[0]`` ports.
+Both clocks of the present structure leave the root through matched gates
+and are balanced in the clock tree stage.
+
+10 Test
+=======
+
+The test modes are listed in the following table. The PLL is bypassed in
+both scan modes and can be held in reset.
+
+=========  =============  ===============  ===============================
+Mode       ``test_mode``  ``scan_enable``  Clock
+=========  =============  ===============  ===============================
+func       0              0                PLL
+shift      1              1                ``scan_clk``, 100 MHz
+capture    1              0                ``scan_clk``
+=========  =============  ===============  ===============================
+
+In test mode the test multiplexer puts ``scan_clk`` on the root and both
+root gates pass every edge, so ``scan_clk`` reaches the ``clk`` and ``aclk``
+trees through the same cells. The lock term is removed, and ``rst_n`` and
+``axi_rst_n`` act straight from their pins. The tester drives every data
+input and strobes every output on ``scan_clk`` with 3000 ps of external delay
+in both directions.
+
+The block has 20 chains at ``scan_in`` and ``scan_out``. Lane i uses bits
+``4i+3 : 4i`` and the top bits 19:16. The scan flip-flop (SDFH) has only a QN
+output, so a chain of odd length delivers its input inverted, and a bit
+appears at ``scan_out`` after as many ``scan_clk`` cycles as the chain has
+flip-flops. A lock-up latch (DLLx1) is placed where a top chain passes from
+one clock to the other and at the end of each top chain, and it adds no
+cycle. The chains are listed in the following table from the stitch of the
+``scan`` variant (run record "Scan chains", section 1).
+
+===================  ==========  ==========================  ========  =============================
+Level                Ports       Flip-flops per chain        Latches   Polarity
+===================  ==========  ==========================  ========  =============================
+lane i               4i to 4i+3  537, 536, 536, 536          0         inverting for 4i,
+                                                                       non-inverting for the others
+top, earlier clocks  16 to 19    1,276, 1,276, 1,275, 1,275  5         non-inverting for 16 and 17,
+                                                                       inverting for 18 and 19
+top, present clocks  16 to 19    not yet measured            not yet   not yet measured
+                                                             measured
+===================  ==========  ==========================  ========  =============================
+
+The scan shift and capture simulation passed on the routed top of variant
+``m2`` with its lanes (20 chains, 13,683 flip-flops, SCAN PASS, run record
+"Scan chains", section 4) and on the routed lane (run record "Lane with scan
+chains through sign-off", section 7).
+
+11 Hand-off views
+=================
 
 The views handed to chip integration are listed in the following table. The
 figures of any view that rests on the SRAM views are estimates, since the

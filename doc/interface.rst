@@ -92,10 +92,10 @@ tags of several waveforms interleaved as the program emits them.
 ``out_last`` is set on the beat of an emit with ``LAST`` set whose block is
 the last block of its record.
 
-The egress buffer holds 14 beats behind a skid register and the east port
+The egress buffer holds 13 beats behind a skid register and the east port
 register. The sequencer issues an emit only while it holds a credit for a free
 place, and no beat is dropped. ``out_ready`` may stay low for any time, and
-issue stalls when the 16 credits are taken.
+issue stalls when the 15 credits are taken.
 
 3 AXI4-Lite slave
 =================
@@ -361,7 +361,7 @@ Port                   Dir    Width  Function
 ``sample_a``           in     16     channel A sample
 ``sample_b``           in     16     channel B sample
 ``uop_valid``          in     1      micro-operation valid, at T
-``uop_word``           in     64     operation list entry as issued
+``uop_word``           in     64     operation list entry as issued, bits 59:54 tied low
 ``uop_addr``           in     8      resolved bank word address of the micro-operation
 ``uop_last``           in     1      the emitted beat closes its record
 ``uop_rd_en``          in     1      early bank read, at T - 1
@@ -378,12 +378,13 @@ Port                   Dir    Width  Function
 ``status_sat``         out    1      a saturation in this lane's integrate, one cycle per event
 =====================  =====  =====  ===========================================================
 
-The lane ignores the ``CONSUME``, ``LAST``, ``BLK``, ``CTX``, ``REL`` and
-``OFFSET`` fields of ``uop_word``. The sequencer sends the resolved bank word
-address on ``uop_addr`` and the record-closing flag on ``uop_last``, and drops
-squashed micro-operations. The lane's SRAM banks read ``uop_rd_addr`` at edge
-T, and the read data enters the operand register at T + 1 with the other
-operands.
+The ``CONSUME``, ``LAST``, ``BLK`` and ``CTX`` fields (bits 59:54) are not
+carried to the lanes, and the top level ties these ``uop_word`` bits low. The
+lane also ignores the ``REL`` and ``OFFSET`` fields. The sequencer sends the
+resolved bank word address on ``uop_addr`` and the record-closing flag on
+``uop_last``, and drops squashed micro-operations. The lane's SRAM banks read
+``uop_rd_addr`` at edge T, and the read data enters the operand register at
+T + 1 with the other operands.
 
 8 PLL macro
 ===========

@@ -593,9 +593,9 @@ STATUS.SAT       T + 4 for a saturated F, T + 5 for a context sum, T + 8 for a
 6.4 Egress buffer
 -----------------
 
-The egress buffer holds 14 beats behind a skid register and the east port
-register. The credits count 16 places, the buffer entries, the skid register
-and the port register, and the sequencer starts with 16 credits. The buffer
+The egress buffer holds 13 beats behind a skid register and the east port
+register. The credits count 15 places, the buffer entries, the skid register
+and the port register, and the sequencer starts with 15 credits. The buffer
 moves on registered state alone. Its head, or the channel register when the
 buffer is empty, is taken whenever the skid register is empty. The taken beat
 loads the east port register when the port is free and the skid register when
@@ -735,9 +735,12 @@ since then. A pending
 operation-list or bank write can land at that edge. Nothing reaches a port,
 since the handshake outputs are still closed.
 
-When ``LOCK`` falls, the root gate closes without a glitch and both clocks
+When ``LOCK`` falls, both root gates close without a glitch and both clocks
 stop. The registers keep their state until the clock returns, and the
-handshake outputs fall at once.
+handshake outputs fall at once. The two gates close on their own enables, so
+``aclk`` can pass one edge more than ``clk`` as the stages clear. The AXI
+reset term (stage 4) is then already low, so that edge resets the AXI domain
+and nothing reaches a port.
 
 7.5 Reset of one domain
 -----------------------
@@ -849,38 +852,268 @@ also cross over the lanes' M6 corridors. The global route of the top still
 ends with overflow around the west lanes' ``uop_word`` and ``carry_in``
 pins (run record "Top clock tree and central channel", section 9).
 
+9.4 Planned size
+----------------
+
+The planned size of the top is its synthesized size. The first plan
+estimated about 12,000 cells, and the top synthesis of variant m2, on the RTL
+of commit 849c5bd, gives 22,642 standard cells besides the three SRAMs, the
+four lanes and the PLL. The cell ceiling of each level is about twice its
+planned size (45,000 cells at ``wme_top`` and 48,000 at ``wme_lane``), since a
+synthesis setting alone can move a count by about half. The clock structure
+of 7.1 changed ``u_clock_reset`` by a few cells after this run.
+
+Synthesis flattens the top, so a flip-flop is assigned to its unit by its
+instance name and every other cell by the registers and SRAMs it feeds. A
+cell that feeds only ports or lane pins is counted with the unit that drives
+it, and the 379 cells that feed several units are shared evenly among them.
+The units are listed in the following table with the stored bits that their
+function needs, as derived below. The flip-flop and cell columns are those of
+the m2 run, made before the reductions at the end of this section.
+
+=====================  =============================================  ===========  ==========  ======
+Unit                   Function                                       Stored bits  Flip-flops  Cells
+=====================  =============================================  ===========  ==========  ======
+``u_egress``           beat places, channel register                  2,112        2,243       6,074
+``u_carry_network``    four carry contexts, two carry columns         1,014        1,017       8,718
+``u_aligner``          deskew, delay line control, block queue        872          872         3,964
+``u_sequencer``        fetch, scoreboard, slots, credits, issue       627          700         2,968
+``u_core_regs``        settings, operation list access                147          179         576
+``u_axi_slave``        AXI4-Lite slave, one access at a time          90           90          293
+``u_clock_reset``      lock and reset synchronizers, ``aclk`` enable  14           14          36
+top level              handshake gates, port buffers                  0            0           13
+Total                                                                 4,876        5,115       22,642
+=====================  =============================================  ===========  ==========  ======
+
+The egress buffer and the carry network hold 14,792 cells, more than the
+whole first estimate. In that run the egress buffer kept its places in
+flip-flops and read them through a 14-way multiplexer of 131 bits. The carry
+network adds in seven 67-bit adders, three in each column and one for the
+block sum, which the synthesis script builds as parallel-prefix (Kogge-Stone)
+carry trees before mapping, and it selects one of four contexts with the last
+result forwarded.
+
+The egress buffer is sized by the credit round trip. An emit takes its credit
+at the issue edge T - 1. Its beat loads the channel register at T + L + 2 and
+the east port register at T + L + 3, and with ``out_ready`` high it leaves at
+T + L + 4. The credit return register loads at that edge and the credit count
+at T + L + 5, so the credit can be taken again at T + L + 6. A credit is thus
+away for L + 7 cycles, 15 for an integrate, and an emit in every cycle needs
+15 credits. The buffer therefore has 15 places of 131 bits (data, tag and
+last), which are the 13 buffer entries, the skid register and the east port
+register. With the channel register and 16 bits of pointers, count and flags
+it needs 2,112 bits. In the m2 run the buffer still had a sixteenth place,
+which held 131 flip-flops beyond that.
+
+The carry network holds four contexts, each with a 64-bit sum, a 2-bit
+non-finite code and a 32-bit previous sample, 392 bits in all. At T + 3 it
+holds the base with its code (66 bits), the two column sums (65 bits each,
+the sum of two 64-bit operands), the operands of lanes 0 and 2 (64 bits each)
+and four 2-bit codes. At T + 4 it holds the four ``carry_in`` values with
+their codes. The ``carry_in`` of lane i is the sum of the context's sum and i
+operands, which needs 64, 65, 66 and 66 bits for lanes 0 to 3, against the 67
+bits of the pin format. With 5 bits of operation fields at each edge from T
+to T + 3 and the saturation pulse, the network needs 1,014 bits. The RTL
+holds 1,025, synthesis merges the repeated sign bits of the column sums and
+of the ``carry_in`` of lanes 0 and 2, and three sign copies remain in the
+``carry_in`` registers of lanes 1 and 3.
+
+A block reaches the head of the aligner's queue two edges after its acceptance
+and can be taken at the third, so at one block per cycle three accepted blocks
+are not yet taken. ``in_ready`` is decided one edge ahead, which needs a
+fourth place, and the queue holds 4 blocks of 130 bits (data, first and last).
+The ingress and stage registers hold 131 and 143 bits, the funnel shift keeps
+three delayed samples of the previous beat (48 bits), and the skew decode, the
+beat index, the block count and ``in_ready`` take 26 bits. The delay line
+needs the delayed channel of the last 256 beats, 16,384 bits, since D is at
+most 255. The two 256x128 SRAMs hold 65,536 bits, four times that, because
+every word stores both channels and the two SRAMs have room for 512 beats.
+Two SRAMs are needed, since each beat is written once and read once and the
+macros are single-port. Stored as the delayed channel alone, the beats would
+fit two of the 256x64 macros of the operation list (32,768 bits), and two
+128x64 macros of the kit (``fakeram7_128x64``) would hold exactly the 16,384
+bits. The 256x128 macros are kept, because the floorplan of 9.1 fixes the
+macro set and places both of them.
+
+The sequencer's fetch buffer holds four entries. A read of the operation list
+reaches the buffer at the second edge after it is decided, and the decision
+counts the entries before the cycle's issue, so four entries keep two ahead of
+the head at one issue per cycle. After synthesis an entry holds the 64-bit
+word, its pass-end flag and 17 bits decoded from the word. The scoreboard
+holds a valid flag and a 7-bit key for each write-back edge up to T + 8 (72
+bits) and its registered decision. The input slots hold a valid flag, the
+first and last flags and an 8-bit block index each (44 bits), and the credit
+count runs from 0 to 15 in 4 bits. In the m2 run the sequencer held 73
+flip-flops beyond its 627 bits. They were the decoded bits of the fetch
+entries (68), bits 59:56 of the word in the issue register (``CONSUME``,
+``LAST`` and ``BLK``), which the lane leaves unconnected, and a fifth bit of
+the credit count for a sixteenth credit.
+
+The core registers of the m2 run repeat the held low word of an
+operation-list write in the low half of the SRAM write data, which always
+equals it when the SRAM is written, so 32 of their 179 flip-flops hold no
+state of their own.
+
+Three units have since been reduced to the state that their function needs.
+The effect was measured by synthesizing each unit alone (Yosys 0.69,
+``synth -flatten`` to generic cells). These counts differ by a few
+flip-flops from the top synthesis, which merges registers across units. The
+counts before and after the reduction are listed in the following table.
+
+=================  ===================================================  ======  =====
+Unit               Reduction                                            Before  After
+=================  ===================================================  ======  =====
+``u_egress``       15 places (13 buffer entries)                        2,247   2,116
+``u_sequencer``    15 credits in 4 bits, no bits 59:56 at issue         692     683
+``u_core_regs``    SRAM write data low half from the held low word      179     147
+=================  ===================================================  ======  =====
+
+The buffer pointers of the egress wrap after entry 12, since the entry count
+is not a power of two. The top ties the lanes' ``uop_word[59:54]`` pins low,
+since the lane reads neither bits 59:56 nor ``CTX``, which reaches the carry
+network through the sequencer's ``carry_ctx`` register. That removes 24 of the 256 broadcast
+nets from the central channel.
+Without the issue register copy, ``LAST`` only feeds the decoded flag that
+closes a record, so synthesis also drops it from the stored word of each
+fetch entry, which accounts for 4 of the sequencer's 9 flip-flops. The held
+low word cannot change between the acceptance of the high word and the SRAM
+write, because no request is accepted in between.
+
+The decoded bits of the fetch entries are kept, because the head and next
+entries feed them straight into the scoreboard's hazard checks and the credit
+test, and decoding the word there would put the opcode decode in series with
+``advance``, which steers the entry shift, the next bank address and the
+registered hazard decision.
+
 10 Clock tree
 =============
 
-The clock root is the PLL output in the south-west corner, off center from
-all four lanes. The test multiplexer and the root clock gate sit next to the
-PLL. A trunk on upper layers runs from the root gate to the center of the lane
-cluster, and a balanced branch from there feeds the four lane ``clk`` pins,
-which are equidistant from the center. The top's register groups are
-balanced to the arrival at the lane registers, which includes the lane's
-insertion delay. The SRAM clock pins are on the register tree and balanced
-with the registers that feed them.
+10.1 Structure
+--------------
 
-The ``aclk`` gate sits beside the root gate, and the ``aclk`` tree feeds
-only the AXI4-Lite slave. A chain of buffers after the ``aclk`` gate brings
-the mean ``aclk`` register arrival to the mean ``clk`` register arrival. ``clk_out`` and ``aclk_out``
-are taken from the two trees and routed to their south pins. The clock tree
-figures of the first top clock tree are listed in the following table. They
-come from the clock tree stage with estimated parasitics at the slow corner
-and rest on the typical-only SRAM model, so they are estimates, and the top's
-timing is not met at that stage (run record "Top clock tree and central
-channel"). The lane's own tree has 36.8 ps of register skew.
+The clock root is the PLL output in the south-west corner, off centre from
+all four lanes. The test multiplexer ``u_clock_reset.u_core_test_mux``
+selects ``scan_clk`` in test mode, and its output, the root net, feeds the
+lock synchronizer and two root clock gates of the same cell. Each tree leaves
+the root through one of the gates, as listed in the following table. Their
+placement is left to the placer.
 
-====================================================  ==================================
-Figure                                                Value
-====================================================  ==================================
-Insertion delay to the lane registers (ps)            686 to 771
-Insertion delay to the top registers (ps)             672 to 845
-Skew between the lane ``clk`` pins (ps)               36.9
-``aclk`` arrival against ``clk`` at the slave (ps)    about 110 to 120 later
-Largest clock slew at register pins, slow (ps)        50.5
-Largest clock slew at tree cells, slow (ps)           63.6 (``aclk`` test multiplexer)
-====================================================  ==================================
+=================================  ========  ====================================  ===============
+Gate                               Clock     Enable                                Test enable
+=================================  ========  ====================================  ===============
+``u_clock_reset.u_root_gate``      ``clk``   lock stage 1                          ``test_mode``
+``u_clock_reset.u_aclk_gate``      ``aclk``  lock stage 2 and not ``divider``      ``test_mode``
+=================================  ========  ====================================  ===============
+
+The ``divider`` register on ``clk`` takes the ``aclk`` gate's enable at every
+edge, so once stage 2 has risen the enable is high for every other root edge.
+The constraints define ``aclk`` at the ``aclk`` gate's output as a clock
+generated from edges 1, 2 and 5 of ``clk``, and every ``aclk`` rise coincides
+with a ``clk`` rise. In test mode both gates pass every ``scan_clk`` edge.
+Both gates are ``ICGx4`` and the multiplexer is an ``AO22x2``. The flow sizes
+them up from the wrappers' smallest cells before the tree is built, because
+at the smallest size the root cells drove the first tree buffers with more
+than the clock slew limit.
+
+The ``clk`` tree feeds the top registers, the clock gates that synthesis
+inferred, the three SRAMs, the four lane ``clk`` pins and the ``clk_out``
+port buffer. The ``aclk`` tree feeds the AXI4-Lite slave, the AXI reset
+registers and the ``aclk_out`` port buffer. Below the gates the two trees
+share no cell, so the 5% derates of the constraints apply to the whole of
+both trees on every path between the two clocks.
+
+10.2 Top tree
+-------------
+
+Before the tree is built, the three SRAM clock pins and the two
+forwarded-clock port buffers are taken off their clock nets. The PLL's
+``CLK_OUT`` pin is declared a plain signal while the tree is built, since the
+database takes a clock pin of a macro for an input and the tree builder stops
+on a root net without a driver.
+
+The tree builder then builds both trees from ``BUFx12`` cells with latency
+balancing. It clusters at most 20 registers within 30 um on a leaf, and clock
+gates and lane ``clk`` pins within 40 um. The lane ``clk`` pins are macro
+sinks whose insertion delay the builder reads from the lane's Liberty view,
+so the lane registers are balanced with the top registers. Tree wires are
+estimated with the resistance of M5, and clock nets are routed on M2 to M7.
+
+After the tree, the clock tree stage edits both trees in the order listed in
+the following table.
+
+====  =====================================================  ===================================
+Step  Edit                                                   Target or bound
+====  =====================================================  ===================================
+1     Each held SRAM clock pin and port buffer gets a leaf   arrival of the registers around
+      buffer of its own at the pin, a copy of the driver of  the pin
+      the nearest ungated leaf
+2     Registers on nets that also drive tree buffers move    clock slew at the register
+      to the nearest leaf
+3     A leaf whose registers spread wider than 20 um is cut  20 um a leaf
+      in halves along its wider side, and each new part
+      gets a copy of the leaf driver
+4     Clock wires get a buffer every 40 um                   40 um
+5     ``test_mode`` and ``scan_enable`` get buffer trees in  electrical slew limit
+      one repair with their case analysis lifted
+6     ``BUFx4`` cells go between the ``aclk`` gate and its   ``aclk`` mean register arrival at
+      tree, one a round                                      most 10 ps before the ``clk`` mean,
+                                                             error at 48 buffers
+7     Registers of a leaf that land more than 30 ps before   30 ps, 8 rounds
+      the median ``clk`` register arrival get a ``BUFx12``
+      a round between leaf and pins, and the buffer of an
+      earlier round becomes a ``BUFx2``
+8     The ``aclk`` chain of step 6 is topped up              as step 6
+9     The seven lock synchronizer stages are joined on one   latest ``aclk`` register arrival,
+      leaf behind a chain of ``BUFx2``                       at most 32 buffers
+====  =====================================================  ===================================
+
+The ``aclk`` tree has far fewer sinks than the ``clk`` tree and would land
+well ahead of it. The chain of steps 6 and 8 brings the two trees' mean
+register arrivals together, so that paths between the two clocks see one
+insertion delay. It is sized with placement parasitics and is not rebalanced
+after global routing. The clock gates stay on their leaves in step 7. The
+lock synchronizer runs on the root net ahead of the gates, and step 9 delays
+it to the latest ``aclk`` register, since it feeds the AXI reset register on
+the ``aclk`` tree.
+
+The constraints are read again once the tree is built and again after step
+9, so the port delays count from the mean register arrival. Setup and hold
+are then repaired with both corners loaded. Hold between ``clk`` and
+``aclk`` is left out of that repair, because a generated clock takes the slow
+corner's source latency at the fast corner in such a session, and hold is
+repaired again with each corner loaded alone. Hold is repaired in the
+functional mode only.
+
+The stage writes a figures report with the arrival and slew of each pin group
+at the slow corner (``clk`` and ``aclk`` registers, lane ``clk`` pins, SRAM
+clock pins, tree cells and port buffers), both mean register arrivals, the
+setup and hold slack, the enable setup slack of both root gates and the
+buffers of each step.
+
+10.3 Lane tree
+--------------
+
+Each lane builds its own tree from its ``clk`` pin with the same register
+cluster settings. The four bank clock pins are held off the tree and each
+gets a leaf buffer of its own, registers on inner nets move to leaves, and
+leaves wider than 20 um are split as at the top. The lane's port delays count
+from the mean arrival at the lane registers.
+
+10.4 Targets
+------------
+
+The targets of both trees are listed in the following table. The trees of
+the present structure have not yet been measured, so no figure is given here.
+
+====================================================  ======================================
+Figure                                                Target
+====================================================  ======================================
+Clock slew at register clock pins, TT                 at most 60 ps
+Clock arrival at port registers, every corner         within 53.3 ps (5% of the period) of
+                                                      the clock's mean register arrival
+``aclk`` against ``clk`` mean register arrival        at most 10 ps earlier after the clock
+                                                      tree stage
+====================================================  ======================================
 
 11 Test
 =======

@@ -46,6 +46,7 @@ module wme_core_regs (
   logic        oplist_pending;
   logic        oplist_high_half;
   logic [31:0] held_low_word;
+  logic [31:0] oplist_high_word;
   logic        accept;
   logic        locked;
   logic        oplist_access;
@@ -130,12 +131,17 @@ module wme_core_regs (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      oplist_write      <= request_write;
-      oplist_index      <= request_address[10:3];
-      oplist_write_data <= {request_write_data, held_low_word};
-      oplist_high_half  <= request_address[2];
+      oplist_write     <= request_write;
+      oplist_index     <= request_address[10:3];
+      oplist_high_word <= request_write_data;
+      oplist_high_half <= request_address[2];
     end
   end
+
+  // The low half comes straight from the held word. No request is accepted
+  // from the high word's acceptance until the SRAM write is done, so the held
+  // word cannot change under the write.
+  assign oplist_write_data = {oplist_high_word, held_low_word};
 
   // Responses
   always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@
 // Egress buffer, skid register and east port registers
 // -----------------------------------------------------------------------------
 module wme_egress #(
-  parameter int DEPTH = 16
+  parameter int DEPTH = 15
 ) (
   input  logic         clk,
   input  logic         rst_n,

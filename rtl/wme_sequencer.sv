@@ -6,7 +6,7 @@ module wme_sequencer
   import wme_pkg::*;
   import wme_sequencer_pkg::*;
 #(
-  parameter int EGRESS_DEPTH = 16
+  parameter int EGRESS_DEPTH = 15
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -31,7 +31,8 @@ module wme_sequencer
   output logic [1:0]   sample_slot,
   output logic [127:0] sample_data,
   output logic         uop_valid,
-  output logic [63:0]  uop_word,
+  output logic [3:0]   uop_opcode,
+  output logic [55:0]  uop_fields,
   output logic [7:0]   uop_addr,
   output logic         uop_last,
   output logic         uop_rd_en,
@@ -264,7 +265,8 @@ module wme_sequencer
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      uop_word    <= head.word;
+      uop_opcode  <= head.word[OPCODE_LSB +: 4];
+      uop_fields  <= head.word[55:0];
       uop_addr    <= candidate_address;
       uop_last    <= head.closes_record && (head.consume ? block_last : slot_last[head.block_slot]);
       carry_deriv <= head.derivative;

@@ -105,6 +105,8 @@ module wme_top (
   logic [1:0]   sample_slot;
   logic [127:0] sample_data;
   logic         uop_valid;
+  logic [3:0]   uop_opcode;
+  logic [55:0]  uop_fields;
   logic [63:0]  uop_word;
   logic [7:0]   uop_addr;
   logic         uop_last;
@@ -264,7 +266,8 @@ module wme_top (
     .sample_slot       (sample_slot),
     .sample_data       (sample_data),
     .uop_valid         (uop_valid),
-    .uop_word          (uop_word),
+    .uop_opcode        (uop_opcode),
+    .uop_fields        (uop_fields),
     .uop_addr          (uop_addr),
     .uop_last          (uop_last),
     .uop_rd_en         (uop_rd_en),
@@ -327,6 +330,11 @@ module wme_top (
   // ---------------------------------------------------------------------------
   // Lanes
   // ---------------------------------------------------------------------------
+  // The lane reads neither CONSUME, LAST and BLK (bits 59:56) nor CTX (bits
+  // 55:54), which the carry network takes from its own register, so those
+  // lane pins are tied low.
+  assign uop_word = {uop_opcode, 6'b000000, uop_fields[53:0]};
+
   wme_lane u_lane0 (
     .clk            (clk),
     .rst_n          (core_rst_n),

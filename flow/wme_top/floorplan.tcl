@@ -123,9 +123,11 @@ set halos [dict create default $halo wme_pll $pll_halo]
 set cell_area [standard_cell_area]
 set free_without_east [free_core_area $halos]
 set east_width [expr { ($cell_area / $::env(TARGET_UTILIZATION) - $free_without_east) / $core_height + $halo }]
+# The strip is never narrower than the egress pins' column. At that width the
+# top starts a little under its target, which the floorplan check holds to 1%.
 if { $east_width < $east_minimum } {
-  error [format "the top cells need %.1f um of east strip, less than %.2f um:\
-    the west strip or the channels must shrink" $east_width $east_minimum]
+  puts [format "Floorplan: east strip %.2f um widened to %.2f um" $east_width $east_minimum]
+  set east_width $east_minimum
 }
 set core_width [snap [expr { $cluster_east - $margin + $east_width }] 0.054]
 draw_outline $core_width $core_height $margin

@@ -14,6 +14,7 @@ done
 cp $kit/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $out/lib/SEQ.lib
 # The lane is read as a black box made from its own port list
 { echo '(* blackbox *)'; awk '/^module wme_lane/,/^\);/' rtl/wme_lane.sv; echo 'endmodule'; } > $out/wme_lane_blackbox.sv
+# The lock_ok property is left out, because read_slang rejects its SVA form
 cat > $out/synth.ys <<SCRIPT
 read_liberty -lib $out/lib/AO.lib
 read_liberty -lib $out/lib/OA.lib
@@ -23,7 +24,7 @@ read_liberty -lib $out/lib/SEQ.lib
 read_liberty -lib $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 read_liberty -lib $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib
 read_liberty -lib views/wme_pll_ss.lib
-read_slang --keep-hierarchy --top wme_top $(tr '\n' ' ' < tests/topctl/top.f) rtl/wme_aligner.sv rtl/wme_aligner_queue.sv rtl/wme_egress.sv rtl/wme_carry_network.sv rtl/wme_carry_column.sv $out/wme_lane_blackbox.sv
+read_slang --keep-hierarchy -D NO_CONCURRENT_ASSERTIONS --top wme_top $(tr '\n' ' ' < tests/topctl/top.f) rtl/wme_aligner.sv rtl/wme_aligner_queue.sv rtl/wme_egress.sv rtl/wme_carry_network.sv rtl/wme_carry_column.sv $out/wme_lane_blackbox.sv
 hierarchy -top wme_top
 synth -top wme_top
 dfflibmap -liberty $out/lib/SEQ.lib

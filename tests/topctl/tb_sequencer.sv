@@ -7,7 +7,10 @@
 module tb_sequencer;
   import wme_pkg::*;
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 15;
+
+  // Lane word bits 59:54 (CONSUME, LAST, BLK, CTX) are tied low
+  localparam logic [63:0] LANE_BITS = 64'hF03F_FFFF_FFFF_FFFF;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -32,6 +35,8 @@ module tb_sequencer;
   logic [1:0]   sample_slot;
   logic [127:0] sample_data;
   logic         uop_valid;
+  logic [3:0]   uop_opcode;
+  logic [55:0]  uop_fields;
   logic [63:0]  uop_word;
   logic [7:0]   uop_addr;
   logic         uop_last;
@@ -44,6 +49,8 @@ module tb_sequencer;
   logic         carry_first;
 
   wme_sequencer #(.EGRESS_DEPTH(DEPTH)) dut (.*);
+
+  assign uop_word = {uop_opcode, 6'b000000, uop_fields[53:0]};
 
   always #0.5 clk = ~clk;
 
@@ -122,6 +129,7 @@ module tb_sequencer;
   typedef struct {
     longint     cycle;
     logic [63:0] word;
+    logic [1:0] ctx;
     logic [7:0] address;
     bit         has_sample;
     logic [127:0] sample;
@@ -201,6 +209,7 @@ module tb_sequencer;
       issued_t now;
       now.cycle       = cycle;
       now.word        = uop_word;
+      now.ctx         = uop_fields[55:54];
       now.address     = uop_addr;
       now.has_sample  = sample_valid;
       now.sample      = sample_data;
@@ -317,8 +326,10 @@ module tb_sequencer;
       d = issued[i];
       x = expected[i];
       address = x.word[28:21] + (x.word[29] ? 8'(x.index % ((seglen == 0) ? 256 : seglen)) : 8'd0);
-      if (d.word != x.word)
-        fail($sformatf("op %0d: word %h, expected entry %0d %h", i, d.word, x.entry, x.word));
+      if (d.word !== (x.word & LANE_BITS))
+        fail($sformatf("op %0d: word %h, expected entry %0d %h", i, d.word, x.entry, x.word & LANE_BITS));
+      if (d.ctx !== x.word[55:54])
+        fail($sformatf("op %0d: CTX %0d, expected %0d", i, d.ctx, x.word[55:54]));
       if (d.address != address)
         fail($sformatf("op %0d: address %0d, expected %0d", i, d.address, address));
       if (d.has_sample != x.consumed)
@@ -573,7 +584,7 @@ module tb_sequencer;
     begin
       int order [12] = '{20, 21, 22, 23, 24, 25, 26, 27, 28, 20, 23, 26};
       for (int i = 0; i < 12; i++) begin
-        if (issued.size() > i && issued[i].word != oplist[order[i]])
+        if (issued.size() > i && issued[i].word !== (oplist[order[i]] & LANE_BITS))
           fail($sformatf("squash order: op %0d is not entry %0d", i, order[i]));
       end
     end
