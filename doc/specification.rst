@@ -861,7 +861,10 @@ of commit 849c5bd, gives 22,642 standard cells besides the three SRAMs, the
 four lanes and the PLL. The cell ceiling of each level is about twice its
 planned size (45,000 cells at ``wme_top`` and 48,000 at ``wme_lane``), since a
 synthesis setting alone can move a count by about half. The clock structure
-of 7.1 changed ``u_clock_reset`` by a few cells after this run.
+of 7.1 changed ``u_clock_reset`` by a few cells after this run, and the
+reductions at the end of this section bring the top synthesis of commit
+f3782cf (``make top-synth``) to 21,445 cells. The breakdown by unit below is
+that of the m2 run.
 
 Synthesis flattens the top, so a flip-flop is assigned to its unit by its
 instance name and every other cell by the registers and SRAMs it feeds. A
