@@ -226,6 +226,7 @@ ci:
 # Layout targets that the sign-off command does not judge, and flat timing
 include scripts/signoff.mk
 include scripts/flat_timing.mk
+include scripts/handoff.mk
 
 # =============================================================================
 # Sign-off

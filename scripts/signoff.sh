@@ -51,6 +51,9 @@ step flat_timing make flat-timing LANE_RESULTS=$PWD/$lane_results TOP_RESULTS=$P
 step layout_checks make signoff-checks LANE_RESULTS=$PWD/${lane_results%_eco} \
   LANE_FINAL_ODB=$PWD/$lane_results/6_final.odb TOP_RESULTS=$PWD/$top_results
 
+# --- Hand-off views --------------------------------------------------------------
+step handoff make handoff VARIANT=$variant
+
 for name in signoff_lane signoff_top; do
   grep -h "^SIGNOFF" "$log/$name.log"
 done
