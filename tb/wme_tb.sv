@@ -23,10 +23,13 @@ module wme_tb;
   localparam logic [1:0] SLVERR = 2'd2;
 
   // Operation codes and operand kinds
-  localparam int OP_ADD  = 1;
-  localparam int OP_DIVT = 4;
-  localparam int OP_DIVY = 5;
-  localparam int OP_DIVQ = 6;
+  localparam int OP_NOP   = 0;
+  localparam int OP_ADD   = 1;
+  localparam int OP_DIVT  = 4;
+  localparam int OP_DIVY  = 5;
+  localparam int OP_DIVQ  = 6;
+  localparam int OP_INTEG = 7;
+  localparam int OP_DERIV = 8;
   localparam int DST_REG  = 1;
   localparam int DST_BANK = 2;
   localparam int DST_EMIT = 3;
@@ -256,8 +259,9 @@ module wme_tb;
   task automatic finish_run();
     int total;
     total = errors + axi.errors + egress.errors;
-    $display("%s: %0d beats in, %0d beats out, %0d AXI writes, %0d AXI reads, %0d core cycles",
-             test_name, ingress.accepted_total, egress.received_total, axi.write_count, axi.read_count, cycle);
+    $display("%s: %0d beats in, %0d beats out, %0d AXI writes, %0d AXI reads, %0d core cycles, %0d aclk_out edges checked",
+             test_name, ingress.accepted_total, egress.received_total, axi.write_count, axi.read_count, cycle,
+             aclk_edges_checked);
     if (total == 0) begin
       $display("BENCH PASS");
     end
@@ -386,6 +390,137 @@ module wme_tb;
   always @(posedge clk_out or posedge aclk_out) begin
     if (unlocked_quiet) begin
       fail($sformatf("forwarded clock edge while unlocked at %0.3f ns", $realtime));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Forwarded clocks
+  // ---------------------------------------------------------------------------
+  localparam real EDGE_TOLERANCE = 0.01;
+
+  int      edges_since_aclk;
+  bit      aclk_since_lock;
+  realtime aclk_rise_time;
+  realtime aclk_fall_time;
+  bit      aclk_fall_valid;
+  int      aclk_edges_checked;
+
+  initial begin
+    edges_since_aclk   = 0;
+    aclk_since_lock    = 1'b0;
+    aclk_rise_time     = 0.0;
+    aclk_fall_time     = 0.0;
+    aclk_fall_valid    = 1'b0;
+    aclk_edges_checked = 0;
+  end
+
+  function automatic real clk_period();
+    return ref_period / real'(pll_div);
+  endfunction
+
+  function automatic bit far_from(input realtime value, input real target);
+    return value < target - EDGE_TOLERANCE || value > target + EDGE_TOLERANCE;
+  endfunction
+
+  function automatic bit clocks_functional();
+    return pll_lock === 1'b1 && test_mode === 1'b0;
+  endfunction
+
+  always @(posedge pll_lock or negedge pll_lock) begin
+    edges_since_aclk = 0;
+    aclk_since_lock  = 1'b0;
+    aclk_fall_valid  = 1'b0;
+  end
+
+  // aclk_out rises on every other clk_out edge, the first time on the second
+  // clk_out edge after lock
+  always @(posedge clk_out) begin
+    if (clocks_functional()) begin
+      edges_since_aclk++;
+      #0.02;
+      if (edges_since_aclk == 3) begin
+        fail($sformatf("third clk_out edge without an aclk_out edge at %0.3f ns", $realtime));
+      end
+    end
+  end
+
+  // The check waits 1 ps, so a lock that falls with the edge stops it
+  always @(posedge aclk_out) begin
+    if (clocks_functional()) begin
+      aclk_rise_time = $realtime;
+      #0.001;
+      if (clocks_functional()) begin
+        aclk_edges_checked++;
+        if (core_edge_time != aclk_rise_time || clk_out !== 1'b1) begin
+          fail($sformatf("aclk_out rose at %0.3f ns without a clk_out rising edge", aclk_rise_time));
+        end
+        if (edges_since_aclk != 2) begin
+          fail($sformatf("%s aclk_out edge on clk_out edge %0d %s, expected the second", aclk_since_lock ? "an" : "the first",
+                         edges_since_aclk, aclk_since_lock ? "after the last one" : "after lock"));
+        end
+        if (aclk_fall_valid && far_from(aclk_rise_time - aclk_fall_time, 1.5 * clk_period())) begin
+          fail($sformatf("aclk_out low for %0.3f ns, expected %0.3f ns", aclk_rise_time - aclk_fall_time, 1.5 * clk_period()));
+        end
+        aclk_since_lock  = 1'b1;
+        edges_since_aclk = 0;
+      end
+    end
+  end
+
+  always @(negedge aclk_out) begin
+    #0.001;
+    if (clocks_functional() && aclk_since_lock) begin
+      aclk_fall_time = $realtime - 0.001;
+      aclk_fall_valid = 1'b1;
+      if (far_from(aclk_fall_time - aclk_rise_time, 0.5 * clk_period())) begin
+        fail($sformatf("aclk_out high for %0.3f ns, expected %0.3f ns", aclk_fall_time - aclk_rise_time, 0.5 * clk_period()));
+      end
+    end
+  end
+
+  // In test mode clk_out and aclk_out follow scan_clk edge for edge. The
+  // bench switches test_mode only while scan_clk and both clocks are low.
+  int scan_edges;
+  int scan_core_edges;
+  int scan_axi_edges;
+
+  initial begin
+    scan_edges      = 0;
+    scan_core_edges = 0;
+    scan_axi_edges  = 0;
+  end
+
+  always @(posedge test_mode) begin
+    scan_edges      = 0;
+    scan_core_edges = 0;
+    scan_axi_edges  = 0;
+  end
+
+  always @(posedge scan_clk) begin
+    scan_edges += int'(test_mode === 1'b1);
+  end
+
+  always @(posedge clk_out) begin
+    scan_core_edges += int'(test_mode === 1'b1);
+  end
+
+  always @(posedge aclk_out) begin
+    scan_axi_edges += int'(test_mode === 1'b1);
+  end
+
+  always @(scan_clk or clk_out or aclk_out) begin
+    if (test_mode === 1'b1) begin
+      #0.01;
+      if (test_mode === 1'b1 && (clk_out !== scan_clk || aclk_out !== scan_clk)) begin
+        fail($sformatf("test mode: scan_clk %b, clk_out %b, aclk_out %b at %0.3f ns", scan_clk, clk_out, aclk_out, $realtime));
+      end
+    end
+  end
+
+  always @(negedge test_mode) begin
+    if (scan_core_edges != scan_edges || scan_axi_edges != scan_edges) begin
+      fail($sformatf("test mode: %0d scan_clk edges, %0d clk_out edges, %0d aclk_out edges",
+                     scan_edges, scan_core_edges, scan_axi_edges));
     end
   end
 
@@ -1080,24 +1215,40 @@ module wme_tb;
   endtask
 
   // Four divides per pass, each a = 0 + immediate, t, y and an emitted q,
-  // in registers 0 to 11 so that the smallest register file holds them
-  task automatic run_divide_group(input int group);
+  // in registers 0 to 11 so that the smallest register file holds them.
+  // Back to back, y and q take t and y from the result port. Spaced by three
+  // NOPs, they are issued four cycles after the write and read all 40 bits of
+  // t and y from the register file instead.
+  task automatic run_divide_group(input int group, input bit spaced);
     int          base;
+    int          entry;
     int          pair;
     logic [31:0] quotient;
     string       problem;
-    base = 100;
+    base  = spaced ? 150 : 100;
+    entry = base;
     if (running) begin
       stop_run();
     end
     for (int k = 0; k < 4; k++) begin
       pair = 4 * group + k;
-      write_entry(base + 4 * k + 0, uop(OP_ADD, k == 0, 1'b0, 0, DST_REG, 3 * k, SRC_INA, 0, SRC_IMM, 0, divide_a[pair]));
-      write_entry(base + 4 * k + 1, uop(OP_DIVT, 1'b0, 1'b0, 0, DST_REG, 3 * k + 1, SRC_INA, 0, SRC_IMM, 0, divide_b[pair]));
-      write_entry(base + 4 * k + 2, uop(OP_DIVY, 1'b0, 1'b0, 0, DST_REG, 3 * k + 2, SRC_REG, 3 * k + 1, SRC_IMM, 0, divide_b[pair]));
-      write_entry(base + 4 * k + 3, uop(OP_DIVQ, 1'b0, 1'b1, 0, DST_EMIT, k % 4, SRC_REG, 3 * k, SRC_REG, 3 * k + 2, 32'd0));
+      write_entry(entry, uop(OP_ADD, k == 0, 1'b0, 0, DST_REG, 3 * k, SRC_INA, 0, SRC_IMM, 0, divide_a[pair]));
+      write_entry(entry + 1, uop(OP_DIVT, 1'b0, 1'b0, 0, DST_REG, 3 * k + 1, SRC_INA, 0, SRC_IMM, 0, divide_b[pair]));
+      entry += 2;
+      if (spaced) begin
+        write_nops(entry, 3);
+        entry += 3;
+      end
+      write_entry(entry, uop(OP_DIVY, 1'b0, 1'b0, 0, DST_REG, 3 * k + 2, SRC_REG, 3 * k + 1, SRC_IMM, 0, divide_b[pair]));
+      entry += 1;
+      if (spaced) begin
+        write_nops(entry, 3);
+        entry += 3;
+      end
+      write_entry(entry, uop(OP_DIVQ, 1'b0, 1'b1, 0, DST_EMIT, k % 4, SRC_REG, 3 * k, SRC_REG, 3 * k + 2, 32'd0));
+      entry += 1;
     end
-    reg_write(ADDR_PROG, {16'd0, 8'(base + 15), 8'(base)});
+    reg_write(ADDR_PROG, {16'd0, 8'(entry - 1), 8'(base)});
     reg_write(ADDR_SKEW, 32'd0);
     reg_write(ADDR_CTRL, 32'd1);
     running = 1'b1;
@@ -1117,9 +1268,16 @@ module wme_tb;
         quotient = egress.received_beat[k][32 * lane +: 32];
         problem  = divide_error(divide_a[pair], divide_b[pair], quotient);
         if (problem != "") begin
-          fail($sformatf("divide 0x%08h / 0x%08h lane %0d gave 0x%08h, %s", divide_a[pair], divide_b[pair], lane, quotient, problem));
+          fail($sformatf("divide 0x%08h / 0x%08h lane %0d gave 0x%08h, %s%s", divide_a[pair], divide_b[pair], lane,
+                         quotient, problem, spaced ? " (operands from the register file)" : ""));
         end
       end
+    end
+  endtask
+
+  task automatic write_nops(input int first, input int number);
+    for (int n = 0; n < number; n++) begin
+      write_entry(first + n, uop(OP_NOP, 1'b0, 1'b0, 0, 0, 0, SRC_INA, 0, SRC_INB, 0, 32'd0));
     end
   endtask
 
@@ -1130,10 +1288,128 @@ module wme_tb;
     // The quotient check judges these beats, not the expected store
     egress.compare = 1'b0;
     for (int group = 0; group < 10; group++) begin
-      run_divide_group(group);
+      run_divide_group(group, 1'b0);
     end
     egress.compare = 1'b1;
     $display("divide_limits: 40 directed and random divides checked against the exact quotient");
+
+    fill_seed_divisors();
+    egress.compare = 1'b0;
+    for (int group = 0; group < 5; group++) begin
+      run_seed_group(group);
+    end
+    egress.compare = 1'b1;
+    $display("divide_limits: t and y of 40 divisors checked bit for bit");
+
+    egress.compare = 1'b0;
+    for (int group = 0; group < 10; group++) begin
+      run_divide_group(group, 1'b1);
+    end
+    egress.compare = 1'b1;
+    $display("divide_limits: 40 divides with t and y read from the register file");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Divide steps bit for bit
+  // ---------------------------------------------------------------------------
+  // The quotient check cannot see a seed a few units off, since the Newton
+  // step squares the error away, so t and y are emitted and compared exactly
+  logic [31:0] seed_divisors [0:39];
+
+  task automatic fill_seed_divisors();
+    logic [31:0] directed [0:7] = '{
+      32'h3F80_0000, 32'h3FFF_FFFF, 32'hC049_0FDB, 32'h3F80_0001,
+      32'h0000_0000, 32'h8040_0000, 32'h7F80_0000, 32'h7FC0_0000
+    };
+    foreach (directed[k]) begin
+      seed_divisors[k] = directed[k];
+    end
+    for (int k = 8; k < 40; k++) begin
+      seed_divisors[k] = {1'($urandom), 8'($urandom_range(254, 1)), 23'($urandom)};
+    end
+  endtask
+
+  function automatic bit fp32_is_normal(input logic [31:0] x);
+    return x[30:23] != 8'h00 && x[30:23] != 8'hFF;
+  endfunction
+
+  // y0 in units of 2^-24
+  function automatic longint divide_seed(input logic [31:0] b);
+    longint segment;
+    longint offset;
+    longint base;
+    longint slope;
+    segment = longint'(b[22:16]);
+    offset  = longint'(b[15:6]);
+    base    = (longint'(1) << 31) / (128 + segment);
+    slope   = base - (longint'(1) << 31) / (129 + segment);
+    return base - (slope * offset) / 1024;
+  endfunction
+
+  function automatic longint divide_t(input logic [31:0] b);
+    if (!fp32_is_normal(b)) begin
+      return 0;
+    end
+    return longint'({1'b1, b[22:0]}) * divide_seed(b) - (longint'(1) << 47);
+  endfunction
+
+  function automatic logic [39:0] divide_y(input logic [31:0] b);
+    logic [1:0]  kind;
+    longint      e;
+    logic [63:0] product;
+    kind    = fp32_is_normal(b) ? 2'd0 : fp32_is_zero(b) ? 2'd1 : fp32_is_inf(b) ? 2'd2 : 2'd3;
+    product = '0;
+    if (kind == 2'd0) begin
+      e       = divide_t(b) >>> 11;
+      product = 64'(divide_seed(b) * ((longint'(1) << 36) - e));
+    end
+    return {kind, b[31], b[30:23], product[60:32]};
+  endfunction
+
+  // Eight divisors per pass: t into a register and emitted, then y emitted
+  task automatic run_seed_group(input int group);
+    int          base;
+    logic [31:0] divisor;
+    logic [39:0] y_value;
+    logic [31:0] want;
+    logic [31:0] got;
+    logic [3:0]  flags;
+    base = 120;
+    if (running) begin
+      stop_run();
+    end
+    for (int k = 0; k < 8; k++) begin
+      divisor = seed_divisors[8 * group + k];
+      write_entry(base + 3 * k, uop(OP_DIVT, k == 0, 1'b0, 0, DST_REG, k, SRC_INA, 0, SRC_IMM, 0, divisor));
+      write_entry(base + 3 * k + 1, uop(OP_DIVT, 1'b0, 1'b0, 0, DST_EMIT, 0, SRC_INA, 0, SRC_IMM, 0, divisor));
+      write_entry(base + 3 * k + 2, uop(OP_DIVY, 1'b0, k == 7, 0, DST_EMIT, 1, SRC_REG, k, SRC_IMM, 0, divisor));
+    end
+    reg_write(ADDR_PROG, {16'd0, 8'(base + 23), 8'(base)});
+    reg_write(ADDR_SKEW, 32'd0);
+    reg_write(ADDR_CTRL, 32'd1);
+    running = 1'b1;
+
+    ingress.beats[0]  = {4'h1, 128'd0};
+    ingress.gap_mode  = GAP_NONE;
+    egress.ready_mode = READY_ALWAYS;
+    stream(1, 16);
+    for (int n = 0; n < 16 && n < egress.received; n++) begin
+      divisor = seed_divisors[8 * group + n / 2];
+      y_value = divide_y(divisor);
+      want    = (n % 2 == 0) ? 32'(divide_t(divisor)) : y_value[31:0];
+      flags   = {n == 15, 1'b0, 2'(n % 2)};
+      if (egress.received_beat[n][131:128] != flags) begin
+        fail($sformatf("divisor 0x%08h: out_last and out_tag 0x%01h, expected 0x%01h", divisor,
+                       egress.received_beat[n][131:128], flags));
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        got = egress.received_beat[n][32 * lane +: 32];
+        if (got !== want) begin
+          fail($sformatf("divisor 0x%08h lane %0d: %s 0x%08h, expected 0x%08h", divisor, lane,
+                         (n % 2 == 0) ? "t" : "y", got, want));
+        end
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1213,6 +1489,79 @@ module wme_tb;
       end
     end
     stream(beats, 2 * beats);
+
+    squash_without_stall();
+    derivative_bank_hazard();
+  endtask
+
+  // A squashed add to register 5 reserves nothing, so the add after it reads
+  // register 5 at once and finds 1.5, three issue cycles per pass
+  task automatic squash_without_stall();
+    int          beats;
+    int          low;
+    int          high;
+    int unsigned span;
+    logic [31:0] word;
+    stop_run();
+    write_entry(230, uop(OP_ADD, 1'b1, 1'b1, 0, DST_EMIT, 0, SRC_INA, 0, SRC_INB, 0, 32'd0));
+    write_entry(231, uop(OP_ADD, 1'b0, 1'b0, 1, DST_REG, 5, SRC_INA, 1, SRC_INB, 1, 32'd0));
+    write_entry(232, uop(OP_ADD, 1'b0, 1'b1, 0, DST_EMIT, 1, SRC_REG, 5, SRC_INA, 0, 32'd0));
+    reg_write(ADDR_PROG, {16'd0, 8'd232, 8'd230});
+    reg_write(ADDR_CTRL, 32'd1);
+    beats = 64;
+    for (int k = 0; k < beats; k++) begin
+      ingress.beats[k] = {3'd0, k == beats - 1, $urandom, $urandom, $urandom, $urandom};
+      for (int lane = 0; lane < 4; lane++) begin
+        word = ingress.beats[k][32 * lane +: 32];
+        egress.expected[2 * k][32 * lane +: 32]     = fp32_of_int(int'($signed(word[15:0])) + int'($signed(word[31:16])));
+        egress.expected[2 * k + 1][32 * lane +: 32] = fp32_of_scaled(2 * longint'($signed(word[15:0])) + 3, -1);
+      end
+      egress.expected[2 * k][131:128]     = {k == beats - 1, 3'd0};
+      egress.expected[2 * k + 1][131:128] = {k == beats - 1, 3'd1};
+    end
+    stream(beats, 2 * beats);
+    if (egress.received != 2 * beats) begin
+      return;
+    end
+    low  = 8;
+    high = beats - 9;
+    span = egress.appear_cycle[2 * high] - egress.appear_cycle[2 * low];
+    $display("banks: %0d passes with a squashed add in %0d cycles", high - low, span);
+    if (span != 3 * (high - low)) begin
+      fail($sformatf("passes with a squashed add: %0d cycles for %0d passes, expected %0d", span, high - low, 3 * (high - low)));
+    end
+  endtask
+
+  // A derivative writes bank 2 and the add two entries later reads it. The
+  // read must wait for the write, or it finds the previous block's value.
+  task automatic derivative_bank_hazard();
+    int          beats;
+    int          previous;
+    int          sample;
+    logic [31:0] word;
+    stop_run();
+    write_entry(240, uop(OP_DERIV, 1'b1, 1'b0, 0, DST_BANK, 0, SRC_INA, 0, SRC_INB, 0, bank_field(2, 9)));
+    write_entry(241, uop(OP_ADD, 1'b0, 1'b0, 0, DST_REG, 8, SRC_INA, 0, SRC_INB, 0, 32'd0));
+    write_entry(242, uop(OP_ADD, 1'b0, 1'b1, 0, DST_EMIT, 2, SRC_BANK, 0, SRC_INB, 0, bank_field(2, 9)));
+    reg_write(ADDR_PROG, {16'd0, 8'd242, 8'd240});
+    reg_write(ADDR_CTRL, 32'd1);
+    beats    = 48;
+    previous = 0;
+    for (int k = 0; k < beats; k++) begin
+      ingress.beats[k] = {3'd0, k == beats - 1, $urandom, $urandom, $urandom, $urandom};
+      for (int lane = 0; lane < 4; lane++) begin
+        word   = ingress.beats[k][32 * lane +: 32];
+        sample = int'($signed(word[15:0]));
+        if (k == 0 && lane == 0) begin
+          previous = sample;
+        end
+        egress.expected[k][32 * lane +: 32] = fp32_of_int(sample - previous + int'($signed(word[31:16])));
+        previous = sample;
+      end
+      egress.expected[k][131:128] = {k == beats - 1, 3'd2};
+    end
+    stream(beats, beats);
+    $display("banks: %0d derivatives through bank 2 read back two entries later", beats);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1234,6 +1583,103 @@ module wme_tb;
     reg_expect(ADDR_STATUS, 32'h0000_0002, 32'h0000_0002);
     reg_write(ADDR_STATUS, 32'h0000_0002);
     reg_expect(ADDR_STATUS, 32'h0000_0002, 32'h0000_0000);
+
+    integrate_limits();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Integrator limits, one record of two blocks per case
+  // ---------------------------------------------------------------------------
+  function automatic logic [31:0] scale_field(input int scale);
+    return {11'd0, 8'(scale), 13'd0};
+  endfunction
+
+  function automatic bit outside_64(input logic signed [127:0] value);
+    return value > 128'sh7FFF_FFFF_FFFF_FFFF || value < -128'sh8000_0000_0000_0000;
+  endfunction
+
+  function automatic logic signed [127:0] saturate_64(input logic signed [127:0] value);
+    if (value > 128'sh7FFF_FFFF_FFFF_FFFF) begin
+      return 128'sh7FFF_FFFF_FFFF_FFFF;
+    end
+    if (value < -128'sh8000_0000_0000_0000) begin
+      return -128'sh8000_0000_0000_0000;
+    end
+    return value;
+  endfunction
+
+  // Block 0 integrates with scale0 and emits on tag 0, block 1 with scale1
+  // on tag 1, both on context 0. The special values sit in lane 0.
+  task automatic integrate_pair(input string name, input int scale0, input int scale1, input int samples [0:7]);
+    logic signed [127:0] total;
+    logic signed [127:0] sum;
+    logic signed [127:0] term;
+    logic [31:0]         status;
+    bit                  saturated;
+    int                  scale;
+    if (running) begin
+      stop_run();
+    end
+    write_entry(250, uop(OP_INTEG, 1'b1, 1'b0, 0, DST_EMIT, 0, SRC_INA, 0, SRC_INB, 0, scale_field(scale0)));
+    write_entry(251, uop(OP_INTEG, 1'b1, 1'b1, 1, DST_EMIT, 1, SRC_INA, 1, SRC_INB, 1, scale_field(scale1)));
+    reg_write(ADDR_PROG, {16'd0, 8'd251, 8'd250});
+    reg_write(ADDR_SKEW, 32'd0);
+    reg_write(ADDR_STATUS, 32'h0000_0002);
+    reg_write(ADDR_CTRL, 32'd1);
+    running = 1'b1;
+
+    total     = '0;
+    saturated = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      scale            = (k == 0) ? scale0 : scale1;
+      ingress.beats[k] = {3'd0, k == 1, 128'd0};
+      sum              = total;
+      for (int lane = 0; lane < 4; lane++) begin
+        ingress.beats[k][32 * lane +: 16] = 16'(samples[4 * k + lane]);
+        term      = 128'(samples[4 * k + lane]) <<< scale;
+        saturated = saturated || outside_64(term);
+        sum       = sum + saturate_64(term);
+        saturated = saturated || outside_64(sum);
+        egress.expected[k][32 * lane +: 32] = fp32_of_scaled(longint'(saturate_64(sum)), -scale);
+      end
+      egress.expected[k][131:128] = {k == 1, 1'b0, 2'(k)};
+      total = saturate_64(sum);
+    end
+    ingress.gap_mode  = GAP_NONE;
+    egress.ready_mode = READY_ALWAYS;
+    stream(2, 2);
+
+    stop_run();
+    running = 1'b0;
+    reg_read(ADDR_STATUS, status);
+    if (status[1] !== saturated) begin
+      fail($sformatf("integrate %s: STATUS.SAT %b, expected %b", name, status[1], saturated));
+    end
+  endtask
+
+  task automatic integrate_limits();
+    int tie [0:7]       = '{8193, 0, 0, 0, 1, 0, 0, 0};
+    int over [0:7]      = '{-24576, 0, 0, 0, 0, 0, 0, 0};
+    int minimum [0:7]   = '{-16384, 0, 0, 0, 0, 0, 0, 0};
+    int maximum [0:7]   = '{16384, 0, 0, 0, 24576, 0, 0, 0};
+    int lane_only [0:7] = '{24576, 0, 0, 0, 24576, -24576, 0, 0};
+    int tie_top [0:2]   = '{47, 40, 32};
+
+    // 2^L + 2^(L - 13) + 2^(L - 24) is a tie at 25 bits, with the sticky
+    // bits all clear, and rounds to even. Three leading-bit positions move
+    // the guard bit across the converter's sticky decode.
+    foreach (tie_top[n]) begin
+      integrate_pair($sformatf("tie at bit %0d", tie_top[n]), tie_top[n] - 13, tie_top[n] - 24, tie);
+    end
+
+    // A * 2^s of exactly 2^63 in magnitude: only -2^63 fits
+    integrate_pair("-1.5 * 2^63", 49, 49, over);
+    integrate_pair("-2^63", 49, 49, minimum);
+    integrate_pair("2^63 and 1.5 * 2^63", 49, 49, maximum);
+
+    // Lane 0's output saturates alone, while every F and C(k + 1) fits
+    integrate_pair("lane 0 output", 48, 48, lane_only);
+    $display("carry_limits: 7 integrate cases at the rounding and 64-bit limits");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1751,6 +2197,100 @@ module wme_tb;
       fresh_case(2);
     end
     $display("resets: axi_rst_n across register writes done");
+
+    test_mode_resets();
+    $display("resets: test mode done, %0d scan_clk edges on both forwarded clocks", scan_edges);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test mode: scan_clk on both trees, resets from the pins
+  // ---------------------------------------------------------------------------
+  task automatic test_mode_resets();
+    logic [31:0] data;
+    logic [1:0]  response;
+    if (running) begin
+      stop_run();
+      running = 1'b0;
+    end
+    reg_write(ADDR_SEGLEN, 32'h0000_005A);
+
+    // The PLL is held in reset, so both clocks stop before the switch
+    pll_reset = 1'b1;
+    #0.05;
+    unlocked_quiet = 1'b1;
+    relock_watch   = 1'b1;
+    repeat (2) @(posedge pll_ref_clk);
+
+    // Switch while scan_clk is low, so no clock has a short pulse
+    @(negedge scan_clk);
+    #1.0;
+    unlocked_quiet = 1'b0;
+    test_mode      = 1'b1;
+    repeat (4) @(posedge scan_clk);
+    reg_expect(ADDR_SEGLEN, 32'hFFFF_FFFF, 32'h0000_005A);
+    if (in_ready !== 1'b1) begin
+      fail("in_ready not high in test mode with the core idle");
+    end
+
+    // Core reset straight from its pin
+    @(negedge scan_clk);
+    rst_n = 1'b0;
+    repeat (2) @(posedge scan_clk);
+    #0.2;
+    if (in_ready !== 1'b0 || out_valid !== 1'b0) begin
+      fail($sformatf("test mode: in_ready %b out_valid %b two scan_clk edges into a core reset", in_ready, out_valid));
+    end
+    reg_expect(ADDR_RSTAT, 32'h0000_0001, 32'h0000_0001);
+    reg_read(ADDR_SEGLEN, data, SLVERR);
+    if (in_ready !== 1'b0) begin
+      fail("test mode: in_ready high while rst_n is held low");
+    end
+    @(negedge scan_clk);
+    rst_n = 1'b1;
+    read_until_okay(ADDR_SEGLEN, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("test mode: SEGLEN 0x%08h after a core reset, expected 0", data));
+    end
+    reg_expect(ADDR_RSTAT, 32'h0000_0001, 32'h0);
+
+    // AXI reset straight from its pin, with a read waiting
+    @(negedge scan_clk);
+    axi_rst_n = 1'b0;
+    repeat (2) @(posedge scan_clk);
+    #0.15;
+    axi_quiet = 1'b1;
+    fork
+      axi.read(ADDR_ID, data, response);
+      begin
+        repeat (6) @(posedge scan_clk);
+        #0.15;
+        axi.abort = 1'b1;
+      end
+    join
+    axi_quiet = 1'b0;
+    @(negedge scan_clk);
+    axi.abort = 1'b0;
+    axi_rst_n = 1'b1;
+    @(posedge aclk_out);
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE);
+    reg_write(ADDR_SEGLEN, 32'h0000_00A5);
+    reg_expect(ADDR_SEGLEN, 32'hFFFF_FFFF, 32'h0000_00A5);
+
+    // Back to the PLL, which relocks and resets both domains
+    @(negedge scan_clk);
+    #1.0;
+    test_mode = 1'b0;
+    #0.05;
+    if (any_handshake_high()) begin
+      fail("handshake output high after test mode with the PLL in reset");
+    end
+    unlocked_quiet = 1'b1;
+    repeat (2) @(posedge pll_ref_clk);
+    #1.0;
+    pll_reset = 1'b0;
+    relock();
+    reg_expect(ADDR_SEGLEN, 32'hFFFF_FFFF, 32'h0);
+    fresh_case(2);
   endtask
 
   // Wait for the traffic started by start_traffic

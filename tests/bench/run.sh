@@ -7,7 +7,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 
 tests=("$@")
