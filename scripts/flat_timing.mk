@@ -11,7 +11,7 @@ FLAT_SCRIPT  := $(ROOT)/scripts/flat_timing.tcl
 
 # --- Extraction ----------------------------------------------------------------
 # Each level's routed database, with the kit's extraction rules. The rules
-# hold one corner, so one SPEF a level serves the slow and the fast corner.
+# hold one corner, so one SPEF a level serves every corner.
 # $(1) database, $(2) SPEF
 flat_extract = mkdir -p $(dir $(2)) && \
                FLAT_STEP=extract FLAT_ODB=$(1) FLAT_OUT=$(2) FLOW_HOME=$(FLOW_HOME) \

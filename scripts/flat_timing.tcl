@@ -12,9 +12,12 @@ proc input_file {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
-  set path $::env($name)
+  return [input_file_at $::env($name) "$name: "]
+}
+
+proc input_file_at {path {label ""}} {
   if {![file isfile $path] || [file size $path] == 0} {
-    fail "$name: $path is missing or empty"
+    fail "$label$path is missing or empty"
   }
   return $path
 }
@@ -29,7 +32,7 @@ file mkdir [file dirname $output]
 # Extraction
 # =============================================================================
 # FLAT_STEP extract, in openroad. The kit has one set of extraction rules,
-# so one SPEF of a level serves both corners. The via resistances come from
+# so one SPEF of a level serves every corner. The via resistances come from
 # the database, where the flow's layer settings left them.
 if {$step eq "extract"} {
   set_thread_count 2
@@ -53,23 +56,33 @@ if {$step ne "time"} {
   fail "FLAT_STEP is $step, not extract or time"
 }
 
-# =============================================================================
-# Design
-# =============================================================================
 # FLAT_STEP time, in sta
 set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)
 sta::set_thread_count [expr {[info exists ::env(FLAT_THREADS)] ? $::env(FLAT_THREADS) : 2}]
 
+# Mode constraints
+# FLAT_SDC is the mode's list of SDC files in the top's sign-off
+# configuration, in its order, which flat_timing.sh reads from there.
+if {![info exists ::env(FLAT_SDC)] || [llength $::env(FLAT_SDC)] == 0} {
+  fail "FLAT_SDC is not set"
+}
+set sdcs [lmap file $::env(FLAT_SDC) {input_file_at [file normalize $file] "FLAT_SDC: "}]
+
+# =============================================================================
+# Design
+# =============================================================================
 # Liberty of one corner
 # The kit's output-pin timing groups are known and harmless.
 suppress_msg 1212
 set libraries $kit/lib/NLDM
 switch $corner {
-  SS      { set pll $root/views/wme_pll_ss.lib }
-  FF      { set pll $root/views/wme_pll_ff.lib }
-  default { fail "corner $corner is not SS or FF" }
+  SS      { set role slow }
+  TT      { set role typical }
+  FF      { set role fast }
+  default { fail "corner $corner is not SS, TT or FF" }
 }
+set pll [input_file_at $root/views/wme_pll_[string tolower $corner].lib]
 foreach group {AO INVBUF OA SIMPLE} {
   foreach vt {LVT RVT SLVT} {
     read_liberty [lindex [glob $libraries/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz \
@@ -139,14 +152,59 @@ proc ::get_cells {args} {
   return [eval $command]
 }
 
+# Clock gates held open
+# OpenSTA passes no rising edge through an integrated clock gate whose enable
+# or test enable is held at 1, so the registers behind it would be untimed.
+# A test enable held at 1 is set to 0 at the gate's own pin, which leaves the
+# enable undecided, so both edges pass with the gate's own delay. A gate held
+# by its enable stays a failure. Sign-off instead reads a copy of the gate's
+# Liberty without the arc's condition. The gates are opened after every case
+# analysis of the constraints, ahead of their port budgets, because each
+# budget takes its reference register from the clock arrivals that reach the
+# registers at that point.
+set opened    {}
+set held_open {}
+suppress_msg 1521
+proc open_held_gates {} {
+  foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
+    set name [get_full_name $gate]
+    if {$name in $::held_open || "$name/SE" in $::opened} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "1"} {
+      lappend ::held_open $name
+    } elseif {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"} {
+      flat_set_case_analysis 0 [get_pins $name/SE]
+      lappend ::opened $name/SE
+    }
+  }
+}
+rename ::set_case_analysis ::flat_set_case_analysis
+proc ::set_case_analysis {args} {
+  flat_set_case_analysis {*}$args
+  open_held_gates
+}
+
 # Constraints with the built tree
 # An object that the constraints name and the flat netlist lacks drops its
-# exception silently, so every such warning fails the run.
+# exception silently, so every such warning fails the run. The port budgets
+# count from the mean register arrival, which here includes the lane
+# registers that sign-off of the top sees only through the lane's view, so a
+# budget's reference register can differ from sign-off's.
 set ::clock_tree_built 1
-set sdc [input_file FLAT_SDC]
-sta::redirect_string_begin
-set sdc_failed [catch {read_sdc $sdc} sdc_error]
-set sdc_messages [sta::redirect_string_end]
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $role] {
+  set ::$name $value
+  set ::env($name) $value
+}
+set sdc_messages ""
+foreach sdc $sdcs {
+  sta::redirect_string_begin
+  set sdc_failed [catch {read_sdc $sdc} sdc_error]
+  append sdc_messages [sta::redirect_string_end]
+  if {$sdc_failed} {
+    break
+  }
+}
 rename ::get_cells {}
 rename ::flat_get_cells ::get_cells
 foreach pattern $escaped {
@@ -157,26 +215,50 @@ if {$sdc_failed} {
   fail "$sdc: $sdc_error"
 }
 puts -nonewline $sdc_messages
-set_propagated_clock [all_clocks]
+open_held_gates
+if {[llength $opened]} {
+  puts "flat_timing: note: test enable set to 0 at [llength $opened] clock gates held open by it"
+}
 
-set unmatched [regexp -all -inline -line {^Warning (?:349|471):.*$} $sdc_messages]
+# Timer settings of sign-off
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Objects not found: instance, clock, library cell, net, pin, port, and an
+# exception left without objects
+set unmatched [regexp -all -inline -line {^Warning (?:349|351|354|361|363|366|471):.*$} $sdc_messages]
 
 # =============================================================================
 # Annotation
 # =============================================================================
 # A driver without parasitics fails unless its net has no load, such as the
-# clock tree's dummy loads and the unused SRAM read bits.
+# clock tree's dummy loads and the unused SRAM read bits. A partially
+# annotated driver, listed with the loads that its parasitics miss (two
+# leading spaces against one), fails on any such load.
 report_parasitic_annotation -report_unannotated > $output.annotation
 set channel [open $output.annotation]
-set lines [split [string trim [read $channel]] "\n"]
+set lines [split [read $channel] "\n"]
 close $channel
 set headers 0
+set partial ""
+set driver ""
 set unannotated {}
 foreach line $lines {
-  set name [string trim $line]
-  if {[regexp {^Found \d+ (partially )?unannotated drivers} $name]} {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
     incr headers
     continue
+  }
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {![regexp {^( {1,2})(\S+)$} $line -> indent name]} {
+    fail "annotation report unreadable at: $line"
   }
   if {[set pin [get_pins -quiet $name]] ne ""} {
     set net [get_nets -quiet -of_objects $pin]
@@ -185,7 +267,14 @@ foreach line $lines {
   } else {
     fail "annotation report unreadable at: $line"
   }
-  if {$net eq "" || $net eq "NULL"} {
+  if {$indent eq "  "} {
+    if {($pin eq "" || ![get_property $pin is_hierarchical]) && [lindex $unannotated end] ne $driver} {
+      lappend unannotated $driver
+    }
+    continue
+  }
+  set driver $name
+  if {$partial ne "" || $net eq "" || $net eq "NULL"} {
     continue
   }
   foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -200,29 +289,8 @@ if {$headers != 2} {
 }
 
 # =============================================================================
-# Clock gates held open
+# Clocks
 # =============================================================================
-# OpenSTA passes no rising edge through an integrated clock gate whose enable
-# or test enable is held at 1, so the registers behind it would be untimed.
-# A test enable held at 1 is set to 0 at the gate's own pin, which leaves the
-# enable undecided, so both edges pass with the gate's own delay. A gate held
-# by its enable stays a failure.
-set opened    {}
-set held_open {}
-foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
-  set name [get_full_name $gate]
-  if {[sta::pin_sim_logic_value [get_pins $name/ENA]] eq "1"} {
-    lappend held_open $name
-  } elseif {[sta::pin_sim_logic_value [get_pins $name/SE]] eq "1"} {
-    lappend opened $name/SE
-  }
-}
-if {[llength $opened]} {
-  suppress_msg 1521
-  set_case_analysis 0 [get_pins $opened]
-  puts "flat_timing: note: test enable set to 0 at [llength $opened] clock gates held open by it"
-}
-
 # Every register clocked
 sta::redirect_string_begin
 check_setup -no_clock
@@ -318,7 +386,7 @@ if {[llength $unclocked]} {
   lappend problems [lindex $unclocked 0]
 }
 if {[llength $unannotated]} {
-  lappend problems "[llength $unannotated] loaded drivers without parasitics, first [lindex $unannotated 0]"
+  lappend problems "[llength $unannotated] loaded drivers with missing or partial parasitics, first [lindex $unannotated 0]"
 }
 foreach check {setup hold} {
   if {[dict get $figures ${check}_wns] < 0} {

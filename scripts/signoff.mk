@@ -20,6 +20,11 @@ halo_of = $(shell sed -n 's/^export $(2) *= *//p' $(ROOT)/flow/$(1)/config.mk)
 CHECKS        := $(ROOT)/scripts/signoff
 CHECK_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
+# $(1) corner. The lane views are those that the top is built on.
+clock_spread = SPREAD_CORNER=$(1) SIGNOFF_DIR=$(TOP_SIGNOFF) LANE_VIEWS=$(LANE_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+                 CHECK_REPORT=$(CHECKS_OUT)/clock_spread_$(1).rpt \
+                 $(CHECK_OPENROAD) $(ROOT)/scripts/clock_spread.tcl
+
 # $(1) check name, $(2) command. The check's status goes to the summary, and
 # a failing check is listed so that the target fails after the last one.
 define run_check
@@ -64,8 +69,11 @@ signoff-checks:
 	    --signoff $(LANE_SIGNOFF) --var results=$(LANE_RESULTS) --report $(CHECKS_OUT)/clock_slew_lane.rpt)
 	$(call run_check,clock_slew_top,\
 	  python3 $(CHECKS)/clock_slew.py --config signoff/wme_top.toml --design wme_top \
-	    --signoff $(TOP_SIGNOFF) --var results=$(TOP_RESULTS) --var lane_results=$(LANE_RESULTS) \
+	    --signoff $(TOP_SIGNOFF) --var results=$(TOP_RESULTS) --var lane_results=$(LANE_VIEWS) \
 	    --report $(CHECKS_OUT)/clock_slew_top.rpt)
+	$(call run_check,clock_spread_SS,$(call clock_spread,SS))
+	$(call run_check,clock_spread_TT,$(call clock_spread,TT))
+	$(call run_check,clock_spread_FF,$(call clock_spread,FF))
 	@if [ -s $(CHECKS_OUT)/failed ]; then \
 	  echo "signoff-checks: FAIL ($$(tr '\n' ' ' < $(CHECKS_OUT)/failed))"; exit 1; \
 	fi

@@ -57,7 +57,9 @@ proc add_bump { net_name layer x y length } {
 # VSS at the centres of the grid squares. Each pad is 16 um along its strap.
 # At a 35 um pitch the first routed top dropped 2.38% (VDD) and 2.34% (VSS)
 # against 2%. The drop of a mesh fed at points goes with the square of the
-# pitch, so 30 um is expected to give about 1.75%.
+# pitch, so 30 um is expected to give about 1.75%. VSS rows start at the
+# west edge, since at 30 um their first bump sat 38 um in from it and the
+# west strip's SRAMs dropped 2.06% on VSS there.
 set pitch  [dbu 30.0]
 set length [dbu 16.0]
 set die    [$block getDieArea]
@@ -66,7 +68,7 @@ set bumps 0
 for { set y [expr { $pitch / 2 }] } { $y < [$die yMax] } { incr y [expr { $pitch / 2 }] } {
   set row [expr { (2 * $y / $pitch) % 2 }]
   set net [expr { $row ? "VSS" : "VDD" }]
-  for { set x [expr { $row ? $pitch : $pitch / 2 }] } { $x < [$die xMax] } { incr x $pitch } {
+  for { set x [expr { $row ? 0 : $pitch / 2 }] } { $x < [$die xMax] } { incr x $pitch } {
     if { $x > [$pll_box xMin] - $pitch / 2 && $x < [$pll_box xMax] + $pitch / 2 &&
          $y < [$pll_box yMax] + $pitch / 2 } {
       continue
