@@ -19,7 +19,7 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 
 .PHONY: all lane-synth lane-check lane-floorplan lane-place lane-views clean-lane \
-        top-synth top-check top-floorplan top-place top-eco clean-top
+        top-synth top-check top-floorplan top-place clean-top
 
 all: lane-place top-place
 
@@ -207,9 +207,6 @@ top-place: top-floorplan
 	  $(TOP) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
 	             RUN_LOG_NAME_STEM=3_6_check_floorplan)
 
-top-eco:
-	$(TOP) ECO_REPAIR=1 run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco
-
 clean-top:
 	rm -rf $(BUILD)/wme_top/*/asap7/wme_top/$(VARIANT) $(call stamps,wme_top)
 
@@ -234,5 +231,5 @@ include scripts/handoff.mk
 # Both levels to GDS, then the sign-off command, the scan and four-state
 # simulations, flat timing and the layout checks
 .PHONY: signoff
-signoff: lane-views top-final
+signoff: lane-views top-eco-final
 	VARIANT=$(VARIANT) SIGNOFF_THREADS=$(NUM_CORES) scripts/signoff.sh

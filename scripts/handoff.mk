@@ -10,7 +10,7 @@
 HANDOFF_OUT     ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 2
 HANDOFF_LANE    ?= $(ECO_RESULTS)
-HANDOFF_TOP     ?= $(call results,wme_top)
+HANDOFF_TOP     ?= $(TOP_ECO_RESULTS)
 
 HANDOFF_NEW     := $(HANDOFF_OUT).part
 HANDOFF_LOGS    := $(HANDOFF_NEW)/logs
@@ -108,7 +108,7 @@ define handoff_top
 	  > $(HANDOFF_LOGS)/wme_top_gds.log || { cat $(HANDOFF_LOGS)/wme_top_gds.log; exit 1; }
 	@$(call record,wme_top.gds,top-final,def2stream with the lane GDS in 6_1_merge; cp; handoff_gds.py,\
 	  $(HANDOFF_TOP)/6_final.gds)
-	@$(call handoff_copy,$(HANDOFF_TOP)/6_final.v,wme_top.v,top-final,write_verilog in 6_report)
+	@$(call handoff_copy,$(HANDOFF_TOP)/6_final.v,wme_top.v,top-eco-final,write_verilog in 6_report)
 	@$(call handoff_session,$(TOP),wme_top_abstract,HANDOFF_STEP=abstract HANDOFF_ODB=$(HANDOFF_TOP)/6_final.odb)
 	@$(call record,wme_top.lef,handoff,write_abstract_lef -bloat_occupied_layers,$(HANDOFF_TOP)/6_final.odb)
 	@$(foreach corner,$(HANDOFF_CORNERS),\

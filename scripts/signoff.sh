@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 variant=${VARIANT:-base}
 threads=${SIGNOFF_THREADS:-8}
 lane_results=build/wme_lane/results/asap7/wme_lane/${variant}_eco
-top_results=build/wme_top/results/asap7/wme_top/$variant
+top_results=build/wme_top/results/asap7/wme_top/${variant}_eco
 log=build/signoff_logs/$variant
 mkdir -p "$log"
 failed=()
@@ -49,7 +49,8 @@ step fourstate tests/fourstate/run.sh
 # --- Timing and layout targets -----------------------------------------------------
 step flat_timing make flat-timing LANE_RESULTS=$PWD/$lane_results TOP_RESULTS=$PWD/$top_results
 step layout_checks make signoff-checks LANE_RESULTS=$PWD/${lane_results%_eco} \
-  LANE_FINAL_ODB=$PWD/$lane_results/6_final.odb TOP_RESULTS=$PWD/$top_results
+  LANE_FINAL_ODB=$PWD/$lane_results/6_final.odb TOP_RESULTS=$PWD/${top_results%_eco} \
+  TOP_FINAL_ODB=$PWD/$top_results/6_final.odb
 
 # --- Hand-off views --------------------------------------------------------------
 step handoff make handoff VARIANT=$variant

@@ -10,7 +10,7 @@ design  = "design.json"
 patience = 3
 
 [vars]
-results      = "build/wme_top/results/asap7/wme_top/base"
+results      = "build/wme_top/results/asap7/wme_top/base_eco"
 lane_results = "build/wme_lane/results/asap7/wme_lane/base_eco"
 
 [files]

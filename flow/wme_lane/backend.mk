@@ -78,26 +78,32 @@ lane-final: lane-route
 
 # --- ECO -----------------------------------------------------------------------
 # The ECO round reads the routed database before fill and writes 7_eco.odb
-# beside it. Its result is filled and finished in a variant of its own, so
-# the routed database stays as it was.
+# beside it. eco.tcl extracts and times one corner a session, before and after
+# the round, and never writes the database, since extraction re-encodes every
+# wire and drops the router's patches. eco_route.tcl repairs on those
+# parasitics and routes only the changed nets. The result is filled and
+# finished in a variant of its own.
 ECO_VARIANT := $(VARIANT)_eco
 ECO_RESULTS := $(BUILD)/wme_lane/results/asap7/wme_lane/$(ECO_VARIANT)
+ECO_REPORT  := $(BUILD)/wme_lane/reports/asap7/wme_lane/$(VARIANT)/7_eco.rpt
+ECO_LIB     := flow/lib/eco.tcl flow/lib/eco_route.tcl
 
-# The round only reports (flow/lib/eco.tcl), so the lane is finished by the
-# route stage and a residual miss stays in the report and in sign-off.
-LANE_ECO_REPAIR := 0
-
-LANE_ECO_HASH       := $(call stage_hash,$(LANE_FINAL_HASH) $(LANE_ECO_REPAIR),flow/lib/eco.tcl)
+LANE_ECO_HASH       := $(call stage_hash,$(LANE_FINAL_HASH),$(ECO_LIB))
 LANE_ECO_FINAL_HASH := $(call stage_hash,$(LANE_ECO_HASH),flow/wme_lane/backend.mk)
+
+# $(1) database, $(2) corner
+lane_eco_timing = $(LANE_BACKEND) CORNERS=$(2) ECO_DATABASE=$(1).odb \
+                    run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$(1)_$(2)
 
 lane-eco: lane-final
 	$(call run_stage,$(call stamps,wme_lane)/eco,$(LANE_ECO_HASH),\
-	  $(LANE_BACKEND) ECO_REPAIR=$(LANE_ECO_REPAIR) run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco)
+	  rm -f $(ECO_REPORT) && \
+	  $(call lane_eco_timing,5_route,slow) && $(call lane_eco_timing,5_route,fast) && \
+	  $(LANE_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route && \
+	  $(call lane_eco_timing,7_eco,slow) && $(call lane_eco_timing,7_eco,fast))
 
 # A round that changed no net leaves the finished lane as it was, so its
-# files are copied. The lane finished again from 7_eco.odb lost four M2
-# wires in its GDS, which lvs found, so a changed lane is checked there.
-ECO_REPORT := $(BUILD)/wme_lane/reports/asap7/wme_lane/$(VARIANT)/7_eco.rpt
+# files are copied.
 FINAL_FILES := 6_final.odb 6_final.gds 6_final.v 6_final.spef 6_final.sdc 6_final.def
 
 lane-eco-final: lane-eco

@@ -2,7 +2,7 @@
 # backend.mk
 # Clock tree, routing and GDS of wme_top
 # -----------------------------------------------------------------------------
-.PHONY: top-cts top-route top-final top-eco-final
+.PHONY: top-cts top-route top-final top-eco top-eco-final
 
 # The back-end settings are passed to these targets alone, so the stages up to
 # placement keep their hashes and their results.
@@ -87,18 +87,36 @@ top-final: top-route
 	  $(TOP_BACKEND) do-gds)
 
 # --- ECO -----------------------------------------------------------------------
-# make top-eco reads the routed database before fill and writes 7_eco.odb
-# beside it. Its result is filled and finished in a variant of its own, so
-# the routed database stays as it was.
+# The round of the lane's ECO stage (flow/wme_lane/backend.mk) on the routed
+# top. Its result is filled and finished in a variant of its own, which
+# sign-off and the hand-off read.
 TOP_ECO_VARIANT := $(VARIANT)_eco
 TOP_ECO_RESULTS := $(BUILD)/wme_top/results/asap7/wme_top/$(TOP_ECO_VARIANT)
+TOP_ECO_REPORT  := $(BUILD)/wme_top/reports/asap7/wme_top/$(VARIANT)/7_eco.rpt
 
-top-eco-final:
-	test -f $(call results,wme_top)/7_eco.odb
-	rm -rf $(TOP_ECO_RESULTS)
-	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(call results,wme_top)/1_2_yosys.v $(TOP_ECO_RESULTS)/
-	cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_RESULTS)/5_route.odb
-	cp $(call results,wme_top)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
-	$(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
+TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH),$(ECO_LIB))
+TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_HASH),flow/wme_top/backend.mk)
+
+# $(1) database, $(2) corner
+top_eco_timing = $(TOP_BACKEND) CORNERS=$(2) ECO_DATABASE=$(1).odb \
+                   run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$(1)_$(2)
+
+top-eco: top-final
+	$(call run_stage,$(call stamps,wme_top)/eco,$(TOP_ECO_HASH),\
+	  rm -f $(TOP_ECO_REPORT) && \
+	  $(call top_eco_timing,5_route,slow) && $(call top_eco_timing,5_route,fast) && \
+	  $(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route && \
+	  $(call top_eco_timing,7_eco,slow) && $(call top_eco_timing,7_eco,fast))
+
+top-eco-final: top-eco
+	$(call run_stage,$(call stamps,wme_top)/eco_final,$(TOP_ECO_FINAL_HASH),\
+	  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
+	  cp $(call results,wme_top)/1_2_yosys.v $(call results,wme_top)/3_2_scan_order.txt $(TOP_ECO_RESULTS)/ && \
+	  if grep -q '^changed_nets  0$$' $(TOP_ECO_REPORT); then \
+	    cp $(addprefix $(call results,wme_top)/,$(FINAL_FILES)) $(TOP_ECO_RESULTS)/; \
+	  else \
+	    cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_RESULTS)/5_route.odb && \
+	    cp $(call results,wme_top)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc && \
+	    $(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	    $(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds; \
+	  fi)
