@@ -332,87 +332,130 @@ Sign-off of variant ``m2`` gives 124.6 mW at TT on the workload, of which
 ========================
 
 Every ``wme_lane`` port is registered at the lane boundary, so each path
-across the boundary runs from one flip-flop to another. At present every
-port group has the same split of the 1066.7 ps period, 650 ps to the top and
-the rest to the lane, counted from the mean clock arrival at the lane
-registers. The lane's constraints set the values listed in the following
-table on all data ports.
+across the boundary runs from one flip-flop to another. The lane's
+constraints give each port group an external delay, the part of that path
+that lies in the top, counted from the lane's own reference register (the
+register nearest the mean clock arrival inside the lane). The settings
+common to all groups are listed in the following table.
 
 ==========================  ============================
 Setting                     Value
 ==========================  ============================
-Input delay                 650 ps maximum, 0 ps minimum
-Output delay                650 ps maximum, 0 ps minimum
 Driving cell                BUFx4_ASAP7_75t_R
 Load                        10 fF
 Clock uncertainty           35 ps setup, 8 ps hold
 ==========================  ============================
 
-The budget of each port group is to be derived in the timing closure from
-the paths on both sides of the boundary. The groups are listed in the
-following table, whose last column is to be filled from that derivation.
+The budget of each group is derived from the routed top of commit f3782cf,
+variant ``base``, timed with the lane views of variant ``base_eco`` in the
+functional mode at SS and FF, and for the scan group in the shift mode as
+well (run record "Flat timing", section 6). The worse corner's figure is
+given 25 ps of margin on the maximum and 10 ps on the minimum. The lane's
+sign-off requires a maximum of at least 650 ps and a minimum of at most 0
+ps, so a group whose figure falls inside these bounds keeps the bound. The
+budgets are listed in the following table, in ps. Like every timing figure
+in these notes, they are estimates, since the top's SRAMs and the lane's
+banks have typical views only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 40 8 16 20
+   :widths: 15 37 6 14 14 14
 
    * - Group
      - Ports
      - Dir
-     - Present split, top and lane (ps)
-     - Derived budget, top and lane (ps)
+     - Needed, max and min
+     - Budget, max
+     - Budget, min
    * - Samples
      - ``sample_valid``, ``sample_slot``, ``sample_a``, ``sample_b``
      - in
-     - 650 and 416.7
-     - not yet derived
+     - 576.5 and 29.8
+     - 650
+     - 0
    * - Micro-operations
      - ``uop_valid``, ``uop_word``, ``uop_addr``, ``uop_last``
      - in
-     - 650 and 416.7
-     - not yet derived
+     - 651.9 and 66.5
+     - 680
+     - 0
    * - Early bank read
      - ``uop_rd_en``, ``uop_rd_bank``, ``uop_rd_addr``
      - in
-     - 650 and 416.7
-     - not yet derived
-   * - Results
-     - ``result_valid``, ``result_data``, ``result_tag``, ``result_last``
-     - out
-     - 650 and 416.7
-     - not yet derived
-   * - Carry out
-     - ``carry_out``, ``carry_out_code``
-     - out
-     - 650 and 416.7
-     - not yet derived
+     - 847.9 and 48.7
+     - 875
+     - 0
    * - Carry in
      - ``carry_in``, ``carry_in_code``
      - in
-     - 650 and 416.7
-     - not yet derived
-   * - Status
-     - ``status_sat``
-     - out
-     - 650 and 416.7
-     - not yet derived
+     - 418.7 and -9.3
+     - 650
+     - -20
    * - Reset
      - ``rst_n``
      - in
-     - 650 and 416.7
-     - not yet derived
+     - 655.3 and 158.1
+     - 685
+     - 0
+   * - Results
+     - ``result_valid``, ``result_data``, ``result_tag``, ``result_last``
+     - out
+     - 238.6 and -103.7
+     - 650
+     - -115
+   * - Carry out
+     - ``carry_out``, ``carry_out_code``
+     - out
+     - 820.4 and -61.6
+     - 850
+     - -75
+   * - Status
+     - ``status_sat``
+     - out
+     - 469.0 and -16.1
+     - 650
+     - -30
    * - Scan
-     - ``scan_enable``, ``scan_in``, ``scan_out``
+     - ``scan_in``, ``scan_out``
      - in, out
-     - 650 and 416.7
-     - not yet derived
+     - 418.0 and -20.8 in, 388.8 and -16.0 out
+     - 650
+     - -35 in, -30 out
 
-The scan shift mode keeps the same split on ``scan_clk``. In the flat timing
-run of variant ``m2`` (run record "Flat timing", section 5), the worst setup
-path across the boundary ran from ``u_lane2``'s ``carry_out[11]`` register to
-the east carry network and missed by 47.4 ps at SS in the functional mode.
-The worst hold across the boundary in the functional mode was +51.3 ps at SS
-and +8.3 ps at FF.
+``scan_enable`` is held constant in both lane modes and keeps 650 ps and
+0 ps. The shift mode uses the same budgets on ``scan_clk``. The budgets are
+set so that a lane that meets them and a top that meets its own sign-off
+also meet every flop-to-flop path across the boundary of the routed top of
+commit f3782cf. The lane's output load in the top (up to 30 fF) and the
+slew that the top delivers to its inputs (up to 669 ps at SS) are folded
+into the figures. In the flat timing run of commit f3782cf on the lane of
+variant ``base_eco`` (run record "Flat timing", section 6), the worst path
+across the boundary reads +51.3 ps for setup at SS, into lane 3's bank read
+address, and +13.9 ps for hold at FF, from lane 0's ``carry_out[0]``.
+
+The lane's constraints still give every group 650 ps and 0 ps, the split
+that the lane of variant ``base_eco`` was built and signed off with. That
+lane does not yet meet the derived budgets. With them in its constraints,
+the sign-off slack check of that lane misses in the groups listed in the
+following table (worst slack in ps). The lane must be closed to them before
+they replace the uniform split.
+
+================  ======  =========  ========================================
+Group             Check   Corner     Worst slack and endpoints
+================  ======  =========  ========================================
+Early bank read   setup   SS, TT     -93.8 (12 endpoints) at SS, from
+                                     ``uop_rd_en``; -19.7 at TT
+Carry out         setup   SS         -8.3 (2 endpoints), ``carry_out_code``
+Carry in          hold    FF         -9.0 (46 endpoints)
+Results           hold    FF         -20.6 (32 endpoints)
+Carry out         hold    FF, TT     -28.3 (66 endpoints) at FF, -7.9 at TT
+Scan in           hold    all        -31.4 at FF, -26.5 at TT, -16.6 at SS
+================  ======  =========  ========================================
+
+With the earlier uniform split of 650 ps and 0 ps, the flat timing run of
+variant ``m2`` missed setup across the boundary by 47.4 ps at SS, from
+``u_lane2``'s ``carry_out[11]`` register to the east carry network (run
+record "Flat timing", section 5).
 
 9 Timing results
 ================

@@ -183,3 +183,161 @@ start at the ports: ``scan_in[0]`` into lane 0's first scan flip-flop
 ps), under the top's shift and capture constraints; they were not traced
 further. The forwarded-clock figures of this run are in the top's back-end
 record (section 10.5).
+
+6 Lane partition budgets
+========================
+
+The lane's port budgets were derived from the routed top of commit
+f3782cf, variant ``base``, rather than from a flat run. The top was timed
+in OpenROAD with its sign-off parasitics, its functional SDC and the lane
+views of variant ``base_eco``, one session for each corner (SS and FF),
+and the shift mode was timed the same way for the scan group. The lane's
+functional SDC was timed on the lane's own layout in sessions of the same
+kind.
+
+Each figure moves a top-side time from the lane's clock pin to the lane's
+reference register, the register to which the lane's port delays are
+tied. In the lane's own timing that register's clock arrives 252.9 ps
+after the clock edge at SS on the late path and 216.9 ps on the early path
+(148.0 and 127.7 ps at FF), of which 12.1 to 14.8 ps (5.4 to 8.0 ps at FF)
+is the driving cell at the lane's clock port. The reference column gives
+the latency from the clock pin with the driving cell taken out at the
+value that makes the budget the safer, and the input minimum adds the
+driving cell's delay at the data port (1.5 ps at SS). The figures are the
+following, for the worst pin of each group in the four lanes.
+
+* The input maximum is the arrival at the lane pin, less the early clock
+  arrival at the lane's clock pin with common-path pessimism removed, less
+  the reference latency, plus the slew correction.
+* The input minimum is the earliest arrival at the lane pin, less the late
+  clock arrival at the lane's clock pin with common-path pessimism removed,
+  less the reference latency.
+* The output maximum is the period less the setup uncertainty, plus the
+  reference latency, less the time the top allows from the lane's clock pin
+  to the lane pin, plus the load correction.
+* The output minimum is the hold uncertainty plus the reference latency,
+  less the earliest time the top allows from the lane's clock pin to the
+  lane pin, plus the load correction.
+
+The slew correction is the largest loss of input slack in the lane when
+every input port is driven with the top's worst slew at that pin instead of
+the driving cell (up to 669 ps at SS on ``sample_a``). The load correction
+is the change of the lane view's clock-to-output delay between the top's
+load on the pin and the 10 fF of the lane's constraints. The arithmetic of
+the governing corner is listed in the following tables, in ps.
+
+=================  ======  ========  =========  ==========  ======  ========
+Input, maximum     Corner  Top side  Reference  Correction  Needed  Budget
+=================  ======  ========  =========  ==========  ======  ========
+Samples            SS      710.2     238.1      104.4       576.5   650
+Micro-operations   SS      797.2     238.1      92.9        651.9   680
+Early bank read    SS      1,014.9   238.1      71.1        847.9   875
+Carry in           SS      586.3     238.1      70.4        418.7   650
+Reset              SS      855.8     238.1      37.7        655.3   685
+Scan in            SS      612.2     238.1      43.9        418.0   650
+=================  ======  ========  =========  ==========  ======  ========
+
+=================  ===========  ========  =========  ======  ========
+Input, minimum     Corner       Top side  Reference  Needed  Budget
+=================  ===========  ========  =========  ======  ========
+Samples            FF           152.8     123.0      29.8    0
+Micro-operations   FF           189.5     123.0      66.5    0
+Early bank read    FF           171.7     123.0      48.7    0
+Carry in           FF           113.7     123.0      -9.3    -20
+Reset              FF           281.1     123.0      158.1   0
+Scan in            FF, shift    102.1     123.0      -20.8   -35
+=================  ===========  ========  =========  ======  ========
+
+=================  ======  ==========  =========  ==========  ======  ========
+Output, maximum    Corner  Top allows  Reference  Correction  Needed  Budget
+=================  ======  ==========  =========  ==========  ======  ========
+Results            SS      1,032.6     240.8      -1.3        238.6   650
+Carry out          SS      491.6       240.8      39.5        820.4   850
+Status             SS      800.4       240.8      -3.1        469.0   650
+Scan out           SS      917.3       240.8      33.6        388.8   650
+=================  ======  ==========  =========  ==========  ======  ========
+
+=================  ===========  ==========  =========  ==========  ======  ========
+Output, minimum    Corner       Top allows  Reference  Correction  Needed  Budget
+=================  ===========  ==========  =========  ==========  ======  ========
+Results            SS           304.3       202.2      -9.6        -103.7  -115
+Carry out          SS           250.3       202.2      -21.5       -61.6   -75
+Status             FF           132.3       119.7      -11.6       -16.1   -30
+Scan out           SS, shift    not split   not split  not split   -16.0   -30
+=================  ===========  ==========  =========  ==========  ======  ========
+
+The period is 1,066.7 ps, with 35 ps of setup and 8 ps of hold
+uncertainty. The worst input pins are ``u_lane3/sample_b[9]``,
+``u_lane3/uop_word[35]``, ``u_lane3/uop_rd_addr[1]``,
+``u_lane1/carry_in[50]`` and ``u_lane3/rst_n`` for the maximum. The worst
+output pin for the maximum is ``u_lane2/carry_out[1]`` into
+``u_carry_network.u_east.column_sum[17]``. At SS the lane's clock pin sees
+the late edge at 502.4 ps and the pin switches at 914.5 ps into 22.0 fF.
+The top's path then takes 603.2 ps to the register, whose clock arrives at
+573.3 ps after the edge, with 35.0 ps of common-path credit, 42.8 ps of
+setup and 35 ps of uncertainty, which leaves the top's own slack at
++79.5 ps. The slew correction of a group is its worst port's, which need
+not be the worst pin's. In the shift mode the scan output's clock-to-output
+edge was not matched to the view, so its figure takes the view's slower
+edge at 10 fF with 5% added. Each budget is the needed
+figure with 25 ps of margin on the maximum and 10 ps on the minimum,
+rounded outward to 5 ps, and then held to the lane sign-off's bounds of at
+least 650 ps and at most 0 ps. The margin covers what the figures leave
+out: the clock slew at the lane's clock pin, which differs from that of the
+driving cell at the lane's clock port, and the view's approximation of the
+lane's output stage. The TT corner was not derived, and the lane's
+sign-off checks it with the same budgets.
+
+The lane's sign-off slack and constraint checks were then run on the
+routed lane of variant ``base_eco`` with the new constraints::
+
+  signoff run signoff/wme_lane.toml --only slack,sdc -j 2 --out LANE_SLACK
+
+The constraint check passed (20 of 20 items) and the slack check failed
+with 23 of 36 items passed, so the run ended in SIGNOFF FAIL. The misses by
+group are listed in the following table (worst slack in ps).
+
+================  ======  ===========  ===========  ===========
+Group             Check   SS           TT           FF
+================  ======  ===========  ===========  ===========
+Early bank read   setup   -93.8 (12)   -19.7 (1)    +26.4
+Carry out         setup   -8.3 (2)     +56.8        +93.5
+Carry in          hold    +23.3        +2.4         -9.0 (46)
+Results           hold    +72.1        +12.6        -20.6 (32)
+Carry out         hold    +27.5        -7.9 (31)    -28.3 (66)
+Scan in           hold    -16.6 (1)    -26.5 (4)    -31.4 (4)
+================  ======  ===========  ===========  ===========
+
+The number of failing endpoints is given in parentheses, and the shift
+mode's hold figures equal the functional ones. The worst setup miss runs
+from ``uop_rd_en`` to a clock gate enable in the lane. Most hold misses at
+FF follow from one budget for both corners, since the top's hold
+requirement is larger at SS than at FF. The budgets stand, and the lane
+must be closed to them. The constraints were then set back to
+the uniform split of 650 ps and 0 ps, which the signed-off lane was built
+with, and the derived budgets stand in the integration notes until a lane
+is closed to them.
+
+The functional mode of the same top was then timed flat at SS and FF with
+``scripts/flat_timing.tcl`` on the routed lane of variant ``base_eco``, with
+the top's sign-off parasitics and the lane's ``6_final.spef``, one session a
+corner on one thread each. Its figures are listed in the following table
+(slack in ps).
+
+=======  =========  ========  ============  ==========  ==========  =========  =======
+Corner   Setup WNS  Hold WNS  Cross setup   Cross hold  Lane setup  Lane hold  Verdict
+=======  =========  ========  ============  ==========  ==========  =========  =======
+SS       -20.6      +20.4     +51.3         +44.6       +0.7        +22.4      FAIL
+FF       +208.5     +3.0      +525.3        +13.9       +468.9      +7.4       PASS
+=======  =========  ========  ============  ==========  ==========  =========  =======
+
+The SS session fails on a setup path inside the top, from
+``u_carry_network.base[39]`` to ``base[4]`` (-20.6 ps, 112.6 ps in all).
+The worst setup path across the boundary runs from
+``u_sequencer.uop_rd_addr[1]`` into lane 3's bank read address register,
+the early bank read group that needs the largest input budget, and the
+worst hold path across it at FF runs from lane 0's ``carry_out[0]``
+register to ``u_carry_network.u_west.low_operand[0]``, the pin that sets
+the carry-out minimum at FF. Both levels as built meet the boundary
+paths flat. This does not yet test the budgets themselves, which needs a
+lane closed to them.

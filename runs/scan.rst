@@ -198,3 +198,167 @@ Result                              SCAN PASS
 
 The routed top has one chain flip-flop more than the placed one, and the
 capture edge reaches 207 more flip-flops; neither difference was traced.
+
+5 Clock domains and unknown capture data
+=========================================
+
+In test mode the root gate ``u_clock_reset.u_root_gate`` and the gate
+``u_clock_reset.u_aclk_gate`` are held open by their SE pins (``test_mode``),
+so both pass ``scan_clk`` from the test multiplexer, and ``clk`` and ``aclk``
+pulse together in shift and capture. The stitch takes each gate's output as
+a scan domain (``clk_out`` and ``aclk_out`` in the chain order). Chain 3 of
+the top starts with the 91 ``aclk`` flip-flops and passes to ``clk``
+through the lock-up latch ``scan_lockup_19_3``, which is clocked by
+``aclk``. This is the only domain crossing of the chains, and it runs from
+``aclk`` to ``clk``.
+
+5.1 Bench checks
+----------------
+
+The bench reports the shift mismatches of every chain and, for every
+lock-up latch, how often its output changed during the shift and how often
+it changed while the latch's clock was high. A lock-up latch must change
+only while its clock is low, because it holds the launched bit through the
+high phase of the launching clock. The capture figures are also given per
+clock domain (the lanes' ``clk``, ``clk_out`` and ``aclk_out``). The run
+fails unless the capture edge clocked and changed flip-flops in every
+domain, and every lock-up latch changed during the shift and never with its
+clock high.
+
+Just before the capture edge the bench dumps every net of the top and lane
+netlists. ``scan_bench.py trace`` then starts from the data input of every
+chain flip-flop whose value is unknown, whether or not the capture edge
+reaches it, and walks back through the cells to the first flip-flop, latch,
+SRAM or port. At each cell it follows an unknown input only where the
+output depends on it for some values of the other unknown inputs, with the
+known inputs fixed (the cell functions come from the Liberty files).
+Sources on the accepted list (at present SRAM read data only) pass, and
+every other source fails the run, as does an unknown capture input in the
+log that the dump holds as known. Independent of the pattern, the trace
+also counts the chain flip-flops that each SRAM reaches through logic left
+open by ``test_mode`` high and ``scan_enable`` low, with every register and
+SRAM output taken as unknown.
+
+5.2 Results
+-----------
+
+The runs of the ``base`` netlists are given in the following table: the
+lane's final netlist (``base_eco``), and the top's placed database and
+final netlist, each with the lane's final netlist. The placed database was
+the one from which that final netlist was routed, and a later placement has
+since replaced it::
+
+  tests/scan/run.sh lane build/wme_lane/results/asap7/wme_lane/base_eco/6_final.v
+  tests/scan/run.sh top build/wme_top/results/asap7/wme_top/base/3_place.odb \
+    --lane-netlist build/wme_lane/results/asap7/wme_lane/base_eco/6_final.v
+  tests/scan/run.sh top build/wme_top/results/asap7/wme_top/base/6_final.v \
+    --lane-netlist build/wme_lane/results/asap7/wme_lane/base_eco/6_final.v
+
+=======================================  ==========  ===========  ===========
+Figure                                   Lane        Top, placed  Top, final
+=======================================  ==========  ===========  ===========
+Chains                                   4           20           20
+Chain flip-flops                         2,145       13,512       13,512
+Lock-up latches                          0           5            5
+Shift cycles                             1,090       2,482        2,482
+Bits compared in shift                   2,215       36,128       36,128
+Shift and load mismatches                0           0            0
+Clocked and changed, lanes' ``clk``      1,245/389   4,736/1,611  4,736/1,611
+Clocked and changed, ``clk_out``         -           1,939/954    1,939/954
+Clocked and changed, ``aclk_out``        -           91/49        91/49
+Unknown data inputs, clocked             0           0            0
+Unknown data inputs, not clocked         0           80           80
+Unload mismatches                        0           0            0
+Build and simulation (s)                 6 + 116     25 + 1,393   26 + 1,339
+Result                                   SCAN PASS   SCAN PASS    SCAN PASS
+=======================================  ==========  ===========  ===========
+
+The lock-up latches behaved alike in both top runs, as listed in the
+following table.
+
+====================  ============  ================  ==============  ==============
+Latch                 Launching     Next stage        Output changes  With clock high
+====================  ============  ================  ==============  ==============
+``scan_lockup_16_0``  ``clk_out``   ``scan_out[16]``  641             0
+``scan_lockup_17_1``  ``clk_out``   ``scan_out[17]``  618             0
+``scan_lockup_18_2``  ``clk_out``   ``scan_out[18]``  633             0
+``scan_lockup_19_3``  ``aclk_out``  ``clk_out``       1,200           0
+``scan_lockup_19_4``  ``clk_out``   ``scan_out[19]``  643             0
+====================  ============  ================  ==============  ==============
+
+5.3 Sources of unknown data
+---------------------------
+
+Every unknown data input traced back to SRAM read data. The SRAM models
+start unwritten, and during the shift the loaded state enables reads and
+writes at arbitrary addresses, so a register behind an SRAM sees an unknown
+word after a read of a word that was never written. In silicon the word is
+defined but not known to the tester, so pattern generation must treat these
+inputs as unknown as well. Whether a pattern clocks one of them depends on
+the functional clock gates, which follow the loaded state. In both top
+runs, the 80 unknown inputs were ``operand_a`` of lane 0 behind bank 1 and
+``operand_b`` of lane 2 behind bank 2, and none of them was clocked.
+
+The chain flip-flops that each SRAM reaches are grouped in the following
+table, with the same figures in both top runs.
+
+====================  =====  =======================================================  ==========
+SRAM group            SRAMs  Registers reached                                        Flip-flops
+====================  =====  =======================================================  ==========
+Lane banks            16     ``u_crossbar.operand_a`` and ``operand_b`` of the lane   320
+Aligner delay line    2      ``u_aligner.u_queue.entry`` (512) and                    560
+                             ``u_aligner.previous_sample`` (48)
+Operation list        1      ``u_sequencer.u_fetch.buffer`` (320) and                 352
+                             ``u_core_regs.response_read_data`` (32)
+====================  =====  =======================================================  ==========
+
+The banks are ``u_banks.g_bank[0..3].u_sram`` of each lane, each bank
+reaching the 80 operand flip-flops of its lane. Both delay-line SRAMs
+(``u_aligner.g_delay_line[0..1].u_sram``) reach the same 560 flip-flops, and
+the operation list SRAM is ``u_sequencer.u_fetch.u_oplist_ram``.
+
+None of these inputs is blocked in test mode. With ``test_mode`` high and
+``scan_enable`` low, every path counted above stays open, and ``wme_lane``
+has no ``test_mode`` input at all. Blocking them would take a design change
+that forces the read data to a constant while ``test_mode`` is high, at one
+point in each block: the 40-bit ``read_data`` of ``u_banks`` in each lane
+(with ``test_mode`` as a new ``wme_lane`` input, because ``scan_enable`` is
+low at capture), the 128-bit delayed beat of ``u_aligner`` and the 64-bit
+``ram_read_data`` of ``u_sequencer.u_fetch``. Without it, pattern
+generation must model the 19 SRAMs as sources of unknown data and mask the
+affected bits at unload, which costs coverage of the logic in front of
+these 1,232 flip-flops. The bench takes the second view and accepts an
+unknown bit at unload for SRAM read data only.
+
+The 48 and 32 unknown inputs of sections 3 and 4 came from netlists of
+earlier variants that are no longer built, so they were not traced.
+
+5.4 Failing inputs
+------------------
+
+The new checks were each given an input on which they must fail.
+
+* A copy of the placed top netlist in which ``u_aclk_gate`` takes
+  ``scan_enable`` on SE and a constant 0 on its enable, simulated with
+  lock-up latch models that are open while the clock is high. Every chain
+  still shifted without a mismatch, and the run ended with ``SCAN FAIL: 0
+  mismatches, 0 load mismatches, 2 of 3 domains captured, lock-up latches
+  failing``. No ``aclk_out`` flip-flop was clocked, and every latch output
+  change fell in the high phase.
+* A copy of the placed top netlist with the ``clk`` tree 500 ps behind
+  ``aclk`` (a delay on the root gate's output) and ``scan_lockup_19_3``
+  bypassed. Chain 3 of the top failed with 642 shift mismatches and 558
+  load mismatches. With the same delay and the latch in place, the run
+  passed, so the latch keeps the crossing working with ``aclk`` 500 ps
+  early. The capture edge then reached 1,865 ``clk_out`` flip-flops instead
+  of 1,939, and the cause was not traced. The flat timing of the earlier routed top (Top clock tree and
+  central channel, section 10.5) put ``aclk_out`` 480.6 ps ahead of
+  ``clk_out`` in the scan modes at SS.
+* The trace of the placed top with an empty accepted list reported both
+  SRAM sources as unexpected and ended with ``UNKNOWN FAIL``, and a log
+  that named an unknown input at a flip-flop whose data was known in the
+  dump stopped the trace with an error.
+
+Apart from that delay, the clock trees of the simulation have no delay, so
+these runs do not show the hold margins of the routed clock trees, which
+are a matter for the scan-mode timing.

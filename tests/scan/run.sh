@@ -71,6 +71,7 @@ design_netlist=$(netlist_of "$netlist" design) || exit 1
 [ -f "$order" ] || fail "chain order $order is missing"
 netlists=($design_netlist)
 bench_args=(--netlist $design_netlist --top $top --order $order)
+trace_args=(--netlist $design_netlist --top $top --order $order)
 models=(tests/scan/scan_srams.v)
 if [ $level = top ]; then
   lane_design=$(netlist_of "$lane_netlist" lane) || exit 1
@@ -78,6 +79,7 @@ if [ $level = top ]; then
   [ -f "$lane_order" ] || fail "lane chain order $lane_order is missing"
   netlists+=($lane_design)
   bench_args+=(--lane-order $lane_order)
+  trace_args+=(--lane-netlist $lane_design --lane-order $lane_order)
   models+=(views/wme_pll_model.sv)
 fi
 
@@ -103,7 +105,9 @@ python3 tests/scan/scan_bench.py models --output $out/cells_sequential.v \
   --combinational $out/cells_combinational.v --netlists "${netlists[@]}" || fail "cell models"
 
 # --- Bench and simulation ------------------------------------------------------
-python3 tests/scan/scan_bench.py bench --output $out/scan_tb.v "${bench_args[@]}" || fail "bench generation"
+rm -f $out/capture.vcd
+python3 tests/scan/scan_bench.py bench --output $out/scan_tb.v --snapshot $out/capture.vcd "${bench_args[@]}" \
+  || fail "bench generation"
 iverilog -g2012 -s scan_tb -o $out/scan_tb.vvp \
   $out/cells_combinational.v $out/cells_sequential.v "${models[@]}" "${netlists[@]}" $out/scan_tb.v \
   > $out/build.log 2>&1 || { grep -i error $out/build.log | head -n 20; fail "iverilog, see $out/build.log"; }
@@ -112,7 +116,17 @@ built=$(date +%s)
 timeout 3600 vvp -n $out/scan_tb.vvp > $out/run.log 2>&1
 status=$?
 finished=$(date +%s)
-grep -e '^SHIFT' -e '^LOAD' -e '^CAPTURE' -e '^SCAN' $out/run.log | head -n 60
+grep -e '^SHIFT' -e '^LOAD' -e '^CAPTURE [^U]' -e '^SCAN FAIL' $out/run.log | head -n 60
 echo "run.sh: build $((built - start)) s, simulation $((finished - built)) s"
 [ $status -eq 0 ] || fail "vvp exit $status, see $out/run.log"
-[ "$(grep -c '^SCAN PASS' $out/run.log)" = 1 ] || fail "see $out/run.log"
+[ "$(grep -c '^SCAN PASS' $out/run.log)" = 1 ] || fail "simulation, see $out/run.log"
+
+# --- Sources of unknown capture data ---------------------------------------------
+python3 tests/scan/scan_bench.py trace --output $out/unknown_sources.txt --log $out/run.log \
+  --snapshot $out/capture.vcd --models $out/cells_combinational.v $out/cells_sequential.v "${models[@]}" \
+  "${trace_args[@]}" > $out/trace.log 2>&1
+status=$?
+grep '^UNKNOWN' $out/trace.log | head -n 60
+[ $status -eq 0 ] || fail "unknown capture data not traced to an accepted source, see $out/trace.log"
+[ "$(grep -c '^UNKNOWN PASS' $out/trace.log)" = 1 ] || fail "no trace result, see $out/trace.log"
+echo "SCAN PASS"
