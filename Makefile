@@ -61,7 +61,7 @@ stamps  = $(BUILD)/$(1)/stamps/$(VARIANT)
 # every stage from the first one that reads it. The settings of a stage are
 # the lines of config.mk under its ruled title.
 # $(1) settings and previous hash, $(2) files, $(3) config.mk, $(4) titles
-stage_hash = $(firstword $(shell { echo '$(1)'; cat $(2); \
+stage_hash = $(firstword $(shell { echo '$(subst ',,$(1))'; cat $(2); \
                $(if $(4),awk '/^\# --- /{keep = /$(4)/} keep' $(3);) } 2>&1 | sha1sum))
 
 # $(1) stamp, $(2) hash, $(3) commands
