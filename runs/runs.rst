@@ -44,6 +44,12 @@ top    clock     street, skew stages (m1)    +14.9      0.0       +17.0       - 
 top    clock     wide leaves split (m2)      +16.2      0.0       +17.6       -         -    -           top_backend.rst
 top    route     street, present lane        +10.6      0.0       -283.9      1,208     24   -           top_backend.rst
 top    routed    first sign-off run          -115.6     -8,396    -318.2      1,208     24   4,519.0     top_backend.rst
+lane   routed    root-gate clocks, 20 um     +0.8       0.0       +3.6        0         0    3,249.4     closure.rst
+top    clock     root gates, reduced state   -12.2      -         +10.4       -         -    -           closure.rst
+top    route     M5 open over corridors      +4.6       0.0       -           0         -    -           closure.rst
+top    routed    sign-off, root gates        -20.6      -112.6    -52.6       0         0    4,281.7     closure.rst
+top    routed    ECO round                   -7.3       -10.5     -51.0       0         0    4,283.7     closure.rst
+top    route     west bumps, hold per corner -109.4     -141.9    -           0         -    -           closure.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
