@@ -209,31 +209,33 @@ R8     open        forwarded clocks constrained; flat timing of the routed
 R9     passes      ``deskew``
 R10    passes      ``carry_limits`` and the model's self-check
 R11    passes      the scan-shift and capture simulation passes on the
-                   routed lane and on the routed top of the earlier clock
-                   structure with the PLL held in reset (SCAN PASS, 20
-                   chains); the present structure's run is that of C1
+                   routed lane and on the routed top of the present clock
+                   structure before its ECO round, with the PLL held in
+                   reset (SCAN PASS, run record "Scan chains", section 5)
 R12    passes      both levels start at 0.54 (0.540 and 0.539); final 0.591
                    in the lane and 0.706 at the top
-R13    open        aligner SRAM b stands clear of the channel's west mouth;
-                   global routing of the top still ends with 1,208 overflow
-                   around the west lanes' carry pins, and detailed routing
-                   leaves 24 violations on three ``uop_word`` nets that cut
-                   into lane edges
-R14    open        the lane passes (0.73%); the routed top reads 2.38% (VDD)
-                   and 2.34% (VSS) against 2%, and VSS over both levels
-                   3.07% against 3%
+R13    passes      with M5 open over the lanes' corridors, global routing
+                   of the top ends with no overflow and detailed routing
+                   with no violation; routing, DRC and LVS pass in
+                   sign-off (run record "Closure on the root-gate clocks",
+                   sections 3, 5 and 7)
+R14    open        the lane passes (0.65% VDD, 0.91% VSS) and both rails
+                   pass over both levels (2.24% and 2.97%); the signed top
+                   reads 1.59% (VDD) and 2.06% (VSS) against 2%, and the
+                   bump map with VSS rows from the west edge reads 1.52% on
+                   a top not yet signed off (run record "Closure on the
+                   root-gate clocks", sections 7 and 8)
 R15    passes      ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)
 R16    passes      ``banks`` phases 0 and 4
 R17    passes      ``latency`` (gap pattern and random gaps)
-R18    fix built,  capture mode timed on the routed top of the earlier
-       awaiting    clock structure: hold between the ``aclk`` and ``clk``
-       the routed  trees missed by up to 258.5 ps at SS (136 endpoints),
-       top's       since ``scan_clk`` reached the ``aclk`` registers
-       sign-off    through the ``aclk`` test multiplexer without the
-                   divider's latency. That structure is replaced in the
-                   RTL, the constraints and the flow (section 3), and no
-                   routed top with the present structure is recorded yet.
-                   The flow still repairs hold in the functional mode only
+R18    passes      sign-off of the routed top with the root gates shows no
+                   miss between ``aclk`` and ``clk`` in the shift and
+                   capture modes (earlier structure: -258.5 ps at 136
+                   endpoints). A separate scan-mode hold miss from
+                   ``rst_n`` to the core reset synchronizer (-51.0 ps)
+                   stays open, since the flow repairs hold in the
+                   functional mode only (run record "Closure on the
+                   root-gate clocks", section 7)
 R19    passes      ``resets``; the four-state simulation passes
 =====  ==========  =========================================================
 
@@ -271,7 +273,9 @@ typical-only SRAM model and are estimates.
        latch is placed where a chain changes between the two.
      - stitch report of the next top build, scan shift and capture
        simulation
-     - fixed, check pending on the routed top
+     - fixed: the stitch places a lock-up latch where chain 19 passes
+       from the ``aclk`` to the ``clk`` flip-flops, and the scan simulation
+       shifts through it (SCAN PASS)
    * - C2
      - The buffer chain that brings ``aclk`` to the ``clk`` tree's mean
        register arrival is sized with placement parasitics. On the routed
@@ -284,7 +288,9 @@ typical-only SRAM model and are estimates.
        ``clk`` mean. No rebalance follows global routing.
      - mean register arrivals in the clock stage's figures and in sign-off
        of the routed top
-     - open, partly addressed
+     - open, partly addressed: at sign-off the ``aclk`` mean lies 32.1 ps
+       before the ``clk`` mean at SS, inside the 53.3 ps that the spread
+       check allows
    * - C3
      - On loss of lock both gates close on their own enables as the lock
        stages clear, so ``aclk`` can pass one edge more than ``clk``.
@@ -303,7 +309,8 @@ typical-only SRAM model and are estimates.
      - Bench assertions on the phase of ``aclk_out`` against ``clk_out``
        after lock and in test mode.
      - every testbench run
-     - open until a bench run shows them
+     - passes: the checks run in every testbench run and each was seen to
+       fail on a planted fault
    * - C5
      - Below the two root gates the ``clk`` and ``aclk`` trees share no
        cell, so on-chip variation acts on the whole of both trees on every
@@ -339,4 +346,5 @@ typical-only SRAM model and are estimates.
      - The clock stage's figures report gives the enable setup slack of
        both root gates.
      - clock tree stage figures of the next top build, sign-off timing
-     - fixed in the report, figure pending
+     - fixed: the clock stage reports +293.6 ps (``clk`` gate) and
+       +414.0 ps (``aclk`` gate) at SS

@@ -301,32 +301,31 @@ PLL ground  ``VSSPLL``  10 east of the PLL's centre, 13 above its south     8 lo
 ==========  ==========  ==================================================  ========
 
 Core bumps are left out over the PLL and within half a pitch of it. The
-pitch p was 35 um in variant ``m2``. The power grid script now sets 30 um,
-whose drop is not yet measured. The static IR drop of each rail is listed in
-the following table. Of the 3% allowed over both levels, the lane takes 1%
-and the top 2%.
+pitch p is 30 um, and the VSS rows start at the west edge (k from 0). The
+static IR drop of each rail is listed in the following table, from the
+sign-off run of the top of commit f3782cf after its ECO round, whose VSS rows
+still started one pitch in from the west edge, and from the IR check alone on
+the top of the present bump map (run record "Closure on the root-gate
+clocks", sections 7 and 8). Of the 3% allowed over both levels, the lane
+takes 1% and the top 2%.
 
 ==========  ==============  ==========  ============================  ==========================================
 Rail        Level           Limit       Result                        Run
 ==========  ==============  ==========  ============================  ==========================================
-``VDD``     top             2%          2.38% (16.7 mV, over lane 2)  sign-off of ``m2`` (run record "Top clock
-                                                                      tree and central channel", section 10.4)
-``VSS``     top             2%          2.34% (16.4 mV, west strip)   same
-``VDDPLL``  top             2% at 3 mW  1.28%                         same
+``VDD``     top             2%          1.59% (11.1 mV, over lane 0)  sign-off of the top, section 7
+``VSS``     top             2%          2.06% (14.4 mV, west edge)    same
+``VSS``     top, west-edge  2%          1.52% (10.6 mV, over lane 0)  IR check alone, section 8
+            bumps
+``VDDPLL``  top             2% at 3 mW  1.28%                         sign-off of the top, section 7
 ``VSSPLL``  top             2% at 3 mW  0.72%                         same
-``VDD``     lane            1%          not recorded                  lane sign-off ``c4r`` (run record "Lane
-                                                                      with scan chains through sign-off",
-                                                                      section 8)
-``VSS``     lane            1%          0.73%                         same
-``VDD``     lane and top    3%          2.94%                         ``make signoff-checks`` on ``m2`` (run
-                                                                      record "Top clock tree and central
-                                                                      channel", section 10.5)
-``VSS``     lane and top    3%          3.07%                         same
-each        top, p = 30 um  as above    not yet measured              no run yet
+``VDD``     lane            1%          0.65%                         ``make signoff-checks``, section 7
+``VSS``     lane            1%          0.91%                         same
+``VDD``     lane and top    3%          2.24%                         same
+``VSS``     lane and top    3%          2.97%                         same
 ==========  ==============  ==========  ============================  ==========================================
 
-Sign-off of variant ``m2`` gives 124.6 mW at TT on the workload, of which
-113.7 mW are the lanes' and the macros' own figures.
+Sign-off of the top of section 7 gives 125.2 mW at TT on the workload, of
+which 114.3 mW are the lanes' and the macros' own figures.
 
 8 Lane partition budgets
 ========================
