@@ -199,13 +199,13 @@ R5     passes      ``divide`` and ``divide_limits`` against the exact
                    quotient, worst error 0.61 ulp in the model's self-check
 R6     passes      ``banks`` phases 1 and 2
 R7     passes      ``resets`` and ``pll``
-R8     open        forwarded clocks constrained; flat timing of the routed
-                   top of the earlier clock structure puts the ``clk_out``
-                   and ``aclk_out`` port buffers' outputs at 829.5 and
-                   1,034.5 ps at SS (474.0 and 572.0 ps at FF), against a
-                   mean ``clk`` register arrival of 744 ps at SS in
-                   sign-off; their budget at the neighbors is not yet
-                   checked against these figures
+R8     passes      the flat timing run of the routed top after its ECO
+                   round puts ``clk_out`` 47.4 ps (SS) and 30.0 ps (FF)
+                   after the mean ``clk`` register arrival and ``aclk_out``
+                   101.5 and 54.4 ps after the ``aclk`` mean; every port
+                   group keeps a positive slack with that lag, the least
+                   3.2 ps (``in_valid`` setup at SS) (integration notes,
+                   section 4)
 R9     passes      ``deskew``
 R10    passes      ``carry_limits`` and the model's self-check
 R11    passes      the scan-shift and capture simulation passes on the

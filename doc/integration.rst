@@ -148,37 +148,35 @@ The port budgets of section 3 count from the mean clock arrival at the port
 registers. A forwarded clock that arrives later than that mean delays a
 neighbor's launch by the difference, which comes off the budget of the
 block's inputs and adds to their hold margin, and it acts the other way on
-the block's outputs. The arrivals of variant ``m2`` are listed in the
-following table at the output of each port buffer, from its flat timing run,
-beside the mean register arrival of the clock from its sign-off run (run
-record "Top clock tree and central channel", sections 10.4 and 10.5). The
-mean at FF was not recorded.
+the block's outputs. The arrivals at the ports are listed in the
+following table, from the flat timing run of the top of commit f3782cf
+after its ECO round (``make flat-timing``), beside the mean register
+arrival of each clock from its sign-off run (run record "Closure on the
+root-gate clocks", section 7). The difference is taken off the input setup
+slack and the output hold slack of the port group that the clock serves,
+which the table gives from an OpenSTA session of its own on the same
+sign-off layout and parasitics.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 9 17 17 19 26
+==========  ======  ===========  ===========  =======  =====================  ==================
+Clock       Corner  Port (ps)    Mean (ps)    Later    Group slack (ps)       Slack left (ps)
+==========  ======  ===========  ===========  =======  =====================  ==================
+clk_out     SS      679.9        632.5        47.4     in setup +50.6         +3.2
+                                                       out hold +81.6         +34.2
+clk_out     FF      394.5        364.5        30.0     in setup +328.4        +298.4
+                                                       out hold +39.3         +9.3
+aclk_out    SS      702.6        601.1        101.5    in setup +851.1        +749.6
+                                                       out hold +130.2        +28.7
+aclk_out    FF      382.1        327.7        54.4     in setup +993.5        +939.1
+                                                       out hold +62.0         +7.6
+==========  ======  ===========  ===========  =======  =====================  ==================
 
-   * - Clock
-     - Load (fF)
-     - ``m2`` port buffer, SS (ps)
-     - ``m2`` port buffer, FF (ps)
-     - ``m2`` mean register arrival, SS (ps)
-     - Present clock structure, SS and FF
-   * - ``clk_out``
-     - 20
-     - 829.5
-     - 474.0
-     - 744
-     - not yet measured
-   * - ``aclk_out``
-     - 20
-     - 1,034.5
-     - 572.0
-     - 904
-     - not yet measured
-
-These arrivals have not yet been checked against the neighbors' budget, so
-design review finding R8 stays open.
+The ``in`` and ``out`` groups of ``clk_out`` are the ingress and egress
+ports (worst of ``in_valid``, ``in_data`` and ``in_last``, and of
+``out_valid``, ``out_data``, ``out_last`` and ``out_tag``), and those of
+``aclk_out`` the AXI4-Lite ports. Every group keeps a positive slack with
+the forwarded clocks' lag, so finding R8 is met, with 3.2 ps left on
+``in_valid`` at SS and 7.6 ps on the AXI4-Lite outputs at FF. These are
+estimates, since the top's SRAMs have typical views only.
 
 5 Resets and lock
 =================
@@ -462,63 +460,30 @@ record "Flat timing", section 5).
 Flat timing (``make flat-timing``) times the top's final netlist with the
 lanes' final netlist bound under each lane instance and each level's
 extracted parasitics, in one session for each mode and corner (run record
-"Flat timing", section 1). Its results are listed in the following table,
-for variant ``m2`` on lane ``m2_eco`` (run record "Flat timing", section 5)
-and for the present clock structure, which is to be filled from the same run
-on its routed top.
+"Flat timing", section 1). Its results for the top of commit f3782cf after
+its ECO round, on the lane of commit b45709d, are listed in the following
+table in ps (run record "Closure on the root-gate clocks", section 7).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 11 9 15 18 15 32
+=======  ======  =========  =============  ========  =============
+Mode     Corner  Setup WNS  Setup across   Hold WNS  Hold across
+=======  ======  =========  =============  ========  =============
+func     SS      -7.3       +51.6          +20.4     +44.8
+func     TT      +159.0     +363.0         +10.3     +30.1
+func     FF      +209.6     +525.1         +3.1      +14.0
+shift    SS      +974.0     +6,088.2       -50.5     +44.8
+shift    TT      +1,003.1   +6,357.2       -42.4     +30.1
+shift    FF      +1,017.4   +6,509.1       -41.9     +14.0
+capture  SS      +974.0     +6,088.2       -50.5     +44.8
+capture  FF      +1,017.4   +6,509.1       -41.9     +14.0
+=======  ======  =========  =============  ========  =============
 
-   * - Mode
-     - Corner
-     - ``m2`` setup WNS (ps)
-     - ``m2`` setup across levels (ps)
-     - ``m2`` hold WNS (ps)
-     - Present clock structure
-   * - func
-     - SS
-     - -115.6
-     - -47.4
-     - -1.1
-     - not yet measured
-   * - func
-     - FF
-     - +174.3
-     - +345.4
-     - -1.8
-     - not yet measured
-   * - shift
-     - SS
-     - +972.8
-     - +5,892.2
-     - -521.3
-     - not yet measured
-   * - shift
-     - FF
-     - +1,015.6
-     - +6,347.9
-     - -320.2
-     - not yet measured
-   * - capture
-     - SS
-     - +972.8
-     - +5,900.8
-     - -517.5
-     - not yet measured
-   * - capture
-     - FF
-     - +1,015.6
-     - +6,349.1
-     - -320.9
-     - not yet measured
-
-In variant ``m2`` the functional setup miss at SS ran from the AXI4-Lite
-slave to the core registers, where ``aclk`` arrived 160 ps after ``clk``, and
-the scan-mode hold misses started at the ``rst_n`` and ``scan_in[0]`` ports.
-Both clocks of the present structure leave the root through matched gates
-and are balanced in the clock tree stage.
+Every path across the levels meets timing. The functional setup miss lies
+inside the top (the egress read pointer to ``out_data``), as in the top's
+own sign-off, and the scan-mode hold miss runs from ``rst_n`` to the core
+reset synchronizer's first stage. On the earlier clock structure (variant
+``m2``) the same run read -115.6 ps of functional setup at SS, -47.4 ps
+across the levels, and down to -521.3 ps of scan-mode hold (run record
+"Flat timing", section 5).
 
 10 Test
 =======
