@@ -222,6 +222,20 @@ that of the ``clk`` registers at SS, against 53.3 ps). The clock-path slew
 checks are N/A, since no SDC sets a clock-path transition limit. Its lines
 are kept in excerpts/project_checks.txt.
 
+Flat timing (``make flat-timing``) on the same top and the signed-off lane
+ran every mode and corner of the sign-off configuration and failed only on
+the misses above: func SS setup -7.3 ps inside the top, and hold from
+``rst_n`` in the shift and capture modes (-50.5 ps at SS, -41.9 ps at FF).
+Every path across the levels meets timing, the worst at +51.6 ps (setup,
+SS, into lane 3's bank read address) and +14.0 ps (hold, FF, from lane 0's
+``carry_out[0]``). The forwarded clocks arrive 47.4 ps (``clk_out``) and
+101.5 ps (``aclk_out``) after their registers' mean at SS, and 30.0 and
+54.4 ps at FF. Set against the slack of the port groups they serve, from an
+OpenSTA session of its own on the sign-off layout and parasitics, the least
+left is 3.2 ps (``in_valid`` setup at SS) and 7.6 ps (AXI4-Lite output hold
+at FF), so finding R8 is met (integration notes, section 4). The flat run's
+lines are kept in excerpts/flat_timing.txt.
+
 8 Rebuild with the west-edge bumps
 ==================================
 
