@@ -267,6 +267,22 @@ the ECO stage or a full sign-off. Sign-off's IR check alone on it
 
 so the west-edge bumps take the VSS drop from 2.06% to 1.52%.
 
+The ECO stage on this top (``make top-eco-final -o top-final -o
+lane-views``) did not help. Its report reads::
+
+  before slow  setup   -72.7 ps  tns     -97.2 ps  hold    18.1 ps  hold_tns       0.0 ps  slew 51  cap 0
+  changed_nets  61
+  rerouted_untouched_nets  1
+  router_violations  365
+  after  slow  setup   -73.0 ps  tns     -73.0 ps  hold    18.1 ps  hold_tns       0.0 ps  slew 24  cap 0
+
+The worst path, into ``scan_out[17]``, was not repaired, and detailed
+routing of the changed nets stopped at 365 violations (271 shorts), almost
+all in the west strip at x 5 to 30 um on the repaired ``sample_data`` nets
+and their new buffers, where the aligner SRAMs' pins crowd. The stage
+reports router violations but does not fail on them. This top was not
+signed off.
+
 A stage hash was also found blind. The hash of a stage's settings passes
 them to ``echo`` in single quotes, and the top's finishing settings hold
 quotes of their own around ``fakeram.*|wme_pll``, whose pipe sent the
@@ -279,7 +295,9 @@ route had changed. The quotes are now stripped before the hash.
 
 * Top setup at SS (-7.3 ps) and 36 slew misses after one ECO round; a
   second round, or a repair session that estimates the changed nets from
-  their new routes, is the next step.
+  their new routes, is the next step. The ECO stage must also fail when its
+  router ends with violations (365 on the rebuilt top of section 8) and
+  keep repair buffers out of the crowded west strip.
 * Hold from ``rst_n`` to the core reset synchronizer in the scan modes
   (-51.0 ps), which no stage repairs, since the flow repairs hold under the
   functional constraints only.

@@ -139,7 +139,7 @@ Python 3 with pytest.
 | `make lane-views` | lane ECO stage (repair on extracted parasitics, incremental routing of the changed nets), then LEF and Liberty from the routed lane, a corner a session, and the abstract's corridor |
 | `make top-place` | top synthesis with the lanes as black boxes, floorplan, placement and scan stitching |
 | `make top-final` | top clock tree, per-corner hold repair, routing, fill and GDS with the lanes merged |
-| `make top-eco-final` | top ECO stage on the routed top, then fill, final report and GDS of its ECO variant |
+| `make top-eco-final` | top ECO stage on the routed top, then fill, final report and GDS of its ECO variant (it reports router violations but does not yet fail on them) |
 | `make signoff` | both levels to GDS with their ECO stages, then `scripts/signoff.sh`: the sign-off command at both levels, scan and four-state simulations, flat timing, `make signoff-checks` and `make handoff` |
 | `make handoff` | hand-off views of both levels from their final databases, with a manifest |
 | `make signoff-checks` | the project's layout checks on both levels |
