@@ -236,6 +236,13 @@ left is 3.2 ps (``in_valid`` setup at SS) and 7.6 ps (AXI4-Lite output hold
 at FF), so finding R8 is met (integration notes, section 4). The flat run's
 lines are kept in excerpts/flat_timing.txt.
 
+``make handoff VARIANT=r1`` then wrote the hand-off views from the same
+two databases in 5 min 47 s and ended with ``handoff: PASS`` (27 files:
+the top GDS with the four lanes merged and the PLL cell left empty, LEF,
+Liberty and SPEF of both levels at SS, TT and FF, netlists, SDC of each
+mode, the PLL's views and the manifest, kept in
+excerpts/handoff_manifest.txt).
+
 8 Rebuild with the west-edge bumps
 ==================================
 

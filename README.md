@@ -60,6 +60,7 @@ ECO stage of commit `49558d9` (flow variant `r1_eco`), both recorded in
 | IR drop over both levels, PLL rail | 3%, PLL 2% | VDD 2.24%, VSS 2.97%; PLL 1.28% | `make signoff-checks` |
 | `clk`/`aclk` tree spread | at most 53.3 ps | aclk 32.1 ps early at SS | `make signoff-checks` (clock_spread) |
 | Layout checks | pass | outline, pin sides, PLL keep-out, SLVT share pass | `make signoff-checks` |
+| Hand-off views | every view written, with a manifest | PASS, 27 files from the signed top and lane | `make handoff VARIANT=r1`, closure.rst section 7 |
 | PLL keep-out and supply | no cell in the 5 um halo, no top shape on M1 to M5 over it, its own bumps | 0 cells, 0 shapes, one VDDPLL and one VSSPLL bump | `make signoff-checks` (pll_keep_out) |
 | Scan | every chain flushed | SCAN PASS on the routed lane and on the routed top before its ECO round (4 x 1,233 top flip-flops, 5 lock-up latches) | `tests/scan/run.sh`, [runs/scan.rst](runs/scan.rst) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass, every miss pending | top sign-off, closure.rst section 7 |
