@@ -8,8 +8,15 @@ BUILD     := $(ROOT)/build
 VARIANT   ?= base
 RF_DEPTH  ?= 12
 
-# Eight threads for one level alone, four for each of two levels run side by side
+# Threads of the sign-off runs and of the scripts that take a count
 NUM_CORES ?= 8
+
+# Threads of the flow, pinned per level: placement and detailed routing give
+# the same result again only at the same count. The top's figures come from
+# nine threads up to its GDS and six in its ECO round.
+LANE_CORES    := 8
+TOP_CORES     := 9
+TOP_ECO_CORES := 6
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 is the only flip-flop with a Q output and has no scan twin.
@@ -94,7 +101,7 @@ LANE_PLACE_HASH := $(call stage_hash,$(LANE_FLOOR_HASH),\
 # =============================================================================
 # wme_lane
 # =============================================================================
-LANE := $(call orfs,wme_lane) VERILOG_FILES='$(addprefix $(ROOT)/,$(LANE_RTL))' \
+LANE := $(call orfs,wme_lane) NUM_CORES=$(LANE_CORES) VERILOG_FILES='$(addprefix $(ROOT)/,$(LANE_RTL))' \
           SDC_FILE=$(ROOT)/$(LANE_SDC)
 
 lane-synth:
@@ -159,7 +166,7 @@ lane-views: lane-eco-final
 # =============================================================================
 # wme_top
 # =============================================================================
-TOP := $(call orfs,wme_top) VERILOG_FILES='$(addprefix $(ROOT)/,$(TOP_RTL))' \
+TOP := $(call orfs,wme_top) NUM_CORES=$(TOP_CORES) VERILOG_FILES='$(addprefix $(ROOT)/,$(TOP_RTL))' \
          SDC_FILE=$(ROOT)/$(TOP_SDC) \
          PLL_VIEWS=$(ROOT)/$(PLL_VIEWS) \
          LANE_VIEWS=$(LANE_VIEWS)
@@ -173,7 +180,7 @@ TOP_SYNTH_HASH := $(call stage_hash,$(DONT_USE_CELLS) $(TOP_SDC) $(ORFS_ARGS),\
 TOP_CHECK_HASH := $(call stage_hash,$(TOP_SYNTH_HASH) $(LANE_VIEWS_HASH),\
                     flow/lib/check_constraints.tcl $(TOP_CHECK_LIB))
 TOP_FLOOR_HASH := $(call stage_hash,$(TOP_CHECK_HASH),\
-                    $(FLOORPLAN_LIB) $(addprefix flow/wme_top/,setup.tcl floorplan.tcl pdn.tcl bumps.tcl),\
+                    $(FLOORPLAN_LIB) $(addprefix flow/wme_top/,setup.tcl floorplan.tcl pdn.tcl bumps.tcl bump_lib.tcl),\
                     $(TOP_CONFIG),Floorplan)
 TOP_PLACE_HASH := $(call stage_hash,$(TOP_FLOOR_HASH),\
                     $(PLACE_LIB) $(addprefix flow/wme_top/,untimed.tcl place_report.tcl) \

@@ -95,17 +95,20 @@ TOP_ECO_RESULTS := $(BUILD)/wme_top/results/asap7/wme_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORT  := $(BUILD)/wme_top/reports/asap7/wme_top/$(VARIANT)/7_eco.rpt
 
 TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH),$(ECO_LIB))
-TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_HASH),flow/wme_top/backend.mk)
+TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_HASH),\
+                        $(addprefix flow/wme_top/,backend.mk bumps_west.tcl bump_lib.tcl))
+
+TOP_ECO_BACKEND = $(TOP_BACKEND) NUM_CORES=$(TOP_ECO_CORES)
 
 # $(1) database, $(2) corner
-top_eco_timing = $(TOP_BACKEND) CORNERS=$(2) ECO_DATABASE=$(1).odb \
+top_eco_timing = $(TOP_ECO_BACKEND) CORNERS=$(2) ECO_DATABASE=$(1).odb \
                    run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$(1)_$(2)
 
 top-eco: top-final
 	$(call run_stage,$(call stamps,wme_top)/eco,$(TOP_ECO_HASH),\
 	  rm -f $(TOP_ECO_REPORT) && \
 	  $(call top_eco_timing,5_route,slow) && $(call top_eco_timing,5_route,fast) && \
-	  $(TOP_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route && \
+	  $(TOP_ECO_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route && \
 	  $(call top_eco_timing,7_eco,slow) && $(call top_eco_timing,7_eco,fast))
 
 top-eco-final: top-eco
@@ -113,10 +116,12 @@ top-eco-final: top-eco
 	  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(call results,wme_top)/1_2_yosys.v $(call results,wme_top)/3_2_scan_order.txt $(TOP_ECO_RESULTS)/ && \
 	  if grep -q '^changed_nets  0$$' $(TOP_ECO_REPORT); then \
-	    cp $(addprefix $(call results,wme_top)/,$(FINAL_FILES)) $(TOP_ECO_RESULTS)/; \
+	    cp $(call results,wme_top)/5_route.odb $(TOP_ECO_RESULTS)/5_route.odb; \
 	  else \
-	    cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_RESULTS)/5_route.odb && \
-	    cp $(call results,wme_top)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc && \
-	    $(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
-	    $(TOP_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds; \
-	  fi)
+	    cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_RESULTS)/5_route.odb; \
+	  fi && \
+	  cp $(call results,wme_top)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc && \
+	  $(TOP_ECO_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	    RUN_SCRIPT=$(ROOT)/flow/wme_top/bumps_west.tcl RUN_LOG_NAME_STEM=5_4_bumps_west && \
+	  $(TOP_ECO_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+	  $(TOP_ECO_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds)

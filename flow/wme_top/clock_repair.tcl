@@ -349,13 +349,19 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # =============================================================================
 # Timing repair
 # =============================================================================
-# Setup only. With both corners loaded, a generated clock takes the slow
-# corner's source latency at the fast corner too, and hold repair here added
-# 5,307 buffers on one build and stopped at the buffer limit (RSZ-0060) on
-# the next, with egress scan-input misses of 82 ps left. Hold is repaired
-# one corner at a time afterwards (hold_corner.tcl), as sign-off times it.
+# With both corners loaded, a generated clock takes the slow corner's source
+# latency at the fast corner too, which read aclk about 350 ps late there
+# with the earlier divider. Hold between clk and aclk is left out of repair
+# here and is repaired one corner at a time. On the placement that the
+# west-edge bump pins gave the global placer (22,044 of 26,600 cells moved),
+# this repair stopped at the buffer limit (RSZ-0060, 5,652 buffers), so the
+# bump pins that the placer reads are those of this placement.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
+set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
 set buffers_before [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
-repair_timing_helper -setup
+repair_timing_helper
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks aclk]
+unset_path_exceptions -hold -from [get_clocks aclk] -to [get_clocks clk]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
