@@ -11,9 +11,10 @@ RF_DEPTH  ?= 12
 # Threads of the sign-off runs and of the scripts that take a count
 NUM_CORES ?= 8
 
-# Threads of the flow, pinned per level: placement and detailed routing give
-# the same result again only at the same count. The top's figures come from
-# nine threads up to its GDS and six in its ECO round.
+# Threads of the flow, fixed per level. Even so, global placement does not
+# repeat from one build to the next: from a byte-identical floorplan and
+# scan stitch, the closing run's top placed 22,001 of 26,557 cells elsewhere
+# than the earlier build r1 (runs/closure.rst, section 10).
 LANE_CORES    := 8
 TOP_CORES     := 9
 TOP_ECO_CORES := 6

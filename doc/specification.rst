@@ -1144,7 +1144,11 @@ The chains are cut from the flip-flops of each clock domain sorted along a
 Hilbert curve over the core, so each chain covers a compact region and
 changes clock at most once. The top's lock-up latches (DLLx1) sit where chain
 19 passes from ``clk`` to ``aclk`` and at the end of each of the top's
-chains. A lane's chains end on their last flip-flop, since the top passes
+chains. An end latch whose output reaches a ``scan_out`` port is clocked
+from the ungated register tree, by a leaf buffer of its own beside it, and
+not through its last flip-flop's clock gate: in the scan modes
+``test_mode`` opens every clock gate, so it sees the same edges, and in the
+functional mode it passes the held output of its flip-flop. A lane's chains end on their last flip-flop, since the top passes
 them straight to the ``scan_out`` pins, and a latch there would miss the
 lane's functional output budget. SDFH has only a QN output, so a chain of
 odd length delivers its input inverted. A bit shifted in at ``scan_in``

@@ -2,8 +2,12 @@
 # eco_route.tcl
 # ECO repair and incremental routing of the changed nets
 # -----------------------------------------------------------------------------
+# The round reads ECO_DATABASE (the routed database, or the result of an
+# earlier round) with the parasitics that eco.tcl extracted from it, and
+# writes 7_eco.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set database [expr { [env_var_exists_and_non_empty ECO_DATABASE] ? $::env(ECO_DATABASE) : "5_route.odb" }]
+load_design $database 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -13,7 +17,7 @@ set block [ord::get_db_block]
 # router and sign-off then read as spacing, minimum-area and short violations
 # all over the block.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/[file rootname $database].spef
 }
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -65,8 +69,15 @@ rename design_is_routed design_is_routed_checked
 proc design_is_routed { args } {
   return 0
 }
-repair_design -slew_margin 0 -cap_margin 0 -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+# The nets that the repair changes are judged by placement estimates, which
+# read 7.5 ps of setup and up to 53 ps of slew better than the routed top
+# after its first round. ECO_SETUP_MARGIN (ps) and ECO_SLEW_MARGIN (percent)
+# leave room for that.
+set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0 }]
+set slew_margin  [expr { [env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 0 }]
+puts $report "round on $database, setup margin $setup_margin ps, slew margin $slew_margin%"
+repair_design -slew_margin $slew_margin -cap_margin 0 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0 -verbose
 rename design_is_routed {}
 rename design_is_routed_checked design_is_routed
@@ -227,3 +238,9 @@ puts $report "router_violations  $violations"
 close $report
 
 orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+
+# A round that leaves router violations fails the stage; the database stays
+# for inspection.
+if { $changed > 0 && $violations > 0 } {
+  error "ECO detailed routing left $violations violations ($::env(REPORTS_DIR)/7_eco_drc.rpt)"
+}

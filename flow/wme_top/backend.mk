@@ -55,7 +55,8 @@ TOP_FINAL_SETTINGS := FILL_CELLS='$(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FIL
 
 # --- Stage hashes --------------------------------------------------------------
 TOP_CTS_HASH   := $(call stage_hash,$(TOP_PLACE_HASH) $(TOP_CTS_SETTINGS),\
-                    $(addprefix flow/wme_top/,clock.tcl clock_repair.tcl hold_corner.tcl) flow/lib/clock_tree.tcl $(TOP_SDC),\
+                    $(addprefix flow/wme_top/,clock.tcl clock_repair.tcl hold_corner.tcl hold_mode.tcl) flow/lib/clock_tree.tcl \
+                    $(TOP_SDC) $(addprefix constraints/wme_top_,test.sdc shift.sdc capture.sdc),\
                     $(TOP_CONFIG),Clock tree)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_CTS_HASH) $(TOP_ROUTE_SETTINGS),\
                     $(addprefix flow/wme_top/,global_route.tcl detail_route.tcl) $(TOP_CONFIG))
@@ -67,14 +68,20 @@ TOP_BACKEND = $(TOP) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_FINAL_SETTI
 # =============================================================================
 # Targets
 # =============================================================================
-# Hold is repaired again at each corner alone, as sign-off times it
+# $(1) scan mode, $(2) corner
+top_hold_mode = $(TOP_BACKEND) CORNERS=$(2) HOLD_MODE_SDC=$(ROOT)/constraints/wme_top_$(1).sdc \
+                  run RUN_SCRIPT=$(ROOT)/flow/wme_top/hold_mode.tcl RUN_LOG_NAME_STEM=4_4_hold_$(1)_$(2)
+
+# Hold is repaired again at each corner alone, as sign-off times it, in the
+# functional mode and then in the scan modes (hold_mode.tcl)
 top-cts: top-place
 	$(call run_stage,$(call stamps,wme_top)/cts,$(TOP_CTS_HASH),\
 	  $(TOP_BACKEND) do-4_1_cts do-4_cts && \
 	  $(TOP_BACKEND) CORNERS=slow run RUN_SCRIPT=$(ROOT)/flow/wme_top/hold_corner.tcl \
 	                 RUN_LOG_NAME_STEM=4_2_hold_slow && \
 	  $(TOP_BACKEND) CORNERS=fast run RUN_SCRIPT=$(ROOT)/flow/wme_top/hold_corner.tcl \
-	                 RUN_LOG_NAME_STEM=4_3_hold_fast)
+	                 RUN_LOG_NAME_STEM=4_3_hold_fast && \
+	  $(call top_hold_mode,shift,slow) && $(call top_hold_mode,shift,fast))
 
 top-route: top-cts
 	$(call run_stage,$(call stamps,wme_top)/route,$(TOP_ROUTE_HASH),\
@@ -87,39 +94,48 @@ top-final: top-route
 	  $(TOP_BACKEND) do-gds)
 
 # --- ECO -----------------------------------------------------------------------
-# The round of the lane's ECO stage (flow/wme_lane/backend.mk) on the routed
-# top. Its result is filled and finished in a variant of its own, which
+# The rounds of the lane's ECO stage (flow/wme_lane/backend.mk) on the routed
+# top. The result is filled and finished in a variant of its own, which
 # sign-off and the hand-off read.
 TOP_ECO_VARIANT := $(VARIANT)_eco
 TOP_ECO_RESULTS := $(BUILD)/wme_top/results/asap7/wme_top/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORT  := $(BUILD)/wme_top/reports/asap7/wme_top/$(VARIANT)/7_eco.rpt
 
-TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH),$(ECO_LIB))
+# Two rounds. Without margins one round judged its changed nets by
+# placement estimates and saw +0.2 ps where the routed result read -7.3 ps,
+# with 36 slew misses left, so each round aims 15 ps and 10% of slew beyond
+# the limits, and the second starts from the first's extracted result. On
+# the top r2 the rounds gave -35.9, -6.2 and +8.1 ps with 69, 13 and 7 slew
+# pins over. A third round there resized one cell: repair_design reported
+# its 49 slew misses at the 10% margin as repaired without a move. On the
+# top r1 the second round ended with 9 router violations after the router's
+# pin-access retry, and the stage then fails (runs/closure.rst, section 10).
+TOP_ECO_SETTINGS   := ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=10
+TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH) $(TOP_ECO_SETTINGS),$(ECO_LIB))
 TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_HASH),\
                         $(addprefix flow/wme_top/,backend.mk bumps_west.tcl bump_lib.tcl))
 
-TOP_ECO_BACKEND = $(TOP_BACKEND) NUM_CORES=$(TOP_ECO_CORES)
+TOP_ECO_BACKEND = $(TOP_BACKEND) $(TOP_ECO_SETTINGS) NUM_CORES=$(TOP_ECO_CORES)
 
-# $(1) database, $(2) corner
+# $(1) database, $(2) corner, $(3) round's log suffix
 top_eco_timing = $(TOP_ECO_BACKEND) CORNERS=$(2) ECO_DATABASE=$(1).odb \
-                   run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$(1)_$(2)
+                   run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$(1)_$(2)$(3)
 
 top-eco: top-final
 	$(call run_stage,$(call stamps,wme_top)/eco,$(TOP_ECO_HASH),\
 	  rm -f $(TOP_ECO_REPORT) && \
 	  $(call top_eco_timing,5_route,slow) && $(call top_eco_timing,5_route,fast) && \
 	  $(TOP_ECO_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route && \
-	  $(call top_eco_timing,7_eco,slow) && $(call top_eco_timing,7_eco,fast))
+	  $(call top_eco_timing,7_eco,slow) && $(call top_eco_timing,7_eco,fast) && \
+	  $(TOP_ECO_BACKEND) ECO_DATABASE=7_eco.odb \
+	    run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_2 && \
+	  $(call top_eco_timing,7_eco,slow,_2) && $(call top_eco_timing,7_eco,fast,_2))
 
 top-eco-final: top-eco
 	$(call run_stage,$(call stamps,wme_top)/eco_final,$(TOP_ECO_FINAL_HASH),\
 	  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(call results,wme_top)/1_2_yosys.v $(call results,wme_top)/3_2_scan_order.txt $(TOP_ECO_RESULTS)/ && \
-	  if grep -q '^changed_nets  0$$' $(TOP_ECO_REPORT); then \
-	    cp $(call results,wme_top)/5_route.odb $(TOP_ECO_RESULTS)/5_route.odb; \
-	  else \
-	    cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_RESULTS)/5_route.odb; \
-	  fi && \
+	  cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_RESULTS)/5_route.odb && \
 	  cp $(call results,wme_top)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc && \
 	  $(TOP_ECO_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
 	    RUN_SCRIPT=$(ROOT)/flow/wme_top/bumps_west.tcl RUN_LOG_NAME_STEM=5_4_bumps_west && \

@@ -51,6 +51,59 @@ foreach port {clk_out aclk_out} {
   $pin disconnect
 }
 
+# Lock-up latches at the scan outputs
+# Each chain ends on a lock-up latch beside its last flip-flop, on that
+# flip-flop's clock net. Where that net comes from a clock gate whose other
+# registers lie elsewhere, the latch hangs on a long wire: the routed top's
+# latch at scan_out[19] arrived 56.8 ps after the mean at SS, against the
+# 53.3 ps allowed at a port. The end latches are held off the tree in the
+# same way and fed from the nearest ungated leaf below the clock gates' own
+# root. In the scan modes test_mode opens every clock gate, so the latch
+# sees the same edges as before; in the functional mode it passes the held
+# output of its flip-flop.
+set root_gates {u_clock_reset.u_root_gate.u_icg u_clock_reset.u_aclk_gate.u_icg}
+set end_latches 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match scan_lockup_* [$inst getName]] } {
+    continue
+  }
+  # The latch's output reaches a scan_out port directly or through one buffer
+  set q_net [[$inst findITerm Q] getNet]
+  set ports [lmap bterm [$q_net getBTerms] { $bterm getName }]
+  foreach iterm [$q_net getITerms] {
+    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set out [[[$iterm getInst] findITerm Y] getNet]
+      if { $out != "NULL" } {
+        lappend ports {*}[lmap bterm [$out getBTerms] { $bterm getName }]
+      }
+    }
+  }
+  if { [lsearch -glob $ports scan_out*] < 0 } {
+    continue
+  }
+  # Root of the latch's clock: up through the clock gates below the root gates
+  set pin [$inst findITerm CLK]
+  set root [$pin getNet]
+  while { 1 } {
+    set driver [$root getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set gate [$driver getInst]
+    if { ![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $root_gates } {
+      break
+    }
+    set root [[$gate findITerm CLK] getNet]
+  }
+  lappend ::held_clock_pins [list [$inst getName] CLK [$root getName]]
+  $pin disconnect
+  incr end_latches
+}
+if { $end_latches == 0 } {
+  error "no lock-up latch found at a scan_out port"
+}
+puts "Clock tree: $end_latches end-of-chain lock-up latches held off the tree"
+
 puts "Clock tree: [llength $::held_clock_pins] clock pins held off the tree"
 
 # Root cells
