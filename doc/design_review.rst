@@ -219,23 +219,23 @@ R13    passes      with M5 open over the lanes' corridors, global routing
                    with no violation; routing, DRC and LVS pass in
                    sign-off (run record "Closure on the root-gate clocks",
                    sections 3, 5 and 7)
-R14    open        the lane passes (0.65% VDD, 0.91% VSS) and both rails
-                   pass over both levels (2.24% and 2.97%); the signed top
-                   reads 1.59% (VDD) and 2.06% (VSS) against 2%, and the
-                   bump map with VSS rows from the west edge reads 1.52% on
-                   a top not yet signed off (run record "Closure on the
-                   root-gate clocks", sections 7 and 8)
+R14    passes      the release build reads 1.59% (VDD) and 1.52% (VSS) at
+                   the top against 2%, with the west VSS bumps added after
+                   the ECO stage, and 2.24% and 2.43% over both levels
+                   against 3%; the top r2 reads the same (run records
+                   "Release 1.0", sections 2 and 4, and "Closure on the
+                   root-gate clocks", section 10)
 R15    passes      ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)
 R16    passes      ``banks`` phases 0 and 4
 R17    passes      ``latency`` (gap pattern and random gaps)
 R18    passes      sign-off of the routed top with the root gates shows no
                    miss between ``aclk`` and ``clk`` in the shift and
                    capture modes (earlier structure: -258.5 ps at 136
-                   endpoints). A separate scan-mode hold miss from
-                   ``rst_n`` to the core reset synchronizer (-51.0 ps)
-                   stays open, since the flow repairs hold in the
-                   functional mode only (run record "Closure on the
-                   root-gate clocks", section 7)
+                   endpoints). The separate scan-mode hold miss from
+                   ``rst_n`` to the core reset synchronizer (-25.6 ps on
+                   the release build) is met on the top r2, whose clock
+                   stage repairs hold in the scan modes (run record
+                   "Closure on the root-gate clocks", section 10)
 R19    passes      ``resets``; the four-state simulation passes
 =====  ==========  =========================================================
 

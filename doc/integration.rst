@@ -485,6 +485,29 @@ reset synchronizer's first stage. On the earlier clock structure (variant
 across the levels, and down to -521.3 ps of scan-mode hold (run record
 "Flat timing", section 5).
 
+The same run on the top r2 (the placement of the top above with the clock
+and ECO stages of commit 8df028f, on the same lane) passed in every mode
+and corner (run record "Closure on the root-gate clocks", section 10):
+
+=======  ======  =========  =============  ========  =============
+Mode     Corner  Setup WNS  Setup across   Hold WNS  Hold across
+=======  ======  =========  =============  ========  =============
+func     SS      +0.7       +47.0          +14.2     +48.9
+func     TT      +156.3     +350.3         +6.3      +26.5
+func     FF      +209.9     +515.9         +1.1      +3.6
+shift    SS      +963.3     +6,025.0       +14.2     +48.9
+shift    TT      +995.9     +6,325.9       +6.3      +26.5
+shift    FF      +1,012.0   +6,499.5       +1.1      +3.6
+capture  SS      +963.3     +6,025.0       +14.2     +48.9
+capture  FF      +1,012.0   +6,499.5       +1.1      +3.6
+=======  ======  =========  =============  ========  =============
+
+On the top of release 1.0, placed anew from the same floorplan, every path
+across the levels met (+19.0 ps setup at SS, +8.1 ps hold at FF), and the
+top missed -67.4 ps of functional setup at SS (the worst path inside the
+top was not read out) and -7.0 to -11.2 ps of scan-mode hold (run record
+"Release 1.0", section 4).
+
 10 Test
 =======
 

@@ -297,22 +297,166 @@ settings, and with them the route stage's hash, to a command that did not
 exist. The top's final stage was therefore taken as up to date after its
 route had changed. The quotes are now stripped before the hash.
 
-9 Open
-======
+9 Closing-run flow and placement that does not repeat
+======================================================
 
-* Top setup at SS (-7.3 ps) and 36 slew misses after one ECO round; a
-  second round, or a repair session that estimates the changed nets from
-  their new routes, is the next step. The ECO stage must also fail when its
-  router ends with violations (365 on the rebuilt top of section 8) and
-  keep repair buffers out of the crowded west strip.
-* Hold from ``rst_n`` to the core reset synchronizer in the scan modes
-  (-51.0 ps), which no stage repairs, since the flow repairs hold under the
-  functional constraints only.
-* The lock-up latch at ``scan_out[19]`` (3.5 ps over the port-register
-  window).
-* Top VSS drop 2.06% on the signed top; the west-edge bumps of the present
-  flow read 1.52% on their own top, which is not yet signed off and whose
-  setup is worse.
+For the closing run the top's flow went back to that of the top r1 of
+sections 5 to 7: the clock stage's repair with both corners loaded, and the
+bump map without the west VSS column in the floorplan. The rebuild of
+section 8 had shown that the bump pins reach the global placer: from a
+floorplan that differed only in those pins, 22,044 of 26,600 cells were
+placed elsewhere. The west VSS column is therefore added after the ECO
+stage (``flow/wme_top/bumps_west.tcl``), where only the power grid reads
+it; on the routed top r1 it adds 3 pads (VSS 48 to 51) and sign-off's IR
+check alone reads::
+
+  drop/VSS  1.5176 % (at most 2), 10.6 mV at u_lane0 (120.015, 118.773)
+  drop/VDD  1.5926 % (at most 2), 11.1 mV at u_lane0 (120.015, 119.157)
+
+so the pending row of the VSS drop was removed. The flow's threads were
+fixed per level (lane 8, top 9, top ECO 6), the counts of the r1 builds.
+
+The closing run did not repeat r1. Its top floorplan was byte-identical to
+that of r1 (``2_floorplan.odb``), and after scan stitching every instance
+stood where it stood in r1, yet global placement put 22,001 of 26,557 cells
+elsewhere. The lane differed in the same way (same netlist and floorplan,
+different global placement and routing). Global placement does not repeat
+from one build to the next here, so r1 was one sample of it, and the top's
+setup after routing reads very differently between samples:
+
+==========================  =============  =============  =============
+Top build                   r1             r3             closing run
+==========================  =============  =============  =============
+Setup after routing, SS     -20.6 ps       -72.7 ps       -94.2 ps
+Worst endpoint              carry network  scan_out[17]   scan_out[17]
+Setup after one ECO round   -7.3 ps        -73.0 ps       -94.0 ps
+==========================  =============  =============  =============
+
+The closing run's worst path runs from ``scan_lockup_17_1``, the lock-up
+latch at the end of chain 17, to ``scan_out[17]``. The latch opens at the
+falling edge, so its path has half a cycle, and its clock comes from a
+clock gate's tree whose other registers lie elsewhere, through four
+long-wire buffers, the last wire at 219 ps of slew::
+
+  1349.31 v wire3436/Y (BUFx4f_ASAP7_75t_L)
+  1420.66 v wire3435/A (BUFx12f_ASAP7_75t_L)      slew 219.26, wire 71.35
+  1469.43 v scan_lockup_17_1/CLK (DLLx3_ASAP7_75t_L)
+
+That is 936 ps after the falling edge at the PLL pin, where the clk
+registers arrive from 544 to 723 ps. The ECO round resizes data cells and
+cannot move a clock pin, so it left the path as it was. The same structure
+put the latch at ``scan_out[19]`` 56.8 ps off the port-register mean on r1.
+
+10 Second attempts
+==================
+
+Three changes were tried on copies of the routed top r1, restarted from the
+stage that each changes (flow variants ``r1b`` and ``r2``, with ``-o
+top-place`` or ``-o top-final``).
+
+*End-of-chain latches on the nearest ungated leaf.* The clock stage now
+holds the lock-up latches at ``scan_out`` ports off the tree, as it does the
+SRAM clock pins and the forwarded-clock port buffers, and feeds each from a
+copy of the nearest ungated leaf driver of its clock's root placed at its
+pin (``flow/wme_top/clock.tcl``). In the scan modes ``test_mode`` opens
+every clock gate, so the latch sees the same edges; in the functional mode
+it passes its flip-flop's held output. Two latches are held on the top
+(``scan_lockup_19_4`` and ``scan_lockup_18_2``, whose outputs reach a port);
+each now hangs on a leaf buffer of its own from ``clknet_3_5_0_net311_regs``.
+
+*Hold repair in the scan modes.* A session of one corner each reads the
+shift mode's sign-off constraints and repairs hold
+(``flow/wme_top/hold_mode.tcl``). Read as written, the constraints hold
+the clock gates' enables at 1, and the timer then passes no clock edge
+through the gates: the session found no hold miss at all, since every
+register behind a gate was unclocked. The constraints are therefore read
+with their case analysis on ``test_mode`` and ``scan_enable`` left out,
+which times the shift and the capture paths at once, and with
+``::clock_tree_built`` set, so that the tester's port delays count from the
+mean register arrival measured through the gates (without it the reference
+pin was taken before the clocks were propagated, and ``rst_n`` read
+-649 ps). On r1's clock-tree database that session reads ``rst_n`` at
+-33.7 ps and ``axi_rst_n`` at -43.7 ps at SS. On r2 it added 26 buffers at
+SS (-43.8 to +10.4 ps) and 9 at FF (-12.7 to +10.0 ps).
+
+*ECO margins and a second round.* The ECO round's repair judges the nets
+that it changes by placement estimates, which read 7.5 ps of setup and up
+to 53 ps of slew better than the routed result. It now aims 15 ps of setup
+and 10% of slew beyond the limits (``ECO_SETUP_MARGIN``,
+``ECO_SLEW_MARGIN``), runs a second time on the first round's extracted
+result, and fails when its router ends with violations. The reports read:
+
+=====================================  ==============  ===============
+Figure (ECO extraction, SS)            r1b (r1 tree)   r2 (new tree)
+=====================================  ==============  ===============
+Before                                 -20.6 ps, 82    -35.9 ps, 69
+After round 1 (setup, slew pins)       +7.3 ps, 4      -6.2 ps, 13
+Changed nets, round 1                  184             267
+After round 2                          stopped         +8.1 ps, 7
+Changed nets, round 2                  15              27
+Router violations, round 2             9               0
+Hold SS / FF after                     20.6 / 4.2 ps   13.9 / 1.5 ps
+=====================================  ==============  ===============
+
+On r1b the second round's router stopped on a pin without access point
+(DRT-1231) on ``scan_enable``'s tree, removed that net's wires as the stage
+does and ended at 9 violations (two cut spacing on V5, two metal spacing
+to the rails, one short to VDD on M3, four end-of-line on M2), so the stage
+failed, as it now must. On r2 both rounds routed clean. A third round on
+r2 (``r5``, stopped before its router ended) found the 49 slew misses of
+its 10% margin and reported them repaired with no cell resized or added,
+and one setup repair resized one cell; it was not kept.
+
+The top r2 was then finished (fill, the west VSS bumps, GDS) and signed off
+with the pending list of commit ``8df028f`` (``signoff run
+signoff/wme_top.toml -j 8 --record``, lines in
+excerpts/wme_top_r2_signoff.txt)::
+
+  OPEN  electrical   9 of 17 items passed, 303 s
+  PASS  slack        56 of 56 items passed, 305 s
+  PASS  clocks       16 of 16 items passed, 565 s
+  PASS  ir           4 of 4 items passed, 700 s
+  PASS  drc          3 of 3 items passed, 1359 s
+  SIGNOFF OPEN wme_top (not signed off): 28 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ======================  ======================
+Figure                                 Release 1.0 top         Top r2
+=====================================  ======================  ======================
+Setup, func SS                         -42.7 ps                +8.1 ps
+Output setup, func SS (scan_out[17])   -88.4 ps                +78.5 ps
+Hold, func SS / FF                     +11.2 / +3.8 ps         +13.9 / +1.5 ps
+Hold, shift and capture                -25.6 ps (rst_n)        met (+13.9 / +1.5 ps)
+Port registers off their mean          280.7 ps (3 of 276)     46.7 ps (0 of 276)
+Clock-pin slew at TT                   42.7 ps                 45.9 ps
+Slew over 320 ps at SS                 26 pins, up to 364 ps   7 pins, up to 354 ps
+IR drop VDD / VSS                      1.59% / 1.52%           1.59% / 1.52%
+Routing, DRC, LVS                      clean                   clean
+Verdict                                SIGNOFF FAIL            SIGNOFF OPEN
+=====================================  ======================  ======================
+
+Flat timing of the top r2 with the lanes (``make flat-timing``, lines in
+excerpts/flat_timing_r2.txt) passed in every mode and corner: setup
++0.7 ps at SS inside the top, hold +1.1 ps at FF, and across the levels
++47.0 ps (setup) and +3.6 ps (hold, from the east carry network into
+lane 2's ``carry_in``). ``make signoff-checks`` on it passed (VDD 2.24% and
+VSS 2.43% over both levels, ``aclk`` 34.5 ps before ``clk`` at SS, the PLL
+keep-out clean).
+
+The two worst of the seven slew pins (354 ps) are the two loads of one
+net, ``net11296``, which a ``wire`` repeater (BUFx12f) drives along a long
+route; the other five were not traced. The top r2 was built on the lane of commit
+``b45709d``, since it restarts from the placement of r1, which was built on
+that lane's views.
+
+11 Open
+=======
+
+* The flow of commit ``8df028f`` has run only as the restart r2 from the
+  placement of r1; global placement does not repeat, and a build from an
+  empty folder may place the top otherwise.
+* 7 slew pins over 320 ps on the top r2 (354 ps), which the ECO rounds'
+  repair_design does not repair on extracted parasitics; an explicit
+  repeater on the net is the next step.
 * Lane partition budgets: derived from the routed top and recorded in the
   integration notes; the present lane misses them and has not been rebuilt
   against them.

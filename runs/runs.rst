@@ -49,7 +49,10 @@ top    clock     root gates, reduced state   -12.2      -         +10.4       - 
 top    route     M5 open over corridors      +4.6       0.0       -           0         -    -           closure.rst
 top    routed    sign-off, root gates        -20.6      -112.6    -52.6       0         0    4,281.7     closure.rst
 top    routed    ECO round                   -7.3       -10.5     -51.0       0         0    4,283.7     closure.rst
-top    route     west bumps, hold per corner -109.4     -141.9    -           0         -    -           closure.rst
+top    route     west bumps, hold by corner  -109.4     -141.9    -           0         -    -           closure.rst
+lane   routed    release build               +2.7       0.0       +4.1        0         0    3,249.4     release_1_0.rst
+top    routed    release build, ECO round    -88.4      -         -25.6       0         0    4,296.2     release_1_0.rst
+top    routed    r2, latches and scan hold   +8.1       0.0       +1.5        0         0    4,290.8     closure.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -87,6 +90,11 @@ count after round 19, when the run was stopped or ended.
 The trial with a wider east strip failed the floorplan check (starting
 utilization 0.492 against 0.54) and was not kept. Hold is repaired only after
 the clock tree, so the hold column is for information.
+
+The release rows are the sign-off runs of release 1.0 (worst setup of
+every setup check in the functional mode at SS, worst hold of every mode
+and corner). The r2 row is the sign-off run of the top r2, a restart of
+the r1 placement with the clock and ECO stages of commit 8df028f.
 
 Other records: synthesis.rst (cell counts and the choice of ``RF_DEPTH``),
 units.rst (stage depth of the adder and multiplier), function.rst
