@@ -444,7 +444,12 @@ keep-out clean).
 
 The two worst of the seven slew pins (354 ps) are the two loads of one
 net, ``net11296``, which a ``wire`` repeater (BUFx12f) drives along a long
-route; the other five were not traced. The top r2 was built on the lane of commit
+route; the other five were not traced. The ECO repair session estimates
+the nets that it would change from placement, so a net whose route runs
+far around its pins' box reads short there; this is the likely reason why
+repair_design counted the misses as repaired without a move, but it was
+not confirmed. A repeater placed by script along the routed net is the
+next step. The top r2 was built on the lane of commit
 ``b45709d``, since it restarts from the placement of r1, which was built on
 that lane's views.
 
@@ -455,8 +460,9 @@ that lane's views.
   placement of r1; global placement does not repeat, and a build from an
   empty folder may place the top otherwise.
 * 7 slew pins over 320 ps on the top r2 (354 ps), which the ECO rounds'
-  repair_design does not repair on extracted parasitics; an explicit
-  repeater on the net is the next step.
+  repair_design counts as repaired without a move (likely because it
+  judges the net by placement estimates; not confirmed); a repeater placed
+  by script along the routed net is the next step.
 * Lane partition budgets: derived from the routed top and recorded in the
   integration notes; the present lane misses them and has not been rebuilt
   against them.
