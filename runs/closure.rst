@@ -442,6 +442,12 @@ lane 2's ``carry_in``). ``make signoff-checks`` on it passed (VDD 2.24% and
 VSS 2.43% over both levels, ``aclk`` 34.5 ps before ``clk`` at SS, the PLL
 keep-out clean).
 
+The scan shift and capture simulation of the top r2 with its lanes
+(``tests/scan/run.sh top``, 24 min) ended ``SCAN PASS`` over 20 chains and
+13,512 flip-flops, with the end latches on their new clock leaves.
+``make handoff VARIANT=r2`` wrote the hand-off views of the top r2 and its
+lane (``handoff: PASS``, 27 files, 5 min 50 s).
+
 The two worst of the seven slew pins (354 ps) are the two loads of one
 net, ``net11296``, which a ``wire`` repeater (BUFx12f) drives along a long
 route; the other five were not traced. The ECO repair session estimates

@@ -29,7 +29,7 @@ stages (lane on 8 threads, top on 9, the top's ECO round on 6) and then ran
 ``scripts/signoff.sh``: the sign-off command at both levels, the scan
 simulations of both routed levels, the four-state simulation, flat timing,
 the layout checks and the hand-off views. The lane's release run started
-once the lane's views were written, the top's once the top's sign-off in
+after the lane's views were written, the top's after the top's sign-off in
 ``make signoff`` had ended; both ran beside the rest of the run.
 
 2 Verdicts

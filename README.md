@@ -47,9 +47,9 @@ section 10, with report lines in [runs/excerpts/](runs/excerpts/).
 |---|---|---|---|
 | Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 | 4000 |
 | Add latency, west port to east port | at most 16 cycles | 10 | 10 |
-| Testbench runs, top and lane | all pass | 12 of 12 at both levels | same bench |
-| Coverage, lines and branches | 90% | top 99.5% and 99.2% | same |
-| Mutants caught | 85% all, 70% control | top 100% and 100%; lane 29 of 30 | same |
+| Testbench runs, top and lane | all pass | 12 of 12 at both levels | pass in its sign-off |
+| Coverage, lines and branches | 90% | top 99.5% and 99.2% | pass in its sign-off |
+| Mutants caught | 85% all, 70% control | top 100% and 100%; lane 29 of 30 | pass in its sign-off |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks, also with `--release` | lane of `b45709d`: SIGNOFF PASS |
 | Lane setup and hold | met at every corner | +2.7 ps (SS), +4.1 ps (FF) | +0.8 ps, +3.6 ps |
 | Lane die area | at most 9,360 um2 | 9,172.1 um2 | 9,172.1 um2 |
@@ -64,13 +64,13 @@ section 10, with report lines in [runs/excerpts/](runs/excerpts/).
 | Slew at SS | at most 320 ps | 26 pins, up to 364 ps | 7 pins, up to 354 ps (open) |
 | Top IR drop | at most 2% | VDD 1.59%, VSS 1.52% | VDD 1.59%, VSS 1.52% |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF OPEN (slew) |
-| Scan shift and capture, both routed levels | every chain flushed | SCAN PASS at both levels | not run |
+| Scan shift and capture, both routed levels | every chain flushed | SCAN PASS at both levels | SCAN PASS on the top r2 (20 chains, 13,512 flip-flops) |
 | Four-state simulation | pass | FOURSTATE PASS, 200 samples | not run |
 | Flat timing, every mode and corner | met | FAIL: every path across the levels met (+19.0 ps setup, +8.1 ps hold); inside the top -67.4 ps setup (SS) and -7.0 to -11.2 ps scan-mode hold | PASS: every mode and corner met, setup +0.7 ps (SS), hold +1.1 ps (FF); across the levels +47.0 ps and +3.6 ps |
 | Layout checks (outline, pin sides, SLVT share, clock spread) | pass | PASS; `aclk` 35.2 ps before `clk` at SS | PASS; `aclk` 34.5 ps before `clk` |
 | IR drop over both levels, PLL rail | 3%, PLL 2% | VDD 2.24%, VSS 2.43%; VDDPLL 1.28%, VSSPLL 0.72% | VDD 2.24%, VSS 2.43%; PLL 1.28%, 0.72% |
 | PLL keep-out and supply | no cell in the 5 um halo, no top shape on M1 to M5 over it, its own bumps | 0 cells, 0 shapes, one VDDPLL and one VSSPLL bump | same |
-| Hand-off views | every view written, with a manifest | PASS, 27 files | not run |
+| Hand-off views | every view written, with a manifest | PASS, 27 files | PASS, 27 files (`make handoff VARIANT=r2`) |
 
 ## Release 1.0
 
