@@ -537,6 +537,29 @@ def case_slot_reads():
     return [Phase(0xB0, program, beats)]
 
 
+def case_mul_carries():
+    """A full-significand product that hangs on one carry of the high adder.
+
+    The multiplier's carry-save halves of 0xEFCB452A * 0x0F47765D give its
+    high adder neither a generate nor a propagate over bits 19 to 26 and a
+    propagate over bits 27 to 34, so the carry into bit 35 and fraction bit 6
+    rest on the prefix node that joins bits 19 to 26.
+    """
+    multiplier = 0xEFCB452A
+    multiplicand = 0x0F47765D
+
+    # Source A cannot be an immediate, so 1 * multiplier goes to a register
+    program = [
+        assemble("MUL", to_reg(1), a=in_a(0), b=imm(multiplier), consume=True),
+        assemble("MUL", emit(0), a=reg(1), b=imm(multiplicand), last=True),
+    ]
+
+    # Powers of two on A keep the significands in every lane
+    beats = directed_record([lanes((1, 1, 1, 1), (0, 0, 0, 0))])
+    beats += directed_record([lanes((-1, 2, -4, 8), (0, 0, 0, 0)), lanes((16, -32, 64, -128), (0, 0, 0, 0))])
+    return [Phase(0x60, program, beats)]
+
+
 def passthrough_program():
     return [
         assemble("MUL", emit(0), a=in_a(0), b=imm(FP_ONE), consume=True, last=True),
@@ -573,6 +596,8 @@ CASES = [
      "Adds and subtracts of a zero or flushed operand and 21 others"),
     ("slot_reads", case_slot_reads,
      "Slot reads after NOP runs, four slots a pass, records of 1 to 12 blocks"),
+    ("mul_carries", case_mul_carries,
+     "One full-significand product on a prefix carry of the high adder"),
     ("deskew_p0", deskew_case(108, 0, SHORT_RECORDS),
      "Pass-through of A and B at a skew of 0"),
     ("deskew_p1", deskew_case(109, 1, SHORT_RECORDS),

@@ -1166,8 +1166,8 @@ module wme_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // divide_limits: divide and add limit cases, then directed divides of the
-  // bench's own
+  // divide_limits: divide, add and multiply limit cases, then directed
+  // divides of the bench's own
   // ---------------------------------------------------------------------------
   logic [31:0] divide_a [0:39];
   logic [31:0] divide_b [0:39];
@@ -1285,6 +1285,7 @@ module wme_tb;
   task automatic test_divide_limits();
     run_case("divide_limits", GAP_RANDOM, 3, READY_ALWAYS, 100);
     run_case("add_limits", GAP_RANDOM, 3, READY_RANDOM, 80);
+    run_case("mul_carries", GAP_RANDOM, 3, READY_RANDOM, 80);
     fill_divide_pairs();
 
     // The quotient check judges these beats, not the expected store
