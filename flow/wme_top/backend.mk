@@ -118,8 +118,14 @@ TOP_ECO_SETTINGS   := ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=10
 # top r2 it resized the 8 drivers in the band (the 5 of them over 320 ps came
 # to 217-248 ps on the same parasitics).
 TOP_SLEW_ROUND     := ECO_SLEW_MARGIN=1
-TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH) $(TOP_ECO_SETTINGS) $(TOP_SLEW_ROUND),\
-                        $(ECO_LIB) flow/lib/eco_slew.tcl flow/lib/slew_pins.tcl)
+# A window round after the first delays the port registers that arrive more
+# than the window less 10 ps before their clock's mean, so that the repair
+# round after it sees the new arrivals (eco_window.tcl). The top r7 met every
+# other check with u_egress.credit_return 55.5 ps early against 53.3 ps.
+TOP_WINDOW_ROUND   := ECO_WINDOW_MARGIN=10
+TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH) $(TOP_ECO_SETTINGS) $(TOP_SLEW_ROUND) $(TOP_WINDOW_ROUND),\
+                        $(ECO_LIB) flow/lib/eco_slew.tcl flow/lib/slew_pins.tcl \
+                        flow/lib/eco_window.tcl flow/lib/port_window.tcl flow/lib/window_report.tcl)
 TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_HASH),\
                         $(addprefix flow/wme_top/,backend.mk bumps_west.tcl bump_lib.tcl))
 
@@ -128,6 +134,8 @@ TOP_ECO_BACKEND = $(TOP_BACKEND) $(TOP_ECO_SETTINGS) NUM_CORES=$(TOP_ECO_CORES)
 # $(1) database, $(2) corner, $(3) round's log suffix
 top_eco_timing = $(TOP_ECO_BACKEND) CORNERS=$(2) ECO_DATABASE=$(1).odb \
                    run RUN_SCRIPT=$(ROOT)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=7_eco_$(1)_$(2)$(3)
+top_eco_window = $(TOP_ECO_BACKEND) CORNERS=$(1) ECO_DATABASE=7_eco.odb \
+                   run RUN_SCRIPT=$(ROOT)/flow/lib/window_report.tcl RUN_LOG_NAME_STEM=7_eco_window_$(1)
 
 top-eco: top-final
 	$(call run_stage,$(call stamps,wme_top)/eco,$(TOP_ECO_HASH),\
@@ -135,12 +143,16 @@ top-eco: top-final
 	  $(call top_eco_timing,5_route,slow) && $(call top_eco_timing,5_route,fast) && \
 	  $(TOP_ECO_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route && \
 	  $(call top_eco_timing,7_eco,slow) && $(call top_eco_timing,7_eco,fast) && \
+	  $(TOP_ECO_BACKEND) ECO_DATABASE=7_eco.odb CORNERS=slow $(TOP_WINDOW_ROUND) \
+	    run RUN_SCRIPT=$(ROOT)/flow/lib/eco_window.tcl RUN_LOG_NAME_STEM=7_eco_route_window && \
+	  $(call top_eco_timing,7_eco,slow,_w) && $(call top_eco_timing,7_eco,fast,_w) && \
 	  $(TOP_ECO_BACKEND) ECO_DATABASE=7_eco.odb \
 	    run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_2 && \
 	  $(call top_eco_timing,7_eco,slow,_2) && $(call top_eco_timing,7_eco,fast,_2) && \
 	  $(TOP_ECO_BACKEND) ECO_DATABASE=7_eco.odb $(TOP_SLEW_ROUND) \
 	    run RUN_SCRIPT=$(ROOT)/flow/lib/eco_slew.tcl RUN_LOG_NAME_STEM=7_eco_route_3 && \
-	  $(call top_eco_timing,7_eco,slow,_3) && $(call top_eco_timing,7_eco,fast,_3))
+	  $(call top_eco_timing,7_eco,slow,_3) && $(call top_eco_timing,7_eco,fast,_3) && \
+	  $(call top_eco_window,slow) && $(call top_eco_window,fast))
 
 top-eco-final: top-eco
 	$(call run_stage,$(call stamps,wme_top)/eco_final,$(TOP_ECO_FINAL_HASH),\
