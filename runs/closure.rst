@@ -612,6 +612,70 @@ gave::
 The scan shift and capture simulation of the top r7 with its lanes passed
 (20 chains, 13,512 flip-flops, 36,128 shifted bits without a mismatch).
 
+14 Port-register window and top r9
+==================================
+
+The window check takes each register's clock arrival as the mean of its
+early and late arrival, and compares the port registers with the mean of
+every register of the clock. The step of section 13 took the late arrival
+alone and the mean of the port registers. A session with the sign-off's
+libraries, layout, parasitics and functional constraints, one corner
+loaded, reads at the egress credit register::
+
+  min {clk default rise} 5.326114549397687e-10
+  max {clk default rise} 6.110268402359509e-10
+  mean 627.2767422078686
+
+The mean of 532.6 and 611.0 ps is 571.8 ps, 55.5 ps before the mean of
+627.3 ps, which is the sign-off's figure. The late arrival alone puts the
+register 34.0 ps early, against a port-register mean of 645.1 ps. The
+flow's extraction and the sign-off's parasitics are the same file apart
+from its date line, so the two measures differed only in the arrival and
+the mean that they took.
+
+``flow/lib/port_window.tcl`` now measures the window as described, and
+the ECO stage has a window round (``eco_window.tcl``) after the first
+repair round, so that the second repair round sees the new arrivals. At
+the slow corner alone, it gives each port register that arrives more than
+the window less 10 ps before its clock's mean a chain of BUFx2 cells at its
+clock pin, one for each 15 ps missing. Late registers are listed only.
+After the last round, ``window_report.tcl`` writes the window of each
+clock at SS and FF into the ECO report.
+
+The round was run on the final ECO database of r7 (flow variant r9), with
+one repair round after it, since r7's rounds had already run. The rounds
+on r9 gave:
+
+========================  ==============  ==============  ==============
+ECO report                r7 final        Window round    Repair round
+========================  ==============  ==============  ==============
+Setup (SS)                +9.2 ps         +9.2 ps         +4.7 ps
+Hold (SS / FF)            +0.7 / +0.1 ps  +0.7 / +0.1 ps  +0.7 / +0.1 ps
+Cells added               -               4               0
+Router violations         -               0               0
+========================  ==============  ==============  ==============
+
+The repair round swapped pins on two nets, whose new routes cost 4.5 ps.
+The window round delayed four registers::
+
+  delayed  u_egress.credit_return$_SDFF_PN0_/CLK                        clk     571.8 ps   -55.5 ps, 1 stages
+  delayed  u_carry_network.context_previous[1][20]$_DFFE_PP_/CLK        clk     575.1 ps   -52.2 ps, 1 stages
+  delayed  u_egress.skid_valid$_SDFF_PN0_/CLK                           clk     583.4 ps   -43.9 ps, 1 stages
+  delayed  u_aligner.pending[2]$_SDFF_PN0_/CLK                          clk     583.8 ps   -43.5 ps, 1 stages
+  window slow clk  277 registers  mean  627.3 ps  early  -42.1 ps u_egress.out_tag[1]$_SDFFE_PN0P_/CLK  late  +30.8 ps scan_lockup_17_1/CLK  limit 53.3 ps
+  window fast clk  277 registers  mean  360.4 ps  early  -25.6 ps u_clock_reset.u_lock_sync.stages[6]$_DFF_PN0_/CLK  late  +17.2 ps u_egress.out_data[69]$_DFFE_PP_/CLK  limit 53.3 ps
+
+Sign-off of r9 with the pending list of section 13 failed only on the
+window's pending row, under which nothing failed any more::
+
+  FAIL  clocks       16 of 17 items passed, 637 s
+          fail pending/port_skew/func/SS/clk: nothing fails under the pending row wme_top:clocks:port_skew/func/SS/clk: remove the row
+  SIGNOFF FAIL wme_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The row was removed. The mutant run of this sign-off drew the prefix-adder
+mutant of section 13 again and the case ``mul_carries`` caught it
+(function.rst).
+
 14 Open
 =======
 

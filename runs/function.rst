@@ -79,3 +79,44 @@ of run 4 are listed below with what would catch them.
   write-read case did not expose it.
 * ``wme_clock_reset.sv``, the test-mode reset selection. Test mode is not
   simulated yet, since scan chains are stitched at the next stage.
+
+4 Prefix-adder mutant of the top r7
+===================================
+
+The top's mutant run in the sign-off of r7 left one mutant alive::
+
+  0,all,survived,,rtl/wme_fp_prefix_add.sv:45: u_lane2.u_multiplier.u_high_adder.generate_level[188] stuck at 1
+
+Bit 188 of the flattened array is node [3][26] of the 54-bit high adder,
+the group generate of bits 19 to 26, which feeds only the carries into bits
+27, 35, 43 and 51. A SAT miter of the multiplier and its mutant with free
+operands found a difference within three cycles, so the mutant is not
+equivalent. With the mode held at multiply, it gave 0xEFCB452A times
+0x0F47765D: the high adder neither generates nor propagates over bits 19
+to 26 and propagates over bits 27 to 34, so the forced node makes a false
+carry into fraction bit 6 (0xBF9E60FF against 0xBF9E60BF, which the
+reference model also gives). The bench's products had mostly come from
+16-bit samples, with few full 24-bit significands on both sides.
+
+The case ``mul_carries`` (run in ``divide_limits``) multiplies that pair in
+every lane. The scripts in tests/mutants show both sides:
+
+========================================  ===================================================
+Script                                    Result
+========================================  ===================================================
+``prefix_miter.sh``                       PASS, bit 188 is node [3][26], products differ
+``prefix_miter.sh --control``             FAIL (node held at 0, its true value here)
+``prefix_bench.sh``                       PASS, the bench fails on 3 beats of lane 2 alone
+``prefix_bench.sh --control``             FAIL, the bench passes on the original RTL
+========================================  ===================================================
+
+``prefix_miter.sh`` runs in CI. The sign-off of the top r9 drew the same
+mutant, and the bench caught it::
+
+  0,all,caught,test=divide_limits,rtl/wme_fp_prefix_add.sv:45: u_lane2.u_multiplier.u_high_adder.generate_level[188] stuck at 1
+
+The case covers the carry into bit 35 only; the carries into bits 43 and
+51 and the tie at bit 27, fed by the same node, have no directed case.
+The egress monitor prints its first four mismatches, so
+``prefix_bench.sh`` fails if an earlier case hides the beats of
+``mul_carries``.

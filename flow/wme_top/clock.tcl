@@ -67,16 +67,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   if { ![string match scan_lockup_* [$inst getName]] } {
     continue
   }
-  # The latch's output reaches a scan_out port directly or through one buffer
-  set q_net [[$inst findITerm Q] getNet]
-  set ports [lmap bterm [$q_net getBTerms] { $bterm getName }]
-  foreach iterm [$q_net getITerms] {
-    if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      set out [[[$iterm getInst] findITerm Y] getNet]
-      if { $out != "NULL" } {
-        lappend ports {*}[lmap bterm [$out getBTerms] { $bterm getName }]
+  # The latch's output reaches a scan_out port directly or through buffers.
+  # Placement repair can leave two or more in a row: the closing run of
+  # d440487 reached scan_out[17] through two, missed this test with one
+  # buffer allowed, and left the latch on a gated branch 1,040 ps after the
+  # clock edge (setup -147.4 ps at the port).
+  set ports {}
+  set nets [list [[$inst findITerm Q] getNet]]
+  for { set depth 0 } { $depth < 8 && [llength $nets] > 0 } { incr depth } {
+    set next {}
+    foreach net $nets {
+      lappend ports {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set out [[[$iterm getInst] findITerm Y] getNet]
+          if { $out != "NULL" } {
+            lappend next $out
+          }
+        }
       }
     }
+    set nets $next
   }
   if { [lsearch -glob $ports scan_out*] < 0 } {
     continue
@@ -99,8 +110,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
   incr end_latches
 }
-if { $end_latches == 0 } {
-  error "no lock-up latch found at a scan_out port"
+# Every top chain ends on a lock-up latch
+set scan_outputs [llength [lsearch -all -glob [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }] scan_out*]]
+if { $end_latches != $scan_outputs } {
+  error "found $end_latches lock-up latches at the $scan_outputs scan_out ports"
 }
 puts "Clock tree: $end_latches end-of-chain lock-up latches held off the tree"
 
