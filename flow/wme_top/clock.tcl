@@ -110,10 +110,30 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
   incr end_latches
 }
-# Every top chain ends on a lock-up latch
-set scan_outputs [llength [lsearch -all -glob [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }] scan_out*]]
-if { $end_latches != $scan_outputs } {
-  error "found $end_latches lock-up latches at the $scan_outputs scan_out ports"
+# Every scan_out port comes through buffers from a lane or from one of the
+# top's own chains, and each of those ends on a lock-up latch
+set top_chains 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if { ![string match scan_out* [$bterm getName]] } {
+    continue
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  while { $driver != "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    set driver [[[$driver getInst] findITerm A] getNet]
+    set driver [$driver getFirstOutput]
+  }
+  if { $driver == "NULL" } {
+    error "[$bterm getName] has no driver behind its buffers"
+  }
+  set source [$driver getInst]
+  if { [string match scan_lockup_* [$source getName]] } {
+    incr top_chains
+  } elseif { ![[$source getMaster] isBlock] } {
+    error "[$bterm getName] comes from [$source getName], neither a lane nor a lock-up latch"
+  }
+}
+if { $end_latches != $top_chains } {
+  error "found $end_latches lock-up latches held for $top_chains top scan chains"
 }
 puts "Clock tree: $end_latches end-of-chain lock-up latches held off the tree"
 
