@@ -672,9 +672,40 @@ window's pending row, under which nothing failed any more::
           fail pending/port_skew/func/SS/clk: nothing fails under the pending row wme_top:clocks:port_skew/func/SS/clk: remove the row
   SIGNOFF FAIL wme_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
 
-The row was removed. The mutant run of this sign-off drew the prefix-adder
-mutant of section 13 again and the case ``mul_carries`` caught it
-(function.rst).
+The row was removed, and the sign-off run of r9 with ``--record`` then
+gave::
+
+  PASS  clocks       16 of 16 items passed, 441 s
+  SIGNOFF PASS wme_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It reads the window at 42.1 ps (``u_egress.out_tag[1]``), which is the
+window report's figure, with setup +4.7 ps at SS and hold +0.07 ps at FF.
+Its mutant run drew the prefix-adder mutant of section 13 again, and the
+case ``mul_carries`` caught it (function.rst). runs/signoff.csv now holds
+the figures of this run (excerpts/wme_top_r9_signoff.txt).
+
+The project's scripts on r9 and its lanes (the lane of variant
+``base_eco`` of commit ``b45709d``, signed off to SIGNOFF PASS with its
+views written again) gave:
+
+=========================  ======  ==================================================
+Script                     Result  Figures
+=========================  ======  ==================================================
+Scan shift and capture     PASS    20 chains, 13,512 flip-flops, 36,128 bits, 0 mismatches
+Flat timing                PASS    setup +0.7 ps (SS), hold +0.3 ps (FF); across the levels +34.7 ps and +6.1 ps; no lane pin over its slew limit
+Layout checks              PASS    outline, pin sides, PLL keep-out, SLVT share, IR drop, clock spread; clock slew N/A
+=========================  ======  ==================================================
+
+The layout checks ran with the lane's floorplan and final database of
+``b45709d``, the lane's sign-off run of those views and the top's sign-off
+run of r9 (excerpts/flat_timing_r9.txt). The hand-off views and the
+four-state simulation were not run on r9. Flat timing's own extraction
+puts one top pin over the limit at SS, as on r7, which the top's sign-off
+reads within it.
+
+r9 is a restart on r7's final database, so the order of its rounds
+differs from the flow's, where the window round comes between the first
+and the second repair round.
 
 14 Open
 =======
