@@ -14,46 +14,61 @@ log=build/signoff_logs/$variant
 mkdir -p "$log"
 failed=()
 
-# $1 name, rest command. A failing step is listed and the next one runs.
+# $1 name, rest command. Each step runs in the background with its own log
+# and status file; wait_steps waits for the running ones and lists those
+# that failed, and the next group starts.
+running=()
 step() {
   local name=$1
   shift
-  echo "== $name"
-  if "$@" > "$log/$name.log" 2>&1; then
-    tail -n 3 "$log/$name.log"
-  else
-    tail -n 12 "$log/$name.log"
-    failed+=("$name")
-  fi
+  ( if "$@" > "$log/$name.log" 2>&1; then echo 0; else echo 1; fi > "$log/$name.status" ) &
+  running+=("$name")
 }
 
-# --- Sign-off command ------------------------------------------------------------
+wait_steps() {
+  wait
+  local name
+  for name in "${running[@]}"; do
+    echo "== $name"
+    if [ "$(cat "$log/$name.status" 2>/dev/null)" = 0 ]; then
+      tail -n 3 "$log/$name.log"
+    else
+      tail -n 12 "$log/$name.log"
+      failed+=("$name")
+    fi
+  done
+  running=()
+}
+
+# --- Sign-off command and simulations ----------------------------------------------
 # SIGNOFF OPEN exits 0 with every failure on the pending list, so the verdict
-# line decides.
+# line decides. The two sign-off runs share the threads, and the simulations
+# run beside them on one thread each.
 verdict() {
-  local config=$1 out=$2
-  shift 2
-  signoff run "$config" -j "$threads" --out "$out" "$@" || return 1
+  local config=$1 out=$2 jobs=$3
+  shift 3
+  signoff run "$config" -j "$jobs" --out "$out" "$@" || return 1
 }
-step signoff_lane verdict signoff/wme_lane.toml build/signoff/wme_lane \
+lane_threads=$(( threads / 3 > 0 ? threads / 3 : 1 ))
+top_threads=$(( threads - lane_threads ))
+step signoff_lane verdict signoff/wme_lane.toml build/signoff/wme_lane $lane_threads \
   -D results=$lane_results
-step signoff_top verdict signoff/wme_top.toml build/signoff/wme_top \
+step signoff_top verdict signoff/wme_top.toml build/signoff/wme_top $top_threads \
   -D results=$top_results -D lane_results=$lane_results
-
-# --- Simulations -----------------------------------------------------------------
 step scan_lane tests/scan/run.sh lane $lane_results/6_final.v --out build/scan/final_lane
 step scan_top tests/scan/run.sh top $top_results/6_final.v \
   --lane-netlist $lane_results/6_final.v --out build/scan/final_top
 step fourstate tests/fourstate/run.sh
+wait_steps
 
-# --- Timing and layout targets -----------------------------------------------------
+# --- Timing and layout targets, hand-off views -----------------------------------------
+# The layout checks read both sign-off runs above.
 step flat_timing make flat-timing LANE_RESULTS=$PWD/$lane_results TOP_RESULTS=$PWD/$top_results
 step layout_checks make signoff-checks LANE_RESULTS=$PWD/${lane_results%_eco} \
   LANE_FINAL_ODB=$PWD/$lane_results/6_final.odb TOP_RESULTS=$PWD/${top_results%_eco} \
   TOP_FINAL_ODB=$PWD/$top_results/6_final.odb
-
-# --- Hand-off views --------------------------------------------------------------
 step handoff make handoff VARIANT=$variant
+wait_steps
 
 for name in signoff_lane signoff_top; do
   grep -h "^SIGNOFF" "$log/$name.log"

@@ -165,7 +165,7 @@ Python 3 with pytest.
 | `make top-place` | top synthesis with the lanes as black boxes, floorplan, placement and scan stitching |
 | `make top-final` | top clock tree, hold repair one corner a session in the functional and the scan modes, routing, fill and GDS with the lanes merged |
 | `make top-eco-final` | top ECO stage on the routed top (two repair rounds and a slew round on the extracted parasitics, failing on router violations), the west VSS bumps, then fill, final report and GDS of its ECO variant |
-| `make signoff` | both levels to GDS with their ECO stages, then `scripts/signoff.sh`: the sign-off command at both levels, scan and four-state simulations, flat timing, `make signoff-checks` and `make handoff` |
+| `make signoff` | both levels to GDS with their ECO stages, then `scripts/signoff.sh`: the sign-off command at both levels beside the scan and four-state simulations, then flat timing, `make signoff-checks` and `make handoff` side by side |
 | `make handoff` | hand-off views of both levels from their final databases, with a manifest |
 | `make signoff-checks` | the project's layout checks on both levels |
 | `make flat-timing` | flat timing of the top with its four lanes |
