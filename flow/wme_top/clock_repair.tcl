@@ -359,7 +359,11 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 set_false_path -hold -from [get_clocks clk] -to [get_clocks aclk]
 set_false_path -hold -from [get_clocks aclk] -to [get_clocks clk]
 set buffers_before [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] hold*]]
-repair_timing_helper
+# The repair's default cap of 20% of the cells stopped it at 5,798 hold
+# buffers on the closing run's placement of 8a4f421 (RSZ-0060), where r7
+# had needed 5,313. The core is about 9% filled by cell area, so the cap is
+# raised to 30%.
+repair_timing_helper -max_buffer_percent 30
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks aclk]
 unset_path_exceptions -hold -from [get_clocks aclk] -to [get_clocks clk]
 detailed_placement
