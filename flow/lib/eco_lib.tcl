@@ -25,25 +25,6 @@ proc net_pins { block } {
   return $pins
 }
 
-# Signal nets named in a router violation report
-proc marker_nets { block report } {
-  set nets {}
-  set stream [open $report]
-  foreach {line names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $stream]] {
-    foreach source $names {
-      if { ![regexp {^net:(.+)$} $source -> name] } {
-        continue
-      }
-      set net [$block findNet [string map {\\ {}} $name]]
-      if { $net != "NULL" && ![$net isSpecial] && [lsearch -exact $nets $net] < 0 } {
-        lappend nets $net
-      }
-    }
-  }
-  close $stream
-  return $nets
-}
-
 # Cells and pins before the edits, and the round's report, opened for
 # appending. The caller opens the incremental global route after it.
 proc eco_snapshot { } {
@@ -163,58 +144,39 @@ proc eco_finish { } {
   # The router can stop with DRT-1231 on a pin of a net that the round did not
   # touch, whose kept wire blocks the pin's access points. Those nets lose their
   # wires too and are routed again from their guides.
-  # A pass that ends with router violations is repeated up to twice, with
-  # the wires of every signal net in a marker removed and routed again from
-  # its guides. The closing run of 8a4f421 stopped at 631 violations from the
-  # fourth iteration on, most of them shorts between new and kept nets.
   set route_log $::env(LOG_DIR)/7_eco_detailed_route.log
   set rerouted {}
-  set ripped {}
   set violations "none, no net changed"
-  for { set attempt 0 } { $changed > 0 } { incr attempt } {
-    while { $changed > 0 &&
-            [catch { tee -file $route_log [list detailed_route {*}$route_args] } message] } {
-      set stream [open $route_log]
-      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
-      close $stream
-      set nets {}
-      foreach {line pin} $pins {
-        set cut [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr { $cut - 1 }]]]
-        if { $inst == "NULL" } {
-          continue
-        }
-        set net [[$inst findITerm [string range $pin [expr { $cut + 1 }] end]] getNet]
-        if { $net != "NULL" && [lsearch -exact $rerouted [$net getName]] < 0 } {
-          lappend nets $net
-        }
+  while { $changed > 0 &&
+          [catch { tee -file $route_log [list detailed_route {*}$route_args] } message] } {
+    set stream [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+    close $stream
+    set nets {}
+    foreach {line pin} $pins {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr { $cut - 1 }]]]
+      if { $inst == "NULL" } {
+        continue
       }
-      if { [llength $nets] == 0 || [llength $rerouted] > 200 } {
-        error "ECO detailed routing stopped: $message"
+      set net [[$inst findITerm [string range $pin [expr { $cut + 1 }] end]] getNet]
+      if { $net != "NULL" && [lsearch -exact $rerouted [$net getName]] < 0 } {
+        lappend nets $net
       }
-      foreach net $nets {
-        lappend rerouted [$net getName]
-        if { [$net getWire] != "NULL" } {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "ECO: wires of [llength $nets] untouched nets removed after DRT-1231: [lmap net $nets { $net getName }]"
     }
-    set violations [drt::detailed_route_num_drvs]
-    if { $violations == 0 || $attempt == 2 } {
-      break
-    }
-    set nets [marker_nets $block $::env(REPORTS_DIR)/7_eco_drc.rpt]
-    if { [llength $nets] == 0 } {
-      break
+    if { [llength $nets] == 0 || [llength $rerouted] > 200 } {
+      error "ECO detailed routing stopped: $message"
     }
     foreach net $nets {
-      lappend ripped [$net getName]
+      lappend rerouted [$net getName]
       if { [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    puts "ECO: wires of [llength $nets] nets in $violations router violations removed, routed again"
+    puts "ECO: wires of [llength $nets] untouched nets removed after DRT-1231: [lmap net $nets { $net getName }]"
+  }
+  if { $changed > 0 } {
+    set violations [drt::detailed_route_num_drvs]
   }
 
   foreach pair $held_rules {
@@ -233,7 +195,6 @@ proc eco_finish { } {
   puts $report "cells         added $new_cells  resized $resized_cells  removed $removed_cells  moved $moved_cells"
   puts $report "legalization  [expr { $released ? "all cells free" : "new and resized cells only" }]"
   puts $report "rerouted_untouched_nets  [llength $rerouted]"
-  puts $report "ripped_marker_nets  [llength [lsort -unique $ripped]]"
   puts $report "router_violations  $violations"
   close $report
 
