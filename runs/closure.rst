@@ -548,7 +548,8 @@ buffer, and its port-register window fails on ``scan_lockup_16_0``, a
 lock-up latch inside chain 16 that arrives 185.6 ps before the mean. It is
 not one of the two end-of-chain latches that the clock stage hangs on the
 ungated tree (``scan_lockup_19_4`` and ``scan_lockup_18_2`` in this run as
-in r1), and its clock path was not traced. The slew pins
+in r1). Section 15 traces it: it is the end latch of chain 16, which the
+clock stage missed behind two buffers. The slew pins
 are drivers over the limit by up to 6.7 ps, which the slew round of
 section 11 resizes, since it came after this commit.
 
@@ -694,12 +695,13 @@ Script                     Result  Figures
 Scan shift and capture     PASS    20 chains, 13,512 flip-flops, 36,128 bits, 0 mismatches
 Flat timing                PASS    setup +0.7 ps (SS), hold +0.3 ps (FF); across the levels +34.7 ps and +6.1 ps; no lane pin over its slew limit
 Layout checks              PASS    outline, pin sides, PLL keep-out, SLVT share, IR drop, clock spread; clock slew N/A
+Hand-off views             PASS    27 files (``make handoff VARIANT=r9``)
 =========================  ======  ==================================================
 
 The layout checks ran with the lane's floorplan and final database of
 ``b45709d``, the lane's sign-off run of those views and the top's sign-off
-run of r9 (excerpts/flat_timing_r9.txt). The hand-off views and the
-four-state simulation were not run on r9. Flat timing's own extraction
+run of r9 (excerpts/project_checks_r9.txt and flat_timing_r9.txt). The four-state simulation
+was not run on r9. Flat timing's own extraction
 puts one top pin over the limit at SS, as on r7, which the top's sign-off
 reads within it.
 
@@ -707,21 +709,124 @@ r9 is a restart on r7's final database, so the order of its rounds
 differs from the flow's, where the window round comes between the first
 and the second repair round.
 
-14 Open
+15 Closing run of the present flow
+==================================
+
+``make signoff`` was started on a fresh clone of ``d440487`` with an empty
+build folder. The lane came out as in the closing run of ``ab97867``
+(setup +3.2 ps at SS, hold +4.6 ps at FF after its ECO round), and its
+views now carry the kit's slew limit. The top's first ECO round left
+-156.9 ps at SS on one path::
+
+  Startpoint: scan_lockup_17_1 (negative level-sensitive latch clocked by clk)
+  Endpoint: scan_out[17] (output port clocked by clk)
+     1    9.4  106.0   70.9 1241.9 v _35824_/GCLK (ICGx1_ASAP7_75t_R)
+     1    0.7   18.1  131.7 1572.8 v wire4321/Y (BUFx6f_ASAP7_75t_L)
+                18.1    0.1 1572.9 v scan_lockup_17_1/CLK (DLLx3_ASAP7_75t_L)
+                            -147.4   slack (VIOLATED)
+
+(on the routed database before the round). The lock-up latch at the end of
+chain 17 hung on the gated branch of its last flip-flop, 1,040 ps after the
+falling edge. The clock stage takes an end latch off the tree only where its
+output reaches scan_out directly or through one buffer, and placement repair
+had put two between this latch and its port. Only two of the four end
+latches were found in this run, as in the earlier ones. The placed
+database of the closing run of ``ab97867`` shows the same cause for its
+window miss (section 12): ``scan_lockup_16_0`` is the end latch of chain
+16 there, behind two buffers, and chain 17's latch is behind four::
+
+  scan_out[16] <- output493:BUFx2_ASAP7_75t_R <- place2910:BUFx2_ASAP7_75t_R <- scan_lockup_16_0:DLLx2_ASAP7_75t_R
+  scan_out[17] <- place1465:BUFx5_ASAP7_75t_R <- wire3523:BUFx12f_ASAP7_75t_R <- wire3524:BUFx12f_ASAP7_75t_R <- wire3525:BUFx12f_ASAP7_75t_R <- scan_lockup_17_1:DLLx3_ASAP7_75t_R
+
+The run was stopped in the second ECO round, after 2 h.
+
+The clock stage now follows any run of buffers from a latch to scan_out
+(``5558fbc``), and checks the count against the top's own chains, found by
+walking each scan_out port back through its buffers: ports 16 to 19 come
+from the four top chains, ports 0 to 15 from the lanes (``8a4f421``). With
+the old reach it fails on this placement::
+
+  Error: so3.tcl, 6 found 2 lock-up latches held for 4 top scan chains
+
+The run was started again in the same folder and clone, brought to the new
+commit with ``git pull``. Every stage whose inputs were unchanged was kept:
+the lane to its views and the top through placement, all built from the
+empty folder at ``d440487``. The top's clock stage then stopped in hold
+repair::
+
+  [INFO RSZ-0032] Inserted 5798 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+
+r7 had needed 5,313 buffers there. The cap went from the default 20% of
+the cells to 30% (``b96b06a``), since the core is about 9% filled by cell
+area, and the run was started again; ``signoff.sh`` meanwhile runs its
+steps side by side (``fa3a28f``). The clock stage then inserted 5,904 hold
+buffers.
+
+The top then routed with 0 violations (setup -29.6 ps at SS, hold -15.9
+ps, 31 slew pins before its ECO rounds). The first ECO round repaired 41
+cells into 111 nets and estimated +18.0 ps, but its incremental detailed
+routing stopped improving at the fourth of 20 iterations::
+
+  [INFO DRT-0199]   Number of violations = 2096.
+  [INFO DRT-0199]   Number of violations = 698.
+  [INFO DRT-0199]   Number of violations = 632.
+  [INFO DRT-0199]   Number of violations = 631.
+
+The 631 markers (446 shorts, 125 end-of-line keep-outs) lie along the
+central channel (y 70 to 90 um, x 80 to 160 um), mostly on M2 to M4, and
+many pair a net of the round with a kept net. The stage fails on router
+violations, so ``make signoff`` ended there (``top-eco``, exit status 2).
+
+An ECO round now repeats a detailed-routing pass that ends with violations
+up to twice, with the wires of every signal net named in a marker removed
+and routed again from its guides (``flow/lib/eco_lib.tcl``). The ECO code
+is shared with the lane, so the change makes the lane's ECO stage stale,
+and with the lane views every top stage from the constraint check on,
+placement included. A closing run of it did not fit in the session. The
+top's ECO stage was instead run on this routed top (flow variant c3: the
+routed database of the closing run's top, with the lane and views of the
+same run).
+
+The second pass routed the 265 signal nets of the markers again from their
+guides and ended where the first had::
+
+  ECO: wires of 265 nets in 631 router violations removed, routed again
+  [INFO DRT-0199]   Number of violations = 2680.
+  [INFO DRT-0199]   Number of violations = 681.
+  [INFO DRT-0199]   Number of violations = 633.
+  [INFO DRT-0199]   Number of violations = 631.
+
+Its 631 markers have the same boxes as those of the first pass, so the
+router is not the cause. The markers pair nets that the round made: the 33
+shorts between ``net12076`` and ``net12868``, for example, lie on two nets
+that each run 131 um from a new BUFx12f at x 54 um (``wire12079``,
+``wire12871``) to x 185 um, over the north lanes. The round's
+``repair_design`` inserted 36 such buffers into 37 nets over the slew
+limit, and the incremental global route gave their long nets guides that
+leave no room where they cross the lane corridor. The third pass was
+stopped, and the change was taken out again (``0d1fa8c``), so that the ECO
+code is that of ``b96b06a`` again. The next fix belongs in the round's
+repair and incremental global route (the long nets' layers and path across
+the lanes, and a check of the incremental route's overflow), not in the
+router. The report lines of the three runs are kept in
+excerpts/closing_d440487.txt.
+
+16 Open
 =======
 
-* The present flow (sections 11 and 13) has run only as the restart r7
-  from the placement of r2. The closing run of ``ab97867`` from an empty
-  folder failed at the top (section 12), and global placement does not
-  repeat, so a build of the present flow from an empty folder may place the
-  top otherwise.
-* The port-register window on r7 (55.5 ps against 53.3 ps at the egress
-  credit register), and on the closing run (185.6 ps at
-  ``scan_lockup_16_0``); the flow's own timing reads the r7 register inside
-  the window.
-* Setup -3.7 ps on a shift path into the egress buffer in the closing run.
+* No ``make signoff`` of the present flow has completed (section 15). The
+  top's SIGNOFF PASS stands on the restart r9 (section 14), whose order of
+  ECO rounds differs from the flow's.
+* The top's first ECO round on the closing run's placement leaves 631
+  router violations on the long nets of its slew repair, which a second
+  routing pass from the same guides does not remove (section 15).
+* The window round delays early port registers only; a late one is listed
+  and left.
+* The top's clock stage inserts about 5,900 hold buffers, with the cap
+  raised to 30% of the cells.
 * Wire-limited slew pins are listed by the slew round, not repaired (none
-  on r7).
+  on r9).
 * Lane partition budgets: derived from the routed top and recorded in the
   integration notes; the present lane misses them and has not been rebuilt
   against them.
@@ -732,7 +837,6 @@ and the second repair round.
   (``tests/mutants/sticky_equiv.sh``), ``sample_valid_q`` stuck at 1 by
   argument (the slot named by the held sample already holds it). Cases
   ``add_limits`` and ``slot_reads`` exercise both and do not catch them.
-* The top's mutant run of r7 (the sign-off of section 13) left one mutant
-  alive: ``u_lane2.u_multiplier.u_high_adder.generate_level[188]`` stuck at
-  1 (``rtl/wme_fp_prefix_add.sv``, line 45). It was not analyzed and has no
-  better test yet; the mutant check passes with it (49 caught).
+* The case ``mul_carries`` covers the carry into bit 35 of the top's
+  prefix-adder survivor of r7; the carries into bits 43 and 51 and the tie
+  at bit 27 have no directed case.

@@ -56,6 +56,9 @@ top    routed    r2, latches and scan hold   +8.1       0.0       +1.5        0 
 lane   routed    closing run, ab97867        +3.2       0.0       +4.1        0         0    3,249.4     closure.rst
 top    routed    closing run, ab97867        -3.7       -3.7      +0.9        0         0    4,351.3     closure.rst
 top    routed    r7, lane views with limit   +9.2       0.0       +0.07       0         0    4,352.9     closure.rst
+top    routed    r9, window round            +4.7       0.0       +0.07       0         0    4,353.2     closure.rst
+top    routed    closing run d440487         -156.9     -406.3    +3.0        0         0    -           closure.rst
+top    routed    restart b96b06a             -29.6      -79.1     -15.9       0         0    -           closure.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -101,6 +104,12 @@ the r1 placement with the clock and ECO stages of commit 8df028f. The
 closing-run rows are the sign-off runs of ``make signoff`` on commit
 ab97867 from an empty build folder, and the r7 row the sign-off run of the
 top r7, a restart of the r2 placement with the flow of commit b6818f7.
+The r9 row is the sign-off run of r9, r7's final database after the window
+round of commit 23e0ec1 and one more repair round. The rows of the closing
+run of d440487 and of its restart at b96b06a (same folder, top from the
+clock stage on) come from the ECO stage's timing of the routed top before
+its first round, with the flow's extraction (hold at SS), since neither run
+reached sign-off.
 
 Other records: synthesis.rst (cell counts and the choice of ``RF_DEPTH``),
 units.rst (stage depth of the adder and multiplier), function.rst

@@ -7,7 +7,7 @@ to the raw channels. The block runs at 937.5 MHz from an integrated PLL in
 ASAP7, as a top level (`wme_top`) with four identical hardened lane partitions
 (`wme_lane`) and 19 SRAMs.
 
-![Routed top r7: four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
+![Routed top r9 (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the integration
@@ -18,56 +18,65 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 ## Status
 
 **The block is not signed off.** The lane gives SIGNOFF PASS from an empty
-build folder; the top has not passed sign-off in any build.
+build folder. The top gives SIGNOFF PASS on the restart r9 of the routed
+top r7 with the present flow's window round, but no `make signoff` of the
+present flow has completed.
 
-The closing run of commit `ab97867` (`make signoff` on a fresh clone with an
-empty build folder) gave SIGNOFF PASS for the lane (28 checks) and SIGNOFF
-FAIL for the top (26 checks pass; setup -3.7 ps on one shift path, a
-lock-up latch 185.6 ps off the port-register mean, 6 slew pins). Its lane
-views carried no slew limit, so that run's top sign-off judged no lane pin
-([runs/closure.rst](runs/closure.rst), sections 11 and 12).
+The closing run of the present flow was started on a fresh clone of
+`d440487` with an empty build folder. Its lane passed its ECO stage as
+before, and its top's first ECO round left -156.9 ps at SS on the path from
+the end latch of scan chain 17 to `scan_out[17]`: the clock stage had left
+that latch on a gated branch, since it looked for end latches through one
+buffer only and placement repair had put two there. The same cause explains
+the earlier closing run's port-register miss (185.6 ps at
+`scan_lockup_16_0`). After that fix and a higher cap on the clock stage's
+hold buffers, a restart in the same folder routed the top with 0 violations
+(setup -29.6 ps before the ECO rounds), and its first ECO round stopped at
+631 router violations, on long nets that the round's slew repair had
+buffered across the north lanes. Routing those nets again from their guides
+(flow variant c3) ended at the same 631 markers, so that change was taken
+out again, and the cause lies in the round's repair and incremental global
+route ([runs/closure.rst](runs/closure.rst), section 15).
 
-The present flow (commit `b6818f7`) writes the kit's slew limit into the
-lane views, makes flat timing fail on lane cells over their limit, and adds
-a last ECO round that resizes drivers over the limit on the extracted
-parasitics. On a restart from the placement of the top r2 (flow variant
-`r7`), its top meets setup, hold and slew in every mode and corner, the lane
-pins included, passes flat timing everywhere, and misses one check: the
-port-register window, by 2.2 ps at one register (section 13). That top has
-not been built from an empty folder, and global placement does not repeat
-from one build to the next. Every timing figure rests on the kit's
-typical-only SRAM model, so all of them are estimates.
+The port-register window is closed on r9. The flow had measured it by the
+latest arrival against a mean of port registers, and sign-off by the mean
+of early and late arrival against the mean of all registers. A window round
+in the ECO stage now measures it as sign-off does and delays the early port
+registers; on r9 the window came to 42.1 ps against 53.3 ps, and sign-off
+gave SIGNOFF PASS with 29 checks (section 14). Every timing figure rests on
+the kit's typical-only SRAM model, so all of them are estimates.
 
-The targets are listed against both builds below. The closing-run column
-comes from the `make signoff` run of `ab97867`; the r7 column from `signoff
-run signoff/wme_top.toml --record` on the top r7 (flow of `b6818f7`, lane of
-commit `b45709d` with its views written again, pending list of commit
-`7e224e6`), and from flat timing and the scan simulation on the same
-databases, with report lines in
-[runs/excerpts/](runs/excerpts/).
+The targets are listed against two builds below. The closing-run column
+comes from the `make signoff` run of `ab97867`, the last that completed
+from an empty folder. The r9 column comes from `signoff run
+signoff/wme_top.toml --record` on the top r9 (r7's final database with the
+window round of `23e0ec1` and one repair round, lane of commit `b45709d`
+with its views written again), and from the scan simulation, flat timing,
+layout checks and hand-off on the same databases, with report lines in
+[runs/excerpts/](runs/excerpts/). runs/signoff.csv holds the figures of r9.
 
-| Target | Limit | Closing run of `ab97867` (empty build folder) | Top r7 (flow of `b6818f7`) |
+| Target | Limit | Closing run of `ab97867` (empty build folder) | Top r9 (restart of r7) |
 |---|---|---|---|
 | Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 | 4000 |
 | Add latency, west port to east port | at most 16 cycles | 10 | 10 |
-| Testbench runs, top and lane | all pass | pass at both levels | pass (12 runs, with the cases `add_limits` and `slot_reads`) |
+| Testbench runs, top and lane | all pass | pass at both levels | pass (12 runs, with the case `mul_carries`) |
 | Coverage, lines and branches | 90% | pass | pass |
-| Mutants caught | 85% all, 70% control | top 50 caught, none survived; lane 2 survivors, equivalent in the top | top 49 caught, 1 survived (a prefix-adder generate bit of the multiplier's high adder in lane 2, not yet analyzed) |
+| Mutants caught | 85% all, 70% control | top 50 caught, none survived; lane 2 survivors, equivalent in the top | top 50 caught, none survived (the prefix-adder mutant of r7 now caught by `mul_carries`) |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | lane of `b45709d`: SIGNOFF PASS |
 | Lane setup and hold | met at every corner | +3.2 ps (SS), +4.1 ps (FF) | +0.8 ps, +3.6 ps |
 | Lane die area | at most 9,360 um2 | 9,172.1 um2 | 9,172.1 um2 |
 | Top cells | at most 45,000 | 21,437 | 21,437 |
 | Top die area | at most 51,950 um2 | 50,688 um2 | 50,688 um2 |
 | Top routing, DRC, LVS | clean | clean | clean |
-| Top setup, func, SS | met | -3.7 ps (shift path into the egress buffer) | +9.2 ps |
+| Top setup, func, SS | met | -3.7 ps (shift path into the egress buffer) | +4.7 ps |
 | Top hold | met at SS and FF | +0.9 ps | +0.07 ps (FF) |
-| Top port registers off their mean | at most 53.3 ps | 185.6 ps (`scan_lockup_16_0`) | 55.5 ps (`u_egress.credit_return`, open) |
+| Top port registers off their mean | at most 53.3 ps | 185.6 ps (`scan_lockup_16_0`, an end latch missed by the clock stage) | 42.1 ps (`u_egress.out_tag[1]`) |
 | Slew at SS | at most 320 ps | 6 pins, up to 326.7 ps; lane pins not judged | 0 pins, lane pins included |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | SIGNOFF OPEN, 28 checks pass (open: the port-register window) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | **SIGNOFF PASS**, 29 checks |
 | Scan shift and capture, routed levels | every chain flushed | SCAN PASS at both levels (top: 20 chains, 13,512 flip-flops) | SCAN PASS on the top (20 chains, 13,512 flip-flops) |
 | Four-state simulation | pass | FOURSTATE PASS, 200 samples | not run |
 | Flat timing, every mode and corner | met | FAIL at func SS only: setup -3.7 ps (the sign-off path); across the levels +50.1 ps and +15.1 ps; with the present flat check, 142 lane cells over their slew limit at SS (up to 716 ps) | PASS: setup +0.7 ps (SS), hold +0.3 ps (FF); across the levels +34.7 ps and +6.1 ps; no lane pin over its slew limit |
-| Layout checks and hand-off views | pass | PASS; hand-off PASS, 27 files | not run |
+| Layout checks and hand-off views | pass | PASS; hand-off PASS, 27 files | PASS; hand-off PASS, 27 files |
 
 ## Release 1.0
 
@@ -89,19 +98,28 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 - Testbench: 12 runs pass at both levels, with `aclk_out`/`clk_out` phase
   checks; mutants: top 30 of 30, lane 29 of 30 in release 1.0, the two
   lane survivors shown equivalent where the lane stands in the top (one by
-  proof, `tests/mutants/sticky_equiv.sh`).
+  proof, `tests/mutants/sticky_equiv.sh`); the top's prefix-adder survivor
+  of r7 shown not equivalent by a SAT witness
+  (`tests/mutants/prefix_miter.sh`) and caught on r9 by the case
+  `mul_carries`.
 - The lane from RTL to GDS through `make`, signed off from an empty build
   folder in release 1.0 and in the closing run.
 - The top from RTL to GDS through `make`, routed without overflow or router
   violation; ECO stage with incremental routing of the changed nets,
-  failing on router violations, and a last round that resizes drivers over
-  the slew limit on the extracted parasitics.
+  failing on router violations, a window round for the port registers and
+  a last round that resizes drivers over the slew limit on the extracted
+  parasitics.
 - Slew at the lane pins: the lane views carry the kit's limit, so the top's
   repair and sign-off judge them, and flat timing fails on lane cells over
-  their limit (r7: none).
+  their limit (r9: none).
+- The port-register window, measured in the flow as sign-off measures it
+  (r9: 42.1 ps against 53.3 ps); the clock stage finds every end-of-chain
+  lock-up latch through any run of buffers and checks their number against
+  the top's chains.
 - Top VSS drop (1.52%, west VSS bumps added after the ECO stage).
-- On the top r7: setup, hold and slew in every mode and corner, DRC, LVS and
-  IR drop, and flat timing with the lanes in every mode and corner.
+- On the top r9: SIGNOFF PASS (29 checks), with flat timing, the scan
+  simulation, the layout checks and the hand-off views passing on the same
+  databases.
 - Scan shift and capture simulation of both routed levels, with every
   unknown capture input traced to SRAM read data.
 - Project checks: layout targets, clock-tree spread, flat timing with the
@@ -110,24 +128,28 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ### Open
 
-- The block is not signed off. The closing run of `ab97867` fails at the
-  top; the present flow has run only as the restart r7 from the placement
-  of the top r2, not from an empty folder.
-- The port-register window: 55.5 ps against 53.3 ps on r7 (one register),
-  185.6 ps on the closing run (a lock-up latch inside chain 16). The flow's
-  own timing reads the r7 register inside the window, and the cause of the
-  difference was not found.
+- The block is not signed off. No `make signoff` of the present flow has
+  completed: the run of `d440487` from an empty folder and its two restarts
+  in the same folder stopped at the missed end latch, at the clock stage's
+  hold-buffer cap and at 631 router violations in the first ECO round. The
+  first two are fixed in the flow; the third is not (runs/closure.rst,
+  section 15). The top's sign-off PASS stands on the restart r9 alone.
+- On the closing run's placement the top's first ECO round leaves 631 router
+  violations on the long nets that its slew repair buffers across the north
+  lanes; a second routing pass from the same guides ended at the same 631
+  markers and was taken out again.
 - Global placement does not repeat between builds, and the top's setup
-  after routing has read -20.6, -72.7, -94.2 and -5.5 ps on four placements
-  of one floorplan.
+  after routing has read -20.6, -72.7, -94.2, -5.5 and -29.6 ps on five
+  placements of one floorplan.
+- The top's clock stage inserts about 5,900 hold buffers (cap raised from
+  20% to 30% of the cells).
 - Lane partition budgets derived from the routed top are recorded in the
   integration notes; the lane misses them and has not been rebuilt against
   them.
 - 1,232 flip-flops can capture unknown SRAM read data in test mode; no
   test-mode block exists.
-- The top's mutant run of r7 left one mutant alive
-  (`u_lane2.u_multiplier.u_high_adder.generate_level[188]` stuck at 1 in
-  `wme_fp_prefix_add.sv`); it has no better test yet.
+- The case `mul_carries` covers the prefix node's carry into bit 35 only;
+  the carries into bits 43 and 51 have no directed case.
 - Every sign-off item stands in [signoff/pending](signoff/pending) with its
   figure; other weaknesses are listed in the run records.
 
