@@ -744,7 +744,8 @@ The clock stage now follows any run of buffers from a latch to scan_out
 (``5558fbc``), and checks the count against the top's own chains, found by
 walking each scan_out port back through its buffers: ports 16 to 19 come
 from the four top chains, ports 0 to 15 from the lanes (``8a4f421``). With
-the old reach it fails on this placement::
+the old reach (a session that ran the stage's latch search on this
+placement with one buffer allowed) it fails::
 
   Error: so3.tcl, 6 found 2 lock-up latches held for 4 top scan chains
 
@@ -773,14 +774,14 @@ routing stopped improving at the fourth of 20 iterations::
   [INFO DRT-0199]   Number of violations = 632.
   [INFO DRT-0199]   Number of violations = 631.
 
-The 631 markers (446 shorts, 125 end-of-line keep-outs) lie along the
-central channel (y 70 to 90 um, x 80 to 160 um), mostly on M2 to M4, and
-many pair a net of the round with a kept net. The stage fails on router
-violations, so ``make signoff`` ended there (``top-eco``, exit status 2).
+Of the 631 markers (446 shorts, 125 end-of-line keep-outs), 492 lie in
+the central channel (y 60 to 100 um) and 78 along the die's north edge,
+mostly on M2 to M4. The stage fails on router violations, so ``make
+signoff`` ended there (``top-eco``, exit status 2).
 
-An ECO round now repeats a detailed-routing pass that ends with violations
-up to twice, with the wires of every signal net named in a marker removed
-and routed again from its guides (``flow/lib/eco_lib.tcl``). The ECO code
+The ECO rounds were then made to repeat a detailed-routing pass that ends
+with violations up to twice, with the wires of every signal net named in a
+marker removed and routed again from its guides (``f9b98d5``). The ECO code
 is shared with the lane, so the change makes the lane's ECO stage stale,
 and with the lane views every top stage from the constraint check on,
 placement included. A closing run of it did not fit in the session. The
@@ -798,13 +799,15 @@ guides and ended where the first had::
   [INFO DRT-0199]   Number of violations = 631.
 
 Its 631 markers have the same boxes as those of the first pass, so the
-router is not the cause. The markers pair nets that the round made: the 33
-shorts between ``net12076`` and ``net12868``, for example, lie on two nets
-that each run 131 um from a new BUFx12f at x 54 um (``wire12079``,
-``wire12871``) to x 185 um, over the north lanes. The round's
+router alone is not the cause. Many markers pair nets that the round
+made: the 33 shorts between ``net12076`` and ``net12868``, for example, lie
+every 4 um on M2 along the die's north edge (y 156.8 um), on two nets that
+each run 131 um from a new BUFx12f at x 54 um (``wire12079``,
+``wire12871``) to x 185 um, beside the north lanes. The round's
 ``repair_design`` inserted 36 such buffers into 37 nets over the slew
-limit, and the incremental global route gave their long nets guides that
-leave no room where they cross the lane corridor. The third pass was
+limit. The likely cause is that the incremental global route gave these
+long nets guides with too few tracks, in the north strip and the central
+channel; its congestion was not read. The third pass was
 stopped, and the change was taken out again (``0d1fa8c``), so that the ECO
 code is that of ``b96b06a`` again. The next fix belongs in the round's
 repair and incremental global route (the long nets' layers and path across
@@ -819,7 +822,7 @@ excerpts/closing_d440487.txt.
   top's SIGNOFF PASS stands on the restart r9 (section 14), whose order of
   ECO rounds differs from the flow's.
 * The top's first ECO round on the closing run's placement leaves 631
-  router violations on the long nets of its slew repair, which a second
+  router violations, many on long nets of its slew repair, which a second
   routing pass from the same guides does not remove (section 15).
 * The window round delays early port registers only; a late one is listed
   and left.

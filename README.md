@@ -32,11 +32,12 @@ the earlier closing run's port-register miss (185.6 ps at
 `scan_lockup_16_0`). After that fix and a higher cap on the clock stage's
 hold buffers, a restart in the same folder routed the top with 0 violations
 (setup -29.6 ps before the ECO rounds), and its first ECO round stopped at
-631 router violations, on long nets that the round's slew repair had
-buffered across the north lanes. Routing those nets again from their guides
-(flow variant c3) ended at the same 631 markers, so that change was taken
-out again, and the cause lies in the round's repair and incremental global
-route ([runs/closure.rst](runs/closure.rst), section 15).
+631 router violations, many of them on long nets that the round's slew
+repair had buffered. Routing the nets of the violations again from their
+guides (flow variant c3) ended at the same 631 markers, so that change was
+taken out again. The cause is most likely in the round's repair and
+incremental global route, whose congestion was not read
+([runs/closure.rst](runs/closure.rst), section 15).
 
 The port-register window is closed on r9. The flow had measured it by the
 latest arrival against a mean of port registers, and sign-off by the mean
@@ -135,9 +136,9 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
   first two are fixed in the flow; the third is not (runs/closure.rst,
   section 15). The top's sign-off PASS stands on the restart r9 alone.
 - On the closing run's placement the top's first ECO round leaves 631 router
-  violations on the long nets that its slew repair buffers across the north
-  lanes; a second routing pass from the same guides ended at the same 631
-  markers and was taken out again.
+  violations, in the central channel and along the north edge, many of them
+  on long nets of its slew repair; a second routing pass from the same
+  guides ended at the same 631 markers and was taken out again.
 - Global placement does not repeat between builds, and the top's setup
   after routing has read -20.6, -72.7, -94.2, -5.5 and -29.6 ps on five
   placements of one floorplan.
