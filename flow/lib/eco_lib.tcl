@@ -41,6 +41,21 @@ proc eco_snapshot { } {
   flush $report
 }
 
+# Incremental global route
+# The routed database keeps only the layer range of its last stage, the
+# detailed router's. A level whose global router needs another range or other
+# capacities names a script with them (ECO_GLOBAL_ROUTE_TCL), and one that
+# sets the detailed router's range again (ECO_DETAIL_ROUTE_TCL). Without them,
+# the top's first round on the closing run's database saw M7 closed over the
+# four lanes, routed the round's new long nets around them and through the
+# central channel, and detailed routing ended at 631 violations there.
+proc eco_start_incremental { } {
+  if { [env_var_exists_and_non_empty ECO_GLOBAL_ROUTE_TCL] } {
+    source $::env(ECO_GLOBAL_ROUTE_TCL)
+  }
+  global_route -start_incremental
+}
+
 # Legalization, incremental routing of the changed nets, filler and the
 # database
 proc eco_finish { } {
@@ -113,7 +128,11 @@ proc eco_finish { } {
     }
   }
   puts "ECO: $changed nets changed, $new_cells cells added, $resized_cells resized, $removed_cells removed"
-  global_route -end_incremental
+  global_route -end_incremental -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
+  if { [env_var_exists_and_non_empty ECO_DETAIL_ROUTE_TCL] } {
+    source $::env(ECO_DETAIL_ROUTE_TCL)
+  }
 
   # Detailed routing
   set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
@@ -179,6 +198,50 @@ proc eco_finish { } {
     set violations [drt::detailed_route_num_drvs]
   }
 
+  # Full routing after a failed incremental route
+  # The incremental detailed route keeps every unchanged wire where it is.
+  # On the closing run's top, the first round's 111 changed nets in the
+  # central channel and along the north edge left 631 violations after 20
+  # iterations, and the count stood from the fourth on; neither routing the
+  # marker nets again from their guides nor the routing stage's layers changed
+  # it. A level that sets ECO_FULL_ROUTE_ON_VIOLATIONS then routes the whole
+  # block again, as its routing stage does: every signal wire is removed, the
+  # global route is built anew with the stage's arguments (GLOBAL_ROUTE_ARGS)
+  # and the detailed route starts from it. The extraction after the round
+  # judges the new wires.
+  set full_route 0
+  if { $changed > 0 && $violations > 0 && [env_var_equals ECO_FULL_ROUTE_ON_VIOLATIONS 1] } {
+    set full_route 1
+    puts "ECO: incremental routing left $violations violations; the block is routed again"
+    puts $report "incremental_router_violations  $violations"
+    foreach pair $held_rules {
+      lassign $pair net rule
+      $net setNonDefaultRule $rule
+    }
+    set held_rules {}
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    if { [env_var_exists_and_non_empty ECO_GLOBAL_ROUTE_TCL] } {
+      source $::env(ECO_GLOBAL_ROUTE_TCL)
+    }
+    set access_args {}
+    append_env_var access_args dbProcessNode -db_process_node 1
+    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access_args
+    set global_args [expr { [env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS] ? $::env(GLOBAL_ROUTE_ARGS) : {} }]
+    global_route {*}$global_args \
+      -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion_full.rpt
+    if { [env_var_exists_and_non_empty ECO_DETAIL_ROUTE_TCL] } {
+      source $::env(ECO_DETAIL_ROUTE_TCL)
+    }
+    tee -file $::env(LOG_DIR)/7_eco_detailed_route_full.log [list detailed_route {*}$route_args]
+    set violations [drt::detailed_route_num_drvs]
+  }
+
   foreach pair $held_rules {
     lassign $pair net rule
     $net setNonDefaultRule $rule
@@ -195,6 +258,7 @@ proc eco_finish { } {
   puts $report "cells         added $new_cells  resized $resized_cells  removed $removed_cells  moved $moved_cells"
   puts $report "legalization  [expr { $released ? "all cells free" : "new and resized cells only" }]"
   puts $report "rerouted_untouched_nets  [llength $rerouted]"
+  puts $report "full_route  [expr { $full_route ? "yes, after the incremental route's violations" : "no" }]"
   puts $report "router_violations  $violations"
   close $report
 

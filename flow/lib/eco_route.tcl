@@ -33,7 +33,7 @@ eco_snapshot
 # estimated from placement and all others keep their extracted parasitics.
 # Buffer removal is left out: it merges two routed nets, whose routes the
 # incremental global router cannot join (GRT-0703).
-global_route -start_incremental
+eco_start_incremental
 est::set_parasitics_src placement
 rename design_is_routed design_is_routed_checked
 proc design_is_routed { args } {

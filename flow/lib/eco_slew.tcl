@@ -36,7 +36,7 @@ foreach corner $::env(CORNERS) {
 set dont_use [expr { [env_var_exists_and_non_empty DONT_USE_CELLS] ? $::env(DONT_USE_CELLS) : {} }]
 
 eco_snapshot
-global_route -start_incremental
+eco_start_incremental
 
 # The next larger cell of a master's family (same base name, drive suffix and
 # threshold voltage), allowed by the flow's don't-use list; empty if none

@@ -23,7 +23,7 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 
 eco_snapshot
-global_route -start_incremental
+eco_start_incremental
 
 # A BUFx2 at a register's clock pin adds 17 to 20 ps at the slow corner (the
 # skew buffers of the top r7); the chain is sized by the smaller figure.

@@ -32,10 +32,18 @@ TOP_CTS_SETTINGS := SKIP_CTS_REPAIR_TIMING=1 \
 # then has to clear them, and its violation count decides the stage. Its
 # first three rounds over the whole top took over an hour on six threads, so
 # it stops after twenty rounds, and what is left shows in sign-off's DRC.
+# The repair after global routing aims 15% of slew and 10% of capacitance
+# inside the limits, as the lane's does: without margins, the closing run's
+# routed top read 31 pins over the slew limit at SS on its extracted
+# parasitics, most on long nets across the north lanes and in the central
+# channel, and the first ECO round's buffers on them left 631 router
+# violations there.
 TOP_ROUTE_SETTINGS := GLOBAL_ROUTE_ARGS='-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose' \
                       DETAILED_ROUTE_END_ITERATION=20 \
                       SETUP_SLACK_MARGIN=10 \
                       HOLD_SLACK_MARGIN=10 \
+                      SLEW_MARGIN=15 \
+                      CAP_MARGIN=10 \
                       SKIP_ANTENNA_REPAIR=1 \
                       SKIP_ANTENNA_REPAIR_POST_DRT=1 \
                       PRE_GLOBAL_ROUTE_TCL=$(ROOT)/flow/wme_top/global_route.tcl \
@@ -59,7 +67,7 @@ TOP_CTS_HASH   := $(call stage_hash,$(TOP_PLACE_HASH) $(TOP_CTS_SETTINGS),\
                     $(TOP_SDC) $(addprefix constraints/wme_top_,test.sdc shift.sdc capture.sdc),\
                     $(TOP_CONFIG),Clock tree)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_CTS_HASH) $(TOP_ROUTE_SETTINGS),\
-                    $(addprefix flow/wme_top/,global_route.tcl detail_route.tcl) $(TOP_CONFIG))
+                    $(addprefix flow/wme_top/,global_route.tcl route_layers.tcl detail_route.tcl) $(TOP_CONFIG))
 TOP_FINAL_HASH := $(call stage_hash,$(TOP_ROUTE_HASH) $(TOP_FINAL_SETTINGS),\
                     $(LANE_VIEWS)/6_final.gds $(TOP_CONFIG))
 
@@ -110,7 +118,16 @@ TOP_ECO_REPORT  := $(BUILD)/wme_top/reports/asap7/wme_top/$(VARIANT)/7_eco.rpt
 # its 49 slew misses at the 10% margin as repaired without a move. On the
 # top r1 the second round ended with 9 router violations after the router's
 # pin-access retry, and the stage then fails (runs/closure.rst, section 10).
-TOP_ECO_SETTINGS   := ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=10
+# The rounds' incremental global routes use the routing stage's layers and
+# capacities (route_layers.tcl) and their detailed routes its layer range
+# (detail_route.tcl), since the routed database keeps only the latter. A
+# round whose incremental route leaves violations routes the whole top again
+# (eco_lib.tcl): the closing run's first round stood at 631 violations in the
+# central channel from its fourth iteration to its twentieth.
+TOP_ECO_SETTINGS   := ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=10 \
+                      ECO_GLOBAL_ROUTE_TCL=$(ROOT)/flow/wme_top/route_layers.tcl \
+                      ECO_DETAIL_ROUTE_TCL=$(ROOT)/flow/wme_top/detail_route.tcl \
+                      ECO_FULL_ROUTE_ON_VIOLATIONS=1
 
 # A third round judges slew on the extracted parasitics alone (eco_slew.tcl),
 # aiming 1% below the limit: it resizes each driver whose own output is over
