@@ -40,36 +40,39 @@ wait_steps() {
   running=()
 }
 
-# --- Sign-off command and simulations ----------------------------------------------
+# --- Sign-off command, simulations and flat timing -----------------------------------
 # SIGNOFF OPEN exits 0 with every failure on the pending list, so the verdict
-# line decides. The two sign-off runs share the threads, and the simulations
-# run beside them on one thread each.
+# line decides. The lane's sign-off run comes first: the top's run judges the
+# lane's GDS by it (levels) and takes the lane's power from it. Run beside the
+# lane's, the closing run of feef73d read 'no run of its own has judged this
+# GDS' and 29.9 mW against 125.4 mW. The simulations, flat timing and the
+# hand-off run beside the lane's run.
 verdict() {
   local config=$1 out=$2 jobs=$3
   shift 3
   signoff run "$config" -j "$jobs" --out "$out" "$@" || return 1
 }
-lane_threads=$(( threads / 3 > 0 ? threads / 3 : 1 ))
-top_threads=$(( threads - lane_threads ))
+side_threads=$(( threads / 4 > 0 ? threads / 4 : 1 ))
+lane_threads=$(( threads - side_threads > 0 ? threads - side_threads : 1 ))
 step signoff_lane verdict signoff/wme_lane.toml build/signoff/wme_lane $lane_threads \
   -D results=$lane_results
-step signoff_top verdict signoff/wme_top.toml build/signoff/wme_top $top_threads \
-  -D results=$top_results -D lane_results=$lane_results
 step scan_lane tests/scan/run.sh lane $lane_results/6_final.v --out build/scan/final_lane
 step scan_top tests/scan/run.sh top $top_results/6_final.v \
   --lane-netlist $lane_results/6_final.v --out build/scan/final_top
 step fourstate tests/fourstate/run.sh
-wait_steps
-
-# --- Timing and layout targets, hand-off views -----------------------------------------
-# The layout checks read both sign-off runs above.
 step flat_timing make flat-timing LANE_RESULTS=$PWD/$lane_results TOP_RESULTS=$PWD/$top_results
+step handoff make handoff VARIANT=$variant
+wait_steps
+# --- Top sign-off ------------------------------------------------------------------
+step signoff_top verdict signoff/wme_top.toml build/signoff/wme_top $threads \
+  -D results=$top_results -D lane_results=$lane_results
+wait_steps
+# --- Layout targets ----------------------------------------------------------------
+# The layout checks read both sign-off runs above.
 step layout_checks make signoff-checks LANE_RESULTS=$PWD/${lane_results%_eco} \
   LANE_FINAL_ODB=$PWD/$lane_results/6_final.odb TOP_RESULTS=$PWD/${top_results%_eco} \
   TOP_FINAL_ODB=$PWD/$top_results/6_final.odb
-step handoff make handoff VARIANT=$variant
 wait_steps
-
 for name in signoff_lane signoff_top; do
   grep -h "^SIGNOFF" "$log/$name.log"
 done
