@@ -68,9 +68,14 @@ stamps  = $(BUILD)/$(1)/stamps/$(VARIANT)
 # in its stamp. Each hash holds the previous stage's hash, so a change runs
 # every stage from the first one that reads it. The settings of a stage are
 # the lines of config.mk under its ruled title.
+# The files are committed ones: a hash is taken when make reads this file,
+# before any stage has run, so a build product in the list would be hashed
+# as missing in a build from an empty folder and as present in the next make,
+# which would then run its stage again. A missing file therefore stops make.
 # $(1) settings and previous hash, $(2) files, $(3) config.mk, $(4) titles
-stage_hash = $(firstword $(shell { echo '$(subst ',,$(1))'; cat $(2); \
-               $(if $(4),awk '/^\# --- /{keep = /$(4)/} keep' $(3);) } 2>&1 | sha1sum))
+stage_hash = $(strip $(foreach file,$(2) $(if $(4),$(3)),$(if $(wildcard $(file)),,$(error stage hash: $(file) does not exist))) \
+               $(firstword $(shell { echo '$(subst ',,$(1))'; cat $(2); \
+               $(if $(4),awk '/^\# --- /{keep = /$(4)/} keep' $(3);) } 2>&1 | sha1sum)))
 
 # $(1) stamp, $(2) hash, $(3) commands
 define run_stage

@@ -68,8 +68,12 @@ TOP_CTS_HASH   := $(call stage_hash,$(TOP_PLACE_HASH) $(TOP_CTS_SETTINGS),\
                     $(TOP_CONFIG),Clock tree)
 TOP_ROUTE_HASH := $(call stage_hash,$(TOP_CTS_HASH) $(TOP_ROUTE_SETTINGS),\
                     $(addprefix flow/wme_top/,global_route.tcl route_layers.tcl detail_route.tcl) $(TOP_CONFIG))
-TOP_FINAL_HASH := $(call stage_hash,$(TOP_ROUTE_HASH) $(TOP_FINAL_SETTINGS),\
-                    $(LANE_VIEWS)/6_final.gds $(TOP_CONFIG))
+# The lane's GDS enters by the lane views' hash, which the route hash holds:
+# hashed as a file, it was missing when make read the Makefile in the
+# closing run of feef73d, and a second make ran the final and ECO stages
+# again.
+TOP_FINAL_HASH := $(call stage_hash,$(TOP_ROUTE_HASH) $(TOP_FINAL_SETTINGS) $(LANE_VIEWS_HASH),\
+                    $(TOP_CONFIG))
 
 TOP_BACKEND = $(TOP) $(TOP_CTS_SETTINGS) $(TOP_ROUTE_SETTINGS) $(TOP_FINAL_SETTINGS)
 
