@@ -59,6 +59,11 @@ top    routed    r7, lane views with limit   +9.2       0.0       +0.07       0 
 top    routed    r9, window round            +4.7       0.0       +0.07       0         0    4,353.2     closure.rst
 top    routed    closing run d440487         -156.9     -406.3    +3.0        0         0    -           closure.rst
 top    routed    restart b96b06a             -29.6      -79.1     -15.9       0         0    -           closure.rst
+top    routed    c3 round, stage layers      -          -         -           0         633  -           closure.rst
+top    routed    c4, route slew margin 15%   -26.6      -84.1     -20.6       0         0    -           closure.rst
+top    routed    c4 round, full route        -62.1      -632.0    -2.0        0         0    -           closure.rst
+lane   routed    closing run, feef73d        +3.9       0.0       +4.4        0         0    3,249.4     closure.rst
+top    routed    closing run, feef73d        +19.5      0.0       +2.6        0         0    4,282.4     closure.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -110,6 +115,19 @@ run of d440487 and of its restart at b96b06a (same folder, top from the
 clock stage on) come from the ECO stage's timing of the routed top before
 its first round, with the flow's extraction (hold at SS), since neither run
 reached sign-off.
+
+The c3 and c4 rows come from the ECO stage's timing sessions on extracted
+parasitics (setup at SS, hold at SS for c4 before its round and at FF after
+the full route) and from the router's counts: c3 is the routed top of the
+restart at b96b06a, whose first ECO round ran again with the routing
+stage's layers and stood at 633 violations; c4 is its clock-stage database
+routed again with the routing stage's 15% slew margin (0 violations before
+the round; 442 in the round's incremental route), and its full-route row
+is that round after the whole top was routed again. The rows of the
+closing run of feef73d are sign-off runs on the build of ``make signoff``
+from an empty folder: the lane's run of ``make signoff``, and the top's
+run with ``--record`` after it, since the run in ``make signoff`` had run
+beside the lane's (closure.rst, section 17).
 
 Other records: synthesis.rst (cell counts and the choice of ``RF_DEPTH``),
 units.rst (stage depth of the adder and multiplier), function.rst

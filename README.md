@@ -7,7 +7,7 @@ to the raw channels. The block runs at 937.5 MHz from an integrated PLL in
 ASAP7, as a top level (`wme_top`) with four identical hardened lane partitions
 (`wme_lane`) and 19 SRAMs.
 
-![Routed top r9 (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
+![Routed top of the closing run of feef73d after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the integration
@@ -17,67 +17,64 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 
 ## Status
 
-**The block is not signed off.** The lane gives SIGNOFF PASS from an empty
-build folder. The top gives SIGNOFF PASS on the restart r9 of the routed
-top r7 with the present flow's window round, but no `make signoff` of the
-present flow has completed.
+**The lane is signed off; the top gives SIGNOFF PASS on the build of the
+closing run, but in a repeat of that run's sign-off steps, not in the run
+itself.** `make signoff` ran on a fresh clone of `feef73d` with an empty
+build folder (3 h 18 min). It built both levels to their hand-off views,
+and every step passed except the top's sign-off run: `scripts/signoff.sh`
+started it beside the lane's run, so it found no lane run that had judged
+the lane's GDS (`levels`) and counted the lanes' power as 0 (`record`).
+The script now runs the lane's sign-off first (`9be63cd`). On the same
+build, the top's sign-off run with `--record` after the lane's gave
+SIGNOFF PASS (28 checks), and `scripts/signoff.sh` of `329b9c5`, run
+again on the same build, passed every step with SIGNOFF PASS at both levels
+(lane 28 checks, top 29 with the record check; runs/closure.rst, section
+17). No `make signoff` of the present commit has run from an empty
+folder.
 
-The closing run of the present flow was started on a fresh clone of
-`d440487` with an empty build folder. Its lane passed its ECO stage as
-before, and its top's first ECO round left -156.9 ps at SS on the path from
-the end latch of scan chain 17 to `scan_out[17]`: the clock stage had left
-that latch on a gated branch, since it looked for end latches through one
-buffer only and placement repair had put two there. The same cause explains
-the earlier closing run's port-register miss (185.6 ps at
-`scan_lockup_16_0`). After that fix and a higher cap on the clock stage's
-hold buffers, a restart in the same folder routed the top with 0 violations
-(setup -29.6 ps before the ECO rounds), and its first ECO round stopped at
-631 router violations, many of them on long nets that the round's slew
-repair had buffered. Routing the nets of the violations again from their
-guides (flow variant c3) ended at the same 631 markers, so that change was
-taken out again. The cause is most likely in the round's repair and
-incremental global route, whose congestion was not read
-([runs/closure.rst](runs/closure.rst), section 15).
+The top's ECO rounds now use the routing stage's global-routing layers,
+and the routing stage repairs with 15% slew and 10% capacitance margins, as
+the lane's does; a round whose incremental route leaves violations routes
+the whole top again. On the placement of the previous closing run the
+incremental route stood at 633 and 442 violations in the central channel,
+and the full route routed clean but lost 80 ps of setup, so it is no path
+to closure (section 16). In the closing run of `feef73d` every round routed
+incrementally without a violation.
 
-The port-register window is closed on r9. The flow had measured it by the
-latest arrival against a mean of port registers, and sign-off by the mean
-of early and late arrival against the mean of all registers. A window round
-in the ECO stage now measures it as sign-off does and delays the early port
-registers; on r9 the window came to 42.1 ps against 53.3 ps, and sign-off
-gave SIGNOFF PASS with 29 checks (section 14). Every timing figure rests on
-the kit's typical-only SRAM model, so all of them are estimates.
+Every timing figure rests on the kit's typical-only SRAM model, so all of
+them are estimates.
 
-The targets are listed against two builds below. The closing-run column
-comes from the `make signoff` run of `ab97867`, the last that completed
-from an empty folder. The r9 column comes from `signoff run
-signoff/wme_top.toml --record` on the top r9 (r7's final database with the
-window round of `23e0ec1` and one repair round, lane of commit `b45709d`
-with its views written again), and from the scan simulation, flat timing,
-layout checks and hand-off on the same databases, with report lines in
-[runs/excerpts/](runs/excerpts/). runs/signoff.csv holds the figures of r9.
+The table comes from the closing run of `feef73d` (empty build folder):
+the lane's sign-off run of `make signoff`, the top's sign-off run with
+`--record` on the same build after the lane's run (runs/signoff.csv holds
+its figures), and the scan and four-state simulations, flat timing, layout
+checks and hand-off of `make signoff`, with report lines in
+[runs/excerpts/closing_feef73d.txt](runs/excerpts/closing_feef73d.txt).
 
-| Target | Limit | Closing run of `ab97867` (empty build folder) | Top r9 (restart of r7) |
-|---|---|---|---|
-| Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 | 4000 |
-| Add latency, west port to east port | at most 16 cycles | 10 | 10 |
-| Testbench runs, top and lane | all pass | pass at both levels | pass (12 runs, with the case `mul_carries`) |
-| Coverage, lines and branches | 90% | pass | pass |
-| Mutants caught | 85% all, 70% control | top 50 caught, none survived; lane 2 survivors, equivalent in the top | top 50 caught, none survived (the prefix-adder mutant of r7 now caught by `mul_carries`) |
-| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks | lane of `b45709d`: SIGNOFF PASS |
-| Lane setup and hold | met at every corner | +3.2 ps (SS), +4.1 ps (FF) | +0.8 ps, +3.6 ps |
-| Lane die area | at most 9,360 um2 | 9,172.1 um2 | 9,172.1 um2 |
-| Top cells | at most 45,000 | 21,437 | 21,437 |
-| Top die area | at most 51,950 um2 | 50,688 um2 | 50,688 um2 |
-| Top routing, DRC, LVS | clean | clean | clean |
-| Top setup, func, SS | met | -3.7 ps (shift path into the egress buffer) | +4.7 ps |
-| Top hold | met at SS and FF | +0.9 ps | +0.07 ps (FF) |
-| Top port registers off their mean | at most 53.3 ps | 185.6 ps (`scan_lockup_16_0`, an end latch missed by the clock stage) | 42.1 ps (`u_egress.out_tag[1]`) |
-| Slew at SS | at most 320 ps | 6 pins, up to 326.7 ps; lane pins not judged | 0 pins, lane pins included |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL | **SIGNOFF PASS**, 29 checks |
-| Scan shift and capture, routed levels | every chain flushed | SCAN PASS at both levels (top: 20 chains, 13,512 flip-flops) | SCAN PASS on the top (20 chains, 13,512 flip-flops) |
-| Four-state simulation | pass | FOURSTATE PASS, 200 samples | not run |
-| Flat timing, every mode and corner | met | FAIL at func SS only: setup -3.7 ps (the sign-off path); across the levels +50.1 ps and +15.1 ps; with the present flat check, 142 lane cells over their slew limit at SS (up to 716 ps) | PASS: setup +0.7 ps (SS), hold +0.3 ps (FF); across the levels +34.7 ps and +6.1 ps; no lane pin over its slew limit |
-| Layout checks and hand-off views | pass | PASS; hand-off PASS, 27 files | PASS; hand-off PASS, 27 files |
+| Target | Limit | Closing run of `feef73d` |
+|---|---|---|
+| Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 |
+| Add latency, west port to east port | at most 16 cycles | 10 |
+| Testbench runs, top and lane | all pass | pass at both levels (12 runs, with the case `mul_carries`) |
+| Coverage, lines and branches | 90% | pass at both levels |
+| Mutants caught | 85% all, 70% control | top 30 of 30 and 20 of 20; lane 29 of 30 and 19 of 20, survivors equivalent in the top |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks |
+| Lane setup and hold | met at every corner | +3.9 ps (SS), +4.4 ps (FF) |
+| Lane die area | at most 9,360 um2 | 9,172.1 um2 |
+| Lane IR drop | at most 1% | VSS 0.91%, VDD 0.65% |
+| Top cells | at most 45,000 | 21,437 |
+| Top die area | at most 51,950 um2 | 50,688 um2 |
+| Top routing, DRC, LVS | clean | clean |
+| Top setup, func, SS | met | +19.5 ps |
+| Top hold | met at SS and FF | +2.6 ps (FF) |
+| Top port registers off their mean | at most 53.3 ps | 37.0 ps (`u_egress.credit_return`, SS) |
+| Slew at SS | at most 320 ps | 0 pins at both levels, lane pins included |
+| Top IR drop | at most 2% | VDD 1.59%, VSS 1.52%, VDDPLL 1.28%, VSSPLL 0.71% |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` (levels, record: run beside the lane's); **SIGNOFF PASS** after the lane's run (28 checks with `--record`; 29 in `scripts/signoff.sh` run again) |
+| Scan shift and capture, routed levels | every chain flushed | SCAN PASS at both levels (top: 20 chains, 13,512 flip-flops) |
+| Four-state simulation | pass | FOURSTATE PASS, 200 samples |
+| Flat timing, every mode and corner | met | PASS: setup +3.9 ps (SS, inside a lane), hold +2.6 ps (FF); across the levels +39.8 ps and +8.0 ps |
+| Layout checks and hand-off views | pass | PASS; hand-off PASS, 27 files |
 
 ## Release 1.0
 
@@ -104,23 +101,29 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
   (`tests/mutants/prefix_miter.sh`) and caught on r9 by the case
   `mul_carries`.
 - The lane from RTL to GDS through `make`, signed off from an empty build
-  folder in release 1.0 and in the closing run.
-- The top from RTL to GDS through `make`, routed without overflow or router
-  violation; ECO stage with incremental routing of the changed nets,
-  failing on router violations, a window round for the port registers and
-  a last round that resizes drivers over the slew limit on the extracted
-  parasitics.
+  folder in release 1.0 and in the closing runs of `ab97867` and
+  `feef73d`.
+- The top from RTL to GDS through `make` from an empty folder, routed
+  without overflow or router violation; ECO stage with incremental routing
+  of the changed nets on the routing stage's layers, a full route when the
+  incremental one leaves violations, a window round for the port registers
+  and a last round that resizes drivers over the slew limit on the
+  extracted parasitics (closing run of `feef73d`: every round routed
+  incrementally, setup +16.0 ps, hold +2.6 ps, 0 slew pins).
 - Slew at the lane pins: the lane views carry the kit's limit, so the top's
   repair and sign-off judge them, and flat timing fails on lane cells over
-  their limit (r9: none).
+  their limit (none in the closing run of `feef73d`).
 - The port-register window, measured in the flow as sign-off measures it
-  (r9: 42.1 ps against 53.3 ps); the clock stage finds every end-of-chain
+  (closing run of `feef73d`: 37.0 ps against 53.3 ps); the clock stage finds every end-of-chain
   lock-up latch through any run of buffers and checks their number against
   the top's chains.
-- Top VSS drop (1.52%, west VSS bumps added after the ECO stage).
-- On the top r9: SIGNOFF PASS (29 checks), with flat timing, the scan
-  simulation, the layout checks and the hand-off views passing on the same
-  databases.
+- Top IR drop (VDD 1.59%, VSS 1.52%, west VSS bumps added after the ECO
+  stage).
+- On the build of the closing run of `feef73d`: SIGNOFF PASS at both levels
+  (the top's after the lane's run), with flat timing, the scan and
+  four-state simulations, the layout checks and the hand-off views
+  passing; earlier, the top r9 (a restart) gave SIGNOFF PASS with 29
+  checks.
 - Scan shift and capture simulation of both routed levels, with every
   unknown capture input traced to SRAM read data.
 - Project checks: layout targets, clock-tree spread, flat timing with the
@@ -129,21 +132,25 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ### Open
 
-- The block is not signed off. No `make signoff` of the present flow has
-  completed: the run of `d440487` from an empty folder and its two restarts
-  in the same folder stopped at the missed end latch, at the clock stage's
-  hold-buffer cap and at 631 router violations in the first ECO round. The
-  first two are fixed in the flow; the third is not (runs/closure.rst,
-  section 15). The top's sign-off PASS stands on the restart r9 alone.
-- On the closing run's placement the top's first ECO round leaves 631 router
-  violations, in the central channel and along the north edge, many of them
-  on long nets of its slew repair; a second routing pass from the same
-  guides ended at the same 631 markers and was taken out again.
+- The block is not signed off by one `make signoff`. In the closing run of
+  `feef73d` from an empty folder the top's sign-off run read SIGNOFF FAIL
+  (levels, record), since `scripts/signoff.sh` ran it beside the lane's;
+  its SIGNOFF PASS comes from the repeat after the lane's run on the same
+  build. The script's order is fixed (`9be63cd`), and a second `make
+  signoff` in a built folder no longer runs the top's final and ECO stages
+  again (`ed3fa49`), but no `make signoff` of the present commit has run
+  from an empty folder (runs/closure.rst, sections 17 and 18).
+- The incremental detailed route of the ECO rounds keeps every unchanged
+  wire. On the placement of the closing run of `d440487` it stood at 633
+  and 442 violations in the central channel; the full route that then runs
+  routed clean but read -62.1 ps at SS, so a placement like that one would
+  not close (section 16).
 - Global placement does not repeat between builds, and the top's setup
-  after routing has read -20.6, -72.7, -94.2, -5.5 and -29.6 ps on five
-  placements of one floorplan.
-- The top's clock stage inserts about 5,900 hold buffers (cap raised from
-  20% to 30% of the cells).
+  after routing has read -20.6, -72.7, -94.2, -5.5, -29.6 and -31.6 ps on
+  six placements of one floorplan.
+- The top's clock stage inserts about 4,900 to 5,900 hold buffers (4,856
+  in the closing run of `feef73d`; cap raised from 20% to 30% of the
+  cells).
 - Lane partition budgets derived from the routed top are recorded in the
   integration notes; the lane misses them and has not been rebuilt against
   them.
@@ -187,8 +194,8 @@ Python 3 with pytest.
 | `make lane-views` | lane ECO stage (repair on extracted parasitics, incremental routing of the changed nets), then LEF and Liberty from the routed lane, a corner a session, and the abstract's corridor |
 | `make top-place` | top synthesis with the lanes as black boxes, floorplan, placement and scan stitching |
 | `make top-final` | top clock tree, hold repair one corner a session in the functional and the scan modes, routing, fill and GDS with the lanes merged |
-| `make top-eco-final` | top ECO stage on the routed top (two repair rounds and a slew round on the extracted parasitics, failing on router violations), the west VSS bumps, then fill, final report and GDS of its ECO variant |
-| `make signoff` | both levels to GDS with their ECO stages, then `scripts/signoff.sh`: the sign-off command at both levels beside the scan and four-state simulations, then flat timing, `make signoff-checks` and `make handoff` side by side |
+| `make top-eco-final` | top ECO stage on the routed top (a repair round, a window round, a second repair round and a slew round on the extracted parasitics; a round whose incremental route leaves violations routes the whole top again and fails if violations remain), the west VSS bumps, then fill, final report and GDS of its ECO variant |
+| `make signoff` | both levels to GDS with their ECO stages, then `scripts/signoff.sh`: the lane's sign-off run beside the scan and four-state simulations, flat timing and `make handoff`, then the top's sign-off run, then `make signoff-checks` |
 | `make handoff` | hand-off views of both levels from their final databases, with a manifest |
 | `make signoff-checks` | the project's layout checks on both levels |
 | `make flat-timing` | flat timing of the top with its four lanes |
