@@ -37,8 +37,8 @@ and the routing stage repairs with 15% slew and 10% capacitance margins, as
 the lane's does; a round whose incremental route leaves violations routes
 the whole top again. On the placement of the previous closing run the
 incremental route stood at 633 and 442 violations in the central channel,
-and the full route routed clean but lost 80 ps of setup, so it is no path
-to closure (section 16). In the closing run of `feef73d` every round routed
+and the full route routed clean but read -62.1 ps of setup at SS against
+the round's estimate of +18.5 ps, so it is no path to closure (section 16). In the closing run of `feef73d` every round routed
 incrementally without a violation.
 
 Every timing figure rests on the kit's typical-only SRAM model, so all of
