@@ -13,6 +13,7 @@ HIGH_ADDER = "  wme_fp_prefix_add #(\n    .WIDTH    (54)\n  ) u_high_adder ("
 # Bit 188 of the flattened generate_level, checked by prefix_miter.sh
 LEVEL = 3
 INDEX = 26
+LOWER = "generate_level[level-1][index-DISTANCE]"
 
 
 def substitute(text, original, mutated, where):
@@ -34,14 +35,24 @@ def main():
     parser.add_argument("rtl")
     parser.add_argument("out")
     parser.add_argument("--value", choices=("0", "1"), required=True)
+    parser.add_argument("--level", type=int, default=LEVEL)
+    parser.add_argument("--index", type=int, default=INDEX)
+    parser.add_argument("--lower", action="store_true", help="hold the group that enters the node from below")
     parser.add_argument("--lane2", action="store_true")
     arguments = parser.parse_args()
     rtl, out = arguments.rtl, arguments.out
+    level, index, value = arguments.level, arguments.index, arguments.value
+    if not (1 <= level <= 6 and 1 << (level - 1) <= index < 54):
+        sys.exit(f"prefix_mutant: [{level}][{index}] is not a combining node of the high adder")
 
-    # Adder with the one node held
-    held = COMBINE.replace("= generate_level[level-1][index] | ",
-                           f"= (level == {LEVEL} && index == {INDEX}) ? 1'b{arguments.value} : "
-                           "(generate_level[level-1][index] | ").replace("]);", "]));")
+    # Adder with the one node or its lower input held
+    chosen = f"level == {level} && index == {index}"
+    if arguments.lower:
+        held = COMBINE.replace(LOWER, f"(({chosen}) ? 1'b{value} : {LOWER})")
+    else:
+        held = COMBINE.replace("= generate_level[level-1][index] | ",
+                               f"= ({chosen}) ? 1'b{value} : "
+                               "(generate_level[level-1][index] | ").replace("]);", "]));")
     copy(rtl, "wme_fp_prefix_add.sv", [
         ("module wme_fp_prefix_add #(", "module wme_fp_prefix_add_mutant #("),
         (COMBINE, held),
