@@ -538,21 +538,34 @@ def case_slot_reads():
 
 
 def case_mul_carries():
-    """A full-significand product that hangs on one carry of the high adder.
+    """Products that hang on single carries of the high adder.
 
-    The multiplier's carry-save halves of 0xEFCB452A * 0x0F47765D give its
-    high adder neither a generate nor a propagate over bits 19 to 26 and a
-    propagate over bits 27 to 34, so the carry into bit 35 and fraction bit 6
-    rest on the prefix node that joins bits 19 to 26.
+    The multiplier's carry-save halves of the first three products give the
+    high adder no carry into bit 27 and a propagate from bit 27 up to bits
+    34, 42 and 50. The carries into bits 35, 43 and 51, and with them
+    fraction bits 6, 14 and 22, then rest on the prefix node that joins bits
+    19 to 26 and on the level-5 nodes [5][34], [5][42] and [5][50] through
+    which its group reaches them. The fourth product is an exact tie in the
+    high frame with an even kept bit, and its carry into bit 27 comes from
+    bits 19 to 26 alone, so a lost carry there sets sum bit 27 and the tie is
+    missed. No operands give a false carry into bit 27 that changes a
+    result, so the tie is tested with the carry present. Every product is
+    emitted on a tag of its own.
     """
-    multiplier = 0xEFCB452A
-    multiplicand = 0x0F47765D
+    products = [
+        (0xEFCB452A, 0x0F47765D),
+        (0x58A4D8CE, 0xA674FA94),
+        (0xB55EAC43, 0xC9DCBC80),
+        (0x217C5000, 0x5E668800),
+    ]
 
     # Source A cannot be an immediate, so 1 * multiplier goes to a register
-    program = [
-        assemble("MUL", to_reg(1), a=in_a(0), b=imm(multiplier), consume=True),
-        assemble("MUL", emit(0), a=reg(1), b=imm(multiplicand), last=True),
-    ]
+    program = []
+    for tag, (multiplier, multiplicand) in enumerate(products):
+        program += [
+            assemble("MUL", to_reg(tag + 1), a=in_a(0), b=imm(multiplier), consume=tag == 0),
+            assemble("MUL", emit(tag), a=reg(tag + 1), b=imm(multiplicand), last=True),
+        ]
 
     # Powers of two on A keep the significands in every lane
     beats = directed_record([lanes((1, 1, 1, 1), (0, 0, 0, 0))])
@@ -597,7 +610,7 @@ CASES = [
     ("slot_reads", case_slot_reads,
      "Slot reads after NOP runs, four slots a pass, records of 1 to 12 blocks"),
     ("mul_carries", case_mul_carries,
-     "One full-significand product on a prefix carry of the high adder"),
+     "Four products on the high adder's carries into bits 27, 35, 43 and 51"),
     ("deskew_p0", deskew_case(108, 0, SHORT_RECORDS),
      "Pass-through of A and B at a skew of 0"),
     ("deskew_p1", deskew_case(109, 1, SHORT_RECORDS),
