@@ -53,17 +53,19 @@ echo "== floorplan targets of the placed lane"
 grep -E "^(PASS|FAIL)" build/wme_lane/logs/asap7/wme_lane/base/3_6_check_floorplan.log || failed+=(floorplan)
 
 # Lint of the top, the proof of the adder's equivalent mutant and the
-# multiplier mutant's witness
+# multiplier mutants' witnesses and proof
 echo "== lint and mutant proof"
 tests/topctl/lint_top.sh > "$log/lint_top.log" 2>&1 || failed+=(lint_top)
 tail -n 1 "$log/lint_top.log"
 tests/mutants/sticky_equiv.sh > "$log/sticky_equiv.log" 2>&1 || failed+=(sticky_equiv)
 tail -n 1 "$log/sticky_equiv.log"
-tests/mutants/prefix_miter.sh > "$log/prefix_miter.log" 2>&1 || failed+=(prefix_miter)
-tail -n 1 "$log/prefix_miter.log"
+for target in carry35 carry43 carry51 tie27 false27; do
+  tests/mutants/prefix_miter.sh $target > "$log/prefix_miter_$target.log" 2>&1 || failed+=(prefix_miter_$target)
+  tail -n 1 "$log/prefix_miter_$target.log"
+done
 
 # Summary in the plain form that CI reads
-total=11
+total=15
 if [ ${#failed[@]} -eq 0 ]; then
   echo "ci: ${total} passed, 0 failed"
   exit 0
