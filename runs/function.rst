@@ -115,8 +115,67 @@ mutant, and the bench caught it::
 
   0,all,caught,test=divide_limits,rtl/wme_fp_prefix_add.sv:45: u_lane2.u_multiplier.u_high_adder.generate_level[188] stuck at 1
 
-The case covers the carry into bit 35 only; the carries into bits 43 and
-51 and the tie at bit 27, fed by the same node, have no directed case.
-The egress monitor prints its first four mismatches, so
-``prefix_bench.sh`` fails if an earlier case hides the beats of
-``mul_carries``.
+The case then covered the carry into bit 35 only. Section 5 adds the other
+carries that the node feeds. The egress monitor prints its first four
+mismatches, so ``prefix_bench.sh`` fails if an earlier case hides the beats
+of ``mul_carries``.
+
+5 Further carries of the prefix node
+====================================
+
+Node [3][26] reaches the carries into bits 27 and 43 through node [4][26]
+and those into bits 35 and 51 through node [4][34]. The first product of
+``mul_carries`` propagates over bits 27 to 34 only, so its false carry stops
+at bit 35. Three products were added to the case, each emitted on a tag of
+its own, and the first keeps tag 0. They were found by a search over a
+Python model of the multiplier's carry-save halves (Booth rows, 4:2 tree and
+the 3:2 step in front of the high adder). The model is not kept in the
+repository, and it matched a Verilator run of ``wme_fp_mul`` on 301 operand
+pairs.
+
+===  =======================  ==========  =================================================
+Tag  Operands                 Product     High adder
+===  =======================  ==========  =================================================
+0    0xEFCB452A * 0x0F47765D  0xBF9E60BF  no carry into bit 27, propagate over bits 27 to 34
+1    0x58A4D8CE * 0xA674FA94  0xBF9DBFFF  no carry into bit 27, propagate over bits 27 to 42
+2    0xB55EAC43 * 0xC9DCBC80  0x3FBFFFFF  no carry into bit 27, propagate over bits 27 to 50
+3    0x217C5000 * 0x5E668800  0x406335EA  exact tie, even kept bit, carry into bit 27 from bits 19 to 26
+===  =======================  ==========  =================================================
+
+A level-5 node held at 1 is a weak mutant, since most products have no
+carry into its bit, and in the model tag 0 catches nodes [5][42] and
+[5][50] held at 1. The mutants for bits 43 and 51 therefore hold the group
+that enters node [5][42] or [5][50] from below, where the survivor's group
+arrives. For bit 43 this is exactly the survivor's effect on that carry,
+because node [4][26] is 1 whenever node [3][26] is. For bit 51 it equals
+the survivor's effect on every product that propagates over bits 27 to 34,
+tag 2 among them.
+
+The survivor's carry into bit 27 is that carry held at 1, and it reaches a
+result only through the tie check. The proof ``prefix_miter.sh false27``
+holds node [5][26], which feeds that carry alone, at 1 and finds the
+outputs equal from reset with free operands in every mode, so no product
+can show it. Tag 3 tests the tie with the carry present instead, and node
+[3][26] held at 0 loses that carry and misses the tie. Every script was run
+on the present RTL:
+
+======================================  =================================================================
+Script                                  Result
+======================================  =================================================================
+``prefix_miter.sh``                     PASS, bit 188 is node [3][26], 0xBF9E60BF against 0xBF9E60FF
+``prefix_miter.sh carry43``             PASS, 0xBF9DBFFF against 0xBF9DFFFF
+``prefix_miter.sh carry51``             PASS, 0x3FBFFFFF against 0x3FFFFFFF
+``prefix_miter.sh tie27``               PASS, bit 188 is node [3][26], 0x406335EA against 0x406335EB
+``prefix_miter.sh false27``             PASS, bit 80 is node [5][26], outputs equal (13 s)
+``prefix_miter.sh`` with ``--control``  FAIL on all five targets
+``prefix_bench.sh``                     PASS, the bench fails on tags 0, 1 and 2 of lane 2 alone
+``prefix_bench.sh carry43``             PASS, the bench fails on tags 1 and 2 of lane 2 alone
+``prefix_bench.sh carry51``             PASS, the bench fails on tag 2 of lane 2 alone
+``prefix_bench.sh tie27``               PASS, the bench fails on tag 3 of lane 2 alone
+``prefix_bench.sh --control``           FAIL for every target, the bench passes on the original RTL
+``run.sh divide_limits``                PASS on the original RTL
+======================================  =================================================================
+
+The egress monitor prints four mismatches at most, so the bench's list of
+tags can be short. In the model tag 0 catches none of the three new
+mutants, and tags 1 and 2 do not catch node [3][26] held at 0.
