@@ -24,6 +24,25 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Hold margin at partition inputs
+# A partition's timing view carries no on-chip variation on its own clock
+# tree and input paths, so hold at its inputs reads better from the view
+# than in flat timing. The round repairs those checks against a larger hold
+# uncertainty at the partition's clock pins. The session never writes the
+# constraints, so sign-off keeps the SDC's uncertainty.
+if { [env_var_exists_and_non_empty ECO_PARTITION_HOLD_UNCERTAINTY] } {
+  set partition_clock_pins {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $::env(ECO_PARTITION_MASTER) } {
+      lappend partition_clock_pins [get_pins [$inst getName]/$::env(ECO_PARTITION_CLOCK_PIN)]
+    }
+  }
+  if { [llength $partition_clock_pins] == 0 } {
+    error "no $::env(ECO_PARTITION_MASTER) instance for the partition hold margin"
+  }
+  set_clock_uncertainty -hold $::env(ECO_PARTITION_HOLD_UNCERTAINTY) $partition_clock_pins
+}
+
 eco_snapshot
 
 # Repair
@@ -46,6 +65,9 @@ proc design_is_routed { args } {
 set setup_margin [expr { [env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0 }]
 set slew_margin  [expr { [env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : 0 }]
 puts $report "round on $database, setup margin $setup_margin ps, slew margin $slew_margin%"
+if { [info exists partition_clock_pins] } {
+  puts $report "hold uncertainty $::env(ECO_PARTITION_HOLD_UNCERTAINTY) ps at [llength $partition_clock_pins] $::env(ECO_PARTITION_MASTER) clock pins"
+}
 repair_design -slew_margin $slew_margin -cap_margin 0 -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0 -verbose

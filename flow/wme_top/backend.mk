@@ -128,10 +128,22 @@ TOP_ECO_REPORT  := $(BUILD)/wme_top/reports/asap7/wme_top/$(VARIANT)/7_eco.rpt
 # round whose incremental route leaves violations routes the whole top again
 # (eco_lib.tcl): the closing run's first round stood at 631 violations in the
 # central channel from its fourth iteration to its twentieth.
+# The rounds repair hold at the lanes' inputs against 23 ps of uncertainty
+# at the lanes' clock pins, the SDC's 8 ps and 15 ps for the variation that
+# the lane's views leave out. In the closing run of 43e395b the top read
+# +11.5 ps at FF into u_lane2/carry_in[21] through the view and -0.6 ps in
+# flat timing. Of the 12.1 ps, 8.8 ps are the 5% derates on the lane's own
+# clock path (136 ps) and input path (40 ps), and the rest is the view's
+# clock pin slew. Scaled to the lane's latest register clock at FF (158 ps)
+# the derates give 9.9 ps, and 15 ps covers both parts.
+TOP_LANE_HOLD_UNCERTAINTY := 23
+
 TOP_ECO_SETTINGS   := ECO_SETUP_MARGIN=15 ECO_SLEW_MARGIN=10 \
                       ECO_GLOBAL_ROUTE_TCL=$(ROOT)/flow/wme_top/route_layers.tcl \
                       ECO_DETAIL_ROUTE_TCL=$(ROOT)/flow/wme_top/detail_route.tcl \
-                      ECO_FULL_ROUTE_ON_VIOLATIONS=1
+                      ECO_FULL_ROUTE_ON_VIOLATIONS=1 \
+                      ECO_PARTITION_MASTER=wme_lane ECO_PARTITION_CLOCK_PIN=clk \
+                      ECO_PARTITION_HOLD_UNCERTAINTY=$(TOP_LANE_HOLD_UNCERTAINTY)
 
 # A third round judges slew on the extracted parasitics alone (eco_slew.tcl),
 # aiming 1% below the limit: it resizes each driver whose own output is over
