@@ -206,8 +206,13 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
 }
 
 # Ties and buffers that now drive nothing go too
+# The nets are taken in the order of their names. Sorted as objects, they
+# came in the order of their addresses, which differs from run to run, and
+# so did the database's object numbers after the removals, and with them
+# the placement, the routes and both levels.
 set removed_cells 0
-foreach net [lsort -unique $loose_nets] {
+foreach name [lsort -unique [lmap net $loose_nets { $net getName }]] {
+  set net [$block findNet $name]
   set loads 0
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
