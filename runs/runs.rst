@@ -64,6 +64,9 @@ top    routed    c4, route slew margin 15%   -26.6      -84.1     -20.6       0 
 top    routed    c4 round, full route        -62.1      -632.0    -2.0        0         0    -           closure.rst
 lane   routed    closing run, feef73d        +3.9       0.0       +4.4        0         0    3,249.4     closure.rst
 top    routed    closing run, feef73d        +19.5      0.0       +2.6        0         0    4,282.4     closure.rst
+lane   routed    closing run, 43e395b        +2.7       0.0       +4.1        0         0    3,249.4     closure.rst
+top    routed    closing run, 43e395b        +2.5       0.0       +3.3        0         0    4,328.9     closure.rst
+top    routed    43e395b, hold-margin round  +6.0       0.0       +3.3        0         0    -           closure.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -127,7 +130,10 @@ is that round after the whole top was routed again. The rows of the
 closing run of feef73d are sign-off runs on the build of ``make signoff``
 from an empty folder: the lane's run of ``make signoff``, and the top's
 run with ``--record`` after it, since the run in ``make signoff`` had run
-beside the lane's (closure.rst, section 17).
+beside the lane's (closure.rst, section 17). The rows of the closing run
+of 43e395b are the sign-off runs of its ``make signoff`` from an empty
+folder (section 18); its hold-margin row is a fourth ECO round on a copy of
+that build, timed in the round's sessions on extracted parasitics.
 
 Other records: synthesis.rst (cell counts and the choice of ``RF_DEPTH``),
 units.rst (stage depth of the adder and multiplier), function.rst

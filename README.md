@@ -7,7 +7,7 @@ to the raw channels. The block runs at 937.5 MHz from an integrated PLL in
 ASAP7, as a top level (`wme_top`) with four identical hardened lane partitions
 (`wme_lane`) and 19 SRAMs.
 
-![Routed top of the closing run of feef73d after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
+![Routed top of the closing run of 43e395b after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the integration
@@ -17,63 +17,66 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 
 ## Status
 
-**The lane is signed off; the top gives SIGNOFF PASS on the build of the
-closing run, but in a repeat of that run's sign-off steps, not in the run
-itself.** `make signoff` ran on a fresh clone of `feef73d` with an empty
-build folder (3 h 18 min). It built both levels to their hand-off views,
-and every step passed except the top's sign-off run: `scripts/signoff.sh`
-started it beside the lane's run, so it found no lane run that had judged
-the lane's GDS (`levels`) and counted the lanes' power as 0 (`record`).
-The script now runs the lane's sign-off first (`9be63cd`). On the same
-build, the top's sign-off run with `--record` after the lane's gave
-SIGNOFF PASS (28 checks), and `scripts/signoff.sh` of `329b9c5`, run
-again on the same build, passed every step with SIGNOFF PASS at both levels
-(lane 28 checks, top 29 with the record check; runs/closure.rst, section
-17). No `make signoff` of the present commit has run from an empty
-folder.
+**The block is not signed off.** `make signoff` ran on a fresh clone of
+`43e395b` with an empty build folder (3 h 53 min). It built both levels to
+their hand-off views and ran every step. The lane gave SIGNOFF PASS. The
+top's sign-off passed every check but `record`: its routed wire length came
+out 4.3% longer than the figure in runs/signoff.csv, recorded from the
+build of `feef73d`, because two builds of the same flow did not repeat
+(the scan stitch numbered the database's objects in address order, and
+placement, routes and the top followed; fixed in `05419f5`). Flat timing failed by 0.6 ps of hold at FF on
+one path into a lane, which the top's sign-off reads at +11.5 ps through
+the lane's view, since the view leaves out the 5% derates on the lane's own
+clock and input paths. The scan and four-state simulations, the layout
+checks and the hand-off passed (runs/closure.rst, section 18).
 
-The top's ECO rounds now use the routing stage's global-routing layers,
-and the routing stage repairs with 15% slew and 10% capacitance margins, as
-the lane's does; a round whose incremental route leaves violations routes
-the whole top again. On the placement of the previous closing run the
-incremental route stood at 633 and 442 violations in the central channel,
-and the full route routed clean but read -62.1 ps of setup at SS against
-the round's estimate of +18.5 ps, so it is no path to closure (section 16). In the closing run of `feef73d` every round routed
-incrementally without a violation.
+The top's ECO rounds now repair hold at the lanes' inputs against 15 ps
+more hold uncertainty at the lanes' clock pins (`7a5d4d2`). On a copy of
+the closing run's build, one more round with it changed 13 nets, and flat
+timing then passed in every mode and corner (hold +3.3 ps at FF, +4.9 ps
+across the levels). The scan stitch now gives the same database on every
+run (`05419f5`). No `make signoff` from an empty folder has run with either
+change.
+
+The ECO rounds route the changed nets incrementally, and a round whose
+incremental route leaves violations routes the whole top again. On the
+placement of `d440487` the incremental route stood at 633 and 442
+violations in the central channel, and the full route routed clean but
+read -62.1 ps of setup at SS against the round's estimate of +18.5 ps
+(section 16). In the closing runs of `feef73d` and `43e395b` every round
+routed incrementally without a violation.
 
 Every timing figure rests on the kit's typical-only SRAM model, so all of
 them are estimates.
 
-The table comes from the closing run of `feef73d` (empty build folder):
-the lane's sign-off run of `make signoff`, the top's sign-off run with
-`--record` on the same build after the lane's run (runs/signoff.csv holds
-its figures), and the scan and four-state simulations, flat timing, layout
-checks and hand-off of `make signoff`, with report lines in
-[runs/excerpts/closing_feef73d.txt](runs/excerpts/closing_feef73d.txt).
+The table comes from the `make signoff` of `43e395b` from an empty build
+folder (its sign-off runs, scan and four-state simulations, flat timing,
+layout checks and hand-off), with report lines in
+[runs/excerpts/closing_43e395b.txt](runs/excerpts/closing_43e395b.txt).
 
-| Target | Limit | Closing run of `feef73d` |
+| Target | Limit | Closing run of `43e395b` |
 |---|---|---|
 | Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 |
 | Add latency, west port to east port | at most 16 cycles | 10 |
-| Testbench runs, top and lane | all pass | pass at both levels (12 runs, with the case `mul_carries`) |
+| Testbench runs, top and lane | all pass | pass at both levels (12 runs) |
 | Coverage, lines and branches | 90% | pass at both levels |
 | Mutants caught | 85% all, 70% control | top 30 of 30 and 20 of 20; lane 29 of 30 and 19 of 20, survivors equivalent in the top |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks |
-| Lane setup and hold | met at every corner | +3.9 ps (SS), +4.4 ps (FF) |
+| Lane setup and hold | met at every corner | +2.7 ps (SS), +4.1 ps (FF) |
 | Lane die area | at most 9,360 um2 | 9,172.1 um2 |
 | Lane IR drop | at most 1% | VSS 0.91%, VDD 0.65% |
 | Top cells | at most 45,000 | 21,437 |
 | Top die area | at most 51,950 um2 | 50,688 um2 |
 | Top routing, DRC, LVS | clean | clean |
-| Top setup, func, SS | met | +19.5 ps |
-| Top hold | met at SS and FF | +2.6 ps (FF) |
-| Top port registers off their mean | at most 53.3 ps | 37.0 ps (`u_egress.credit_return`, SS) |
+| Top setup, func, SS | met | +2.5 ps |
+| Top hold | met at SS and FF | +3.3 ps (FF) |
+| Top port registers off their mean | at most 53.3 ps | 38.4 ps (`u_aligner.ingress_data[2]`, SS) |
 | Slew at SS | at most 320 ps | 0 pins at both levels, lane pins included |
 | Top IR drop | at most 2% | VDD 1.59%, VSS 1.52%, VDDPLL 1.28%, VSSPLL 0.71% |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL in `make signoff` (levels, record: run beside the lane's); **SIGNOFF PASS** after the lane's run (28 checks with `--record`; 29 in `scripts/signoff.sh` run again) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; `record`: wire length 366,040 um against 350,920 um recorded. SIGNOFF PASS (28 checks) with `--record` on the same build |
 | Scan shift and capture, routed levels | every chain flushed | SCAN PASS at both levels (top: 20 chains, 13,512 flip-flops) |
 | Four-state simulation | pass | FOURSTATE PASS, 200 samples |
-| Flat timing, every mode and corner | met | PASS: setup +3.9 ps (SS, inside a lane), hold +2.6 ps (FF); across the levels +39.8 ps and +8.0 ps |
+| Flat timing, every mode and corner | met | **FAIL**: hold -0.6 ps at FF into `u_lane2/u_accumulator.carry_in_q[21]` in every mode; setup +2.5 ps (SS), across the levels +8.5 ps |
 | Layout checks and hand-off views | pass | PASS; hand-off PASS, 27 files |
 
 ## Release 1.0
@@ -99,22 +102,26 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
   proof, `tests/mutants/sticky_equiv.sh`); the top's prefix-adder survivor
   of r7 shown not equivalent by a SAT witness
   (`tests/mutants/prefix_miter.sh`) and caught on r9 by the case
-  `mul_carries`.
+  `mul_carries`, which now holds products on each carry that the node
+  feeds (bits 35, 43 and 51, and the tie at bit 27), each caught by its
+  own mutant of the node in the top-level bench; the node's false carry
+  into bit 27 alone changes no output by proof. The closing run of
+  `43e395b` ran the case's earlier version.
 - The lane from RTL to GDS through `make`, signed off from an empty build
-  folder in release 1.0 and in the closing runs of `ab97867` and
-  `feef73d`.
+  folder in release 1.0 and in the closing runs of `ab97867`, `feef73d`
+  and `43e395b`.
 - The top from RTL to GDS through `make` from an empty folder, routed
   without overflow or router violation; ECO stage with incremental routing
   of the changed nets on the routing stage's layers, a full route when the
   incremental one leaves violations, a window round for the port registers
   and a last round that resizes drivers over the slew limit on the
-  extracted parasitics (closing run of `feef73d`: every round routed
-  incrementally, setup +16.0 ps, hold +2.6 ps, 0 slew pins).
+  extracted parasitics (closing run of `43e395b`: every round routed
+  incrementally, setup +2.5 ps, hold +3.3 ps, 0 slew pins).
 - Slew at the lane pins: the lane views carry the kit's limit, so the top's
   repair and sign-off judge them, and flat timing fails on lane cells over
-  their limit (none in the closing run of `feef73d`).
+  their limit (none in the closing run of `43e395b`).
 - The port-register window, measured in the flow as sign-off measures it
-  (closing run of `feef73d`: 37.0 ps against 53.3 ps); the clock stage finds every end-of-chain
+  (closing run of `43e395b`: 38.4 ps against 53.3 ps); the clock stage finds every end-of-chain
   lock-up latch through any run of buffers and checks their number against
   the top's chains.
 - Top IR drop (VDD 1.59%, VSS 1.52%, west VSS bumps added after the ECO
@@ -123,7 +130,8 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
   (the top's after the lane's run), with flat timing, the scan and
   four-state simulations, the layout checks and the hand-off views
   passing; earlier, the top r9 (a restart) gave SIGNOFF PASS with 29
-  checks.
+  checks. In the closing run of `43e395b` every check of the top's
+  sign-off but `record` passed.
 - Scan shift and capture simulation of both routed levels, with every
   unknown capture input traced to SRAM read data.
 - Project checks: layout targets, clock-tree spread, flat timing with the
@@ -132,32 +140,31 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ### Open
 
-- The block is not signed off by one `make signoff`. In the closing run of
-  `feef73d` from an empty folder the top's sign-off run read SIGNOFF FAIL
-  (levels, record), since `scripts/signoff.sh` ran it beside the lane's;
-  its SIGNOFF PASS comes from the repeat after the lane's run on the same
-  build. The script's order is fixed (`9be63cd`), and a second `make
-  signoff` in a built folder no longer runs the top's final and ECO stages
-  again (`ed3fa49`), but no `make signoff` of the present commit has run
-  from an empty folder (runs/closure.rst, sections 17 and 18).
+- The block is not signed off by one `make signoff`. The closing run of
+  `43e395b` from an empty folder missed the top's `record` check (wire
+  length 4.3% over the recorded figure) and flat timing (hold -0.6 ps at
+  FF into a lane). The hold margin at the lanes' inputs (`7a5d4d2`) has
+  not been through a run from an empty folder (runs/closure.rst, sections
+  18 and 19).
 - The incremental detailed route of the ECO rounds keeps every unchanged
   wire. On the placement of the closing run of `d440487` it stood at 633
   and 442 violations in the central channel; the full route that then runs
   routed clean but read -62.1 ps at SS, so a placement like that one would
   not close (section 16).
-- Global placement does not repeat between builds, and the top's setup
-  after routing has read -20.6, -72.7, -94.2, -5.5, -29.6 and -31.6 ps on
-  six placements of one floorplan.
-- The top's clock stage inserts about 4,900 to 5,900 hold buffers (4,856
-  in the closing run of `feef73d`; cap raised from 20% to 30% of the
+- Two builds of the same flow did not repeat: the top's setup after
+  routing has read -20.6, -72.7, -94.2, -5.5, -29.6, -31.6 and -48.7 ps on
+  seven placements of one floorplan, and its wire length moved by 4.3%
+  between the closing runs of `feef73d` and `43e395b`. The scan stitch,
+  which numbered the database's objects in address order, now repeats
+  (`05419f5`); no whole build has been repeated with it.
+- The top's clock stage inserts about 4,900 to 5,900 hold buffers (5,222
+  in the closing run of `43e395b`; cap raised from 20% to 30% of the
   cells).
 - Lane partition budgets derived from the routed top are recorded in the
   integration notes; the lane misses them and has not been rebuilt against
   them.
 - 1,232 flip-flops can capture unknown SRAM read data in test mode; no
   test-mode block exists.
-- The case `mul_carries` covers the prefix node's carry into bit 35 only;
-  the carries into bits 43 and 51 have no directed case.
 - Every sign-off item stands in [signoff/pending](signoff/pending) with its
   figure; other weaknesses are listed in the run records.
 
