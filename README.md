@@ -22,21 +22,22 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 their hand-off views and ran every step. The lane gave SIGNOFF PASS. The
 top's sign-off passed every check but `record`: its routed wire length came
 out 4.3% longer than the figure in runs/signoff.csv, recorded from the
-build of `feef73d`, because two builds of the same flow did not repeat
-(the scan stitch numbered the database's objects in address order, and
-placement, routes and the top followed; fixed in `05419f5`). Flat timing failed by 0.6 ps of hold at FF on
-one path into a lane, which the top's sign-off reads at +11.5 ps through
-the lane's view, since the view leaves out the 5% derates on the lane's own
-clock and input paths. The scan and four-state simulations, the layout
+build of `feef73d`, because two builds of the same flow did not repeat.
+The scan stitch numbered the database's objects in address order, and
+placement, routes and the top followed. Flat timing failed by 0.6 ps of
+hold at FF on one path into a lane, which the top's sign-off reads at
++11.5 ps through the lane's view, since the view leaves out the 5% derates
+on the lane's own clock and input paths. The scan and four-state simulations, the layout
 checks and the hand-off passed (runs/closure.rst, section 18).
 
 The top's ECO rounds now repair hold at the lanes' inputs against 15 ps
 more hold uncertainty at the lanes' clock pins (`7a5d4d2`). On a copy of
 the closing run's build, one more round with it changed 13 nets, and flat
 timing then passed in every mode and corner (hold +3.3 ps at FF, +4.9 ps
-across the levels). The scan stitch now gives the same database on every
-run (`05419f5`). No `make signoff` from an empty folder has run with either
-change.
+across the levels). The scan stitch now takes its nets in name order
+(`05419f5`) and gave one database in six runs. No `make signoff` from an
+empty folder has run with either change, so no build has yet been shown
+to repeat as a whole.
 
 The ECO rounds route the changed nets incrementally, and a round whose
 incremental route leaves violations routes the whole top again. On the
