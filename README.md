@@ -34,7 +34,8 @@ The top's ECO rounds now repair hold at the lanes' inputs against 15 ps
 more hold uncertainty at the lanes' clock pins (`7a5d4d2`). On a copy of
 the closing run's build, one more round with it changed 13 nets, and flat
 timing then passed in every mode and corner (hold +3.3 ps at FF, +4.9 ps
-across the levels). The scan stitch now takes its nets in name order
+across the levels), and the top's sign-off of that database gave SIGNOFF
+PASS with 29 checks, the record check included. The scan stitch now takes its nets in name order
 (`05419f5`) and gave one database in six runs. No `make signoff` from an
 empty folder has run with either change, so no build has yet been shown
 to repeat as a whole.
