@@ -2,7 +2,7 @@
 # backend.mk
 # Clock tree, routing and GDS of wme_top
 # -----------------------------------------------------------------------------
-.PHONY: top-cts top-route top-final top-eco top-eco-final
+.PHONY: top-cts top-route top-final top-eco top-eco-close top-eco-final
 
 # The back-end settings are passed to these targets alone, so the stages up to
 # placement keep their hashes and their results.
@@ -159,7 +159,19 @@ TOP_WINDOW_ROUND   := ECO_WINDOW_MARGIN=10
 TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH) $(TOP_ECO_SETTINGS) $(TOP_SLEW_ROUND) $(TOP_WINDOW_ROUND),\
                         $(ECO_LIB) flow/lib/eco_slew.tcl flow/lib/slew_pins.tcl \
                         flow/lib/eco_window.tcl flow/lib/port_window.tcl flow/lib/window_report.tcl)
-TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_HASH),\
+# Closing rounds. After the rounds above, while the last extracted figures
+# miss setup, hold, slew or capacitance at a corner (eco_met.sh), another
+# repair round and a slew round run on the result, up to TOP_CLOSING_ROUNDS
+# times. The make signoff of e88a966 from an empty folder ended the rounds
+# above at -6.1 ps of setup at SS on one endpoint (TNS -6.1 ps), after the
+# second round's repair had estimated +17.3 ps: each round's changed nets are
+# judged by placement estimates, and what the margin does not cover is left
+# for the next round on extracted parasitics (runs/closure.rst, section 19).
+# The stage starts each time from the rounds' saved result (7_eco_open.*),
+# so that running it again repeats it.
+TOP_CLOSING_ROUNDS := 2
+TOP_ECO_CLOSE_HASH := $(call stage_hash,$(TOP_ECO_HASH) $(TOP_CLOSING_ROUNDS),flow/lib/eco_met.sh)
+TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_CLOSE_HASH),\
                         $(addprefix flow/wme_top/,backend.mk bumps_west.tcl bump_lib.tcl))
 
 TOP_ECO_BACKEND = $(TOP_BACKEND) $(TOP_ECO_SETTINGS) NUM_CORES=$(TOP_ECO_CORES)
@@ -172,7 +184,7 @@ top_eco_window = $(TOP_ECO_BACKEND) CORNERS=$(1) ECO_DATABASE=7_eco.odb \
 
 top-eco: top-final
 	$(call run_stage,$(call stamps,wme_top)/eco,$(TOP_ECO_HASH),\
-	  rm -f $(TOP_ECO_REPORT) && \
+	  rm -f $(TOP_ECO_REPORT) $(TOP_ECO_OPEN).odb $(TOP_ECO_OPEN).spef $(TOP_ECO_OPEN).rpt && \
 	  $(call top_eco_timing,5_route,slow) && $(call top_eco_timing,5_route,fast) && \
 	  $(TOP_ECO_BACKEND) run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route && \
 	  $(call top_eco_timing,7_eco,slow) && $(call top_eco_timing,7_eco,fast) && \
@@ -187,7 +199,34 @@ top-eco: top-final
 	  $(call top_eco_timing,7_eco,slow,_3) && $(call top_eco_timing,7_eco,fast,_3) && \
 	  $(call top_eco_window,slow) && $(call top_eco_window,fast))
 
-top-eco-final: top-eco
+TOP_ECO_OPEN = $(call results,wme_top)/7_eco_open
+
+top-eco-close: top-eco
+	$(call run_stage,$(call stamps,wme_top)/eco_close,$(TOP_ECO_CLOSE_HASH),\
+	  if [ ! -f $(TOP_ECO_OPEN).odb ]; then \
+	    cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_OPEN).odb && \
+	    cp $(call results,wme_top)/7_eco.spef $(TOP_ECO_OPEN).spef && \
+	    cp $(TOP_ECO_REPORT) $(TOP_ECO_OPEN).rpt || exit 1; \
+	  fi && \
+	  cp $(TOP_ECO_OPEN).odb $(call results,wme_top)/7_eco.odb && \
+	  cp $(TOP_ECO_OPEN).spef $(call results,wme_top)/7_eco.spef && \
+	  cp $(TOP_ECO_OPEN).rpt $(TOP_ECO_REPORT) && \
+	  for round in $(shell seq $(TOP_CLOSING_ROUNDS)); do \
+	    flow/lib/eco_met.sh $(TOP_ECO_REPORT); met=$$?; \
+	    if [ $$met = 0 ]; then break; fi; \
+	    if [ $$met != 1 ]; then exit 1; fi; \
+	    echo "closing round $$round" >> $(TOP_ECO_REPORT) && \
+	    $(TOP_ECO_BACKEND) ECO_DATABASE=7_eco.odb \
+	      run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_c$$round && \
+	    $(call top_eco_timing,7_eco,slow,_c$$round) && $(call top_eco_timing,7_eco,fast,_c$$round) && \
+	    $(TOP_ECO_BACKEND) ECO_DATABASE=7_eco.odb $(TOP_SLEW_ROUND) \
+	      run RUN_SCRIPT=$(ROOT)/flow/lib/eco_slew.tcl RUN_LOG_NAME_STEM=7_eco_route_s$$round && \
+	    $(call top_eco_timing,7_eco,slow,_s$$round) && $(call top_eco_timing,7_eco,fast,_s$$round) && \
+	    $(call top_eco_window,slow) && $(call top_eco_window,fast) || exit 1; \
+	  done; \
+	  flow/lib/eco_met.sh $(TOP_ECO_REPORT) >> $(TOP_ECO_REPORT); true)
+
+top-eco-final: top-eco-close
 	$(call run_stage,$(call stamps,wme_top)/eco_final,$(TOP_ECO_FINAL_HASH),\
 	  rm -rf $(TOP_ECO_RESULTS) && mkdir -p $(TOP_ECO_RESULTS) && \
 	  cp $(call results,wme_top)/1_2_yosys.v $(call results,wme_top)/3_2_scan_order.txt $(TOP_ECO_RESULTS)/ && \
