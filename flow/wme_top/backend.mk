@@ -168,8 +168,12 @@ TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH) $(TOP_ECO_SETTINGS) $(
 # judged by placement estimates, and what the margin does not cover is left
 # for the next round on extracted parasitics (runs/closure.rst, section 19).
 # The stage starts each time from the rounds' saved result (7_eco_open.*),
-# so that running it again repeats it.
-TOP_CLOSING_ROUNDS := 2
+# so that running it again repeats it. On that build the first closing round
+# swapped pins on 3 cells and read -1.2 ps; a second round swapped pins on 3
+# more and read -10.2 ps (TNS -30.0 ps), since the swapped nets are judged by
+# placement estimates too (runs/closure.rst, section 19). One round runs
+# until the rounds keep their best result.
+TOP_CLOSING_ROUNDS := 1
 TOP_ECO_CLOSE_HASH := $(call stage_hash,$(TOP_ECO_HASH) $(TOP_CLOSING_ROUNDS),flow/lib/eco_met.sh)
 TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_CLOSE_HASH),\
                         $(addprefix flow/wme_top/,backend.mk bumps_west.tcl bump_lib.tcl))

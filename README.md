@@ -17,7 +17,17 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 
 ## Status
 
-**The block is not signed off.** `make signoff` ran on a fresh clone of
+**The block is not signed off.** Latest: `make signoff` of `e88a966`
+ran twice from empty build folders side by side; the two builds wrote the
+same databases at every stage up to the top's ECO result, so the build
+repeats. The lane gave SIGNOFF PASS (setup +5.7 ps, hold +3.8 ps); the top
+gave SIGNOFF FAIL on slack alone, setup -6.1 ps at SS on two carry-network
+base registers, and flat timing failed. One closing ECO round on that build
+read -1.2 ps and a second -10.2 ps, so the flow now runs one; no run of the
+present commit has reached sign-off (runs/closure.rst, section 19). The
+table and picture below are still those of the earlier run described next.
+
+Earlier: `make signoff` ran on a fresh clone of
 `43e395b` with an empty build folder (3 h 53 min). It built both levels to
 their hand-off views and ran every step. The lane gave SIGNOFF PASS. The
 top's sign-off passed every check but `record`: its routed wire length came
