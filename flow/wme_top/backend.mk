@@ -167,14 +167,35 @@ TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH) $(TOP_ECO_SETTINGS) $(
 # second round's repair had estimated +17.3 ps: each round's changed nets are
 # judged by placement estimates, and what the margin does not cover is left
 # for the next round on extracted parasitics (runs/closure.rst, section 19).
+# On that build a closing round swapped pins on 3 cells and read -1.2 ps; a
+# second swapped pins on 3 more, estimated +16.4 ps and read -10.2 ps (TNS
+# -30.0 ps). Over the rounds of that build the repair's estimate read 17 to
+# 50 ps better than the extraction after it (+20.5 against -29.5, +17.3
+# against -6.1, +16.0 against -1.2, +16.4 against -10.2 ps). Two causes are
+# taken up here (runs/closure.rst, section 20):
+# - The placement estimate of the signal nets of 2 fF and more held 16% less
+#   wire capacitance than the extraction on the same database (ratio 1.19).
+#   Each closing round first measures that ratio on its input (eco_rc.tcl),
+#   and its repair session estimates the changed nets with the signal wire
+#   capacitance scaled by it (eco_wire_rc.tcl). With the 15 ps margin alone
+#   this left the first closing round at -1.2 ps, as before.
+# - The margin. Closing rounds repair to 40 ps (ECO_SETUP_MARGIN), which
+#   covers the 27 ps that the estimate read over the extraction in the
+#   rounds with a 15 ps margin that ended closest to met. On the e88a966
+#   build one such round changed 109 nets (19 buffers, 27 cells resized),
+#   estimated +40.2 ps and read +13.2 ps at SS, hold +1.1 ps at FF.
+# A round whose result reads worse than its input (worst setup lower, hold
+# lower and negative, or more slew and capacitance misses) is set aside: its
+# input is restored and the rounds end.
 # The stage starts each time from the rounds' saved result (7_eco_open.*),
-# so that running it again repeats it. On that build the first closing round
-# swapped pins on 3 cells and read -1.2 ps; a second round swapped pins on 3
-# more and read -10.2 ps (TNS -30.0 ps), since the swapped nets are judged by
-# placement estimates too (runs/closure.rst, section 19). One round runs
-# until the rounds keep their best result.
-TOP_CLOSING_ROUNDS := 1
-TOP_ECO_CLOSE_HASH := $(call stage_hash,$(TOP_ECO_HASH) $(TOP_CLOSING_ROUNDS),flow/lib/eco_met.sh)
+# so that running it again repeats it.
+TOP_CLOSING_ROUNDS := 2
+TOP_ECO_RC         := $(call results,wme_top)/7_eco_rc.txt
+TOP_ECO_BEST        = $(call results,wme_top)/7_eco_best
+TOP_CLOSING_REPAIR := ECO_SETUP_MARGIN=40 LAYER_PARASITICS_FILE=$(ROOT)/flow/lib/eco_wire_rc.tcl \
+                      ECO_BLOCK_PARASITICS_FILE=$(ROOT)/flow/wme_top/setup.tcl ECO_RC_FILE=$(TOP_ECO_RC)
+TOP_ECO_CLOSE_HASH := $(call stage_hash,$(TOP_ECO_HASH) $(TOP_CLOSING_ROUNDS) $(TOP_CLOSING_REPAIR),\
+                        flow/lib/eco_met.sh flow/lib/eco_rc.tcl flow/lib/eco_wire_rc.tcl)
 TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_CLOSE_HASH),\
                         $(addprefix flow/wme_top/,backend.mk bumps_west.tcl bump_lib.tcl))
 
@@ -219,14 +240,31 @@ top-eco-close: top-eco
 	    flow/lib/eco_met.sh $(TOP_ECO_REPORT); met=$$?; \
 	    if [ $$met = 0 ]; then break; fi; \
 	    if [ $$met != 1 ]; then exit 1; fi; \
-	    echo "closing round $$round" >> $(TOP_ECO_REPORT) && \
-	    $(TOP_ECO_BACKEND) ECO_DATABASE=7_eco.odb \
+	    before=$$(flow/lib/eco_met.sh --worst $(TOP_ECO_REPORT)) || exit 1; \
+	    echo "closing round $$round: input $$before" >> $(TOP_ECO_REPORT) && \
+	    cp $(call results,wme_top)/7_eco.odb $(TOP_ECO_BEST).odb && \
+	    cp $(call results,wme_top)/7_eco.spef $(TOP_ECO_BEST).spef && \
+	    grep '^after ' $(TOP_ECO_REPORT) | grep -v '^after the' | tail -2 > $(TOP_ECO_BEST).rpt && \
+	    $(TOP_ECO_BACKEND) CORNERS=slow ECO_DATABASE=7_eco.odb ECO_RC_FILE=$(TOP_ECO_RC) \
+	      run RUN_SCRIPT=$(ROOT)/flow/lib/eco_rc.tcl RUN_LOG_NAME_STEM=7_eco_rc_c$$round && \
+	    cat $(TOP_ECO_RC) >> $(TOP_ECO_REPORT) && \
+	    $(TOP_ECO_BACKEND) ECO_DATABASE=7_eco.odb $(TOP_CLOSING_REPAIR) \
 	      run RUN_SCRIPT=$(ROOT)/flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route_c$$round && \
 	    $(call top_eco_timing,7_eco,slow,_c$$round) && $(call top_eco_timing,7_eco,fast,_c$$round) && \
 	    $(TOP_ECO_BACKEND) ECO_DATABASE=7_eco.odb $(TOP_SLEW_ROUND) \
 	      run RUN_SCRIPT=$(ROOT)/flow/lib/eco_slew.tcl RUN_LOG_NAME_STEM=7_eco_route_s$$round && \
 	    $(call top_eco_timing,7_eco,slow,_s$$round) && $(call top_eco_timing,7_eco,fast,_s$$round) && \
 	    $(call top_eco_window,slow) && $(call top_eco_window,fast) || exit 1; \
+	    after=$$(flow/lib/eco_met.sh --worst $(TOP_ECO_REPORT)) || exit 1; \
+	    worse=$$(echo "$$before $$after" | awk '{ print ($$10 < $$3 || ($$12 < 0 && $$12 < $$5) || $$14 > $$7) ? 1 : 0 }'); \
+	    if [ "$$worse" = 1 ]; then \
+	      echo "closing round $$round set aside: $$after against the input $$before; the input restored" >> $(TOP_ECO_REPORT) && \
+	      cp $(TOP_ECO_BEST).odb $(call results,wme_top)/7_eco.odb && \
+	      cp $(TOP_ECO_BEST).spef $(call results,wme_top)/7_eco.spef && \
+	      cat $(TOP_ECO_BEST).rpt >> $(TOP_ECO_REPORT) && \
+	      $(call top_eco_window,slow) && $(call top_eco_window,fast) || exit 1; \
+	      break; \
+	    fi; \
 	  done; \
 	  flow/lib/eco_met.sh $(TOP_ECO_REPORT) >> $(TOP_ECO_REPORT); true)
 
