@@ -11,10 +11,11 @@ RF_DEPTH  ?= 12
 # Threads of the sign-off runs and of the scripts that take a count
 NUM_CORES ?= 8
 
-# Threads of the flow, fixed per level. Even so, global placement does not
-# repeat from one build to the next: from a byte-identical floorplan and
-# scan stitch, the closing run's top placed 22,001 of 26,557 cells elsewhere
-# than the earlier build r1 (runs/closure.rst, section 10).
+# Threads of the flow, fixed per level. With them, two builds of e88a966
+# from empty folders wrote the same databases at every stage up to the top's
+# ECO result (runs/closure.rst, section 19), once the scan stitch took its
+# nets in name order; before that, the top placed 22,001 of 26,557 cells
+# elsewhere from one build to the next (section 10).
 LANE_CORES    := 8
 TOP_CORES     := 9
 TOP_ECO_CORES := 6

@@ -67,6 +67,9 @@ top    routed    closing run, feef73d        +19.5      0.0       +2.6        0 
 lane   routed    closing run, 43e395b        +2.7       0.0       +4.1        0         0    3,249.4     closure.rst
 top    routed    closing run, 43e395b        +2.5       0.0       +3.3        0         0    4,328.9     closure.rst
 top    routed    43e395b, hold-margin round  +6.0       0.0       +3.3        0         0    -           closure.rst
+lane   routed    closing run, e88a966        +5.7       0.0       +3.8        0         0    3,249.4     closure.rst
+top    routed    closing run, e88a966        -6.1       -6.1      +1.1        0         0    4,364.1     closure.rst
+top    routed    496ab26 closing round       +13.2      0.0       +1.1        0         0    4,366.5     closure.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -134,6 +137,11 @@ beside the lane's (closure.rst, section 17). The rows of the closing run
 of 43e395b are the sign-off runs of its ``make signoff`` from an empty
 folder (section 18); its hold-margin row is a fourth ECO round on a copy of
 that build, timed in the round's sessions on extracted parasitics.
+The rows of the closing run of ``e88a966`` are the sign-off runs of one of
+its two ``make signoff`` runs from empty folders (section 19); the
+``496ab26`` row is the sign-off run of ``make signoff`` of that commit on
+the same build, whose closing ECO round ran on the build's ECO result with
+the earlier stages up to date (section 20).
 
 Other records: synthesis.rst (cell counts and the choice of ``RF_DEPTH``),
 units.rst (stage depth of the adder and multiplier), function.rst

@@ -7,7 +7,7 @@ to the raw channels. The block runs at 937.5 MHz from an integrated PLL in
 ASAP7, as a top level (`wme_top`) with four identical hardened lane partitions
 (`wme_lane`) and 19 SRAMs.
 
-![Routed top of the closing run of 43e395b after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
+![Routed top of the make signoff of 496ab26 on the e88a966 build, after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the integration
@@ -17,78 +17,74 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 
 ## Status
 
-**The block is not signed off.** Latest: `make signoff` of `e88a966`
-ran twice from empty build folders side by side; the two builds wrote the
-same databases at every stage up to the top's ECO result, so the build
-repeats. The lane gave SIGNOFF PASS (setup +5.7 ps, hold +3.8 ps); the top
-gave SIGNOFF FAIL on slack alone, setup -6.1 ps at SS on two carry-network
-base registers, and flat timing failed. One closing ECO round on that build
-read -1.2 ps and a second -10.2 ps, so the flow now runs one; no run of the
-present commit has reached sign-off (runs/closure.rst, section 19). The
-table and picture below are still those of the earlier run described next.
+**Both levels gave SIGNOFF PASS, and every project script passed, on one
+build; no `make signoff` from an empty folder has done so yet.** Latest:
+`make signoff` of `496ab26` ran on the build of `e88a966` that had been
+made from an empty folder (runs/closure.rst, section 19), with every stage
+before the top's closing ECO rounds up to date. The closing stage, which
+now estimates the changed nets with the wire capacitance scaled to the
+extraction (ratio 1.19) and repairs to a 40 ps setup margin, ran one round:
++13.2 ps of setup at SS against the -6.1 ps at which the run of `e88a966`
+had ended, hold +1.1 ps at FF, no slew or capacitance miss. Then `wme_lane`
+and `wme_top` gave SIGNOFF PASS (28 and 29 checks, the top's `record`
+included), and flat timing, scan at both levels, the four-state simulation,
+the layout checks and the hand-off passed (runs/closure.rst, section 20).
+The same closing stage, run by hand on a second copy of that build, wrote
+the same database. The flow of `496ab26` has not run as a whole from an
+empty folder, which takes about 4.5 hours.
 
-Earlier: `make signoff` ran on a fresh clone of
-`43e395b` with an empty build folder (3 h 53 min). It built both levels to
-their hand-off views and ran every step. The lane gave SIGNOFF PASS. The
-top's sign-off passed every check but `record`: its routed wire length came
-out 4.3% longer than the figure in runs/signoff.csv, recorded from the
-build of `feef73d`, because two builds of the same flow did not repeat.
-The scan stitch numbered the database's objects in address order, and
-placement, routes and the top followed. Flat timing failed by 0.6 ps of
-hold at FF on one path into a lane, which the top's sign-off reads at
-+11.5 ps through the lane's view, since the view leaves out the 5% derates
-on the lane's own clock and input paths. The scan and four-state simulations, the layout
-checks and the hand-off passed (runs/closure.rst, section 18).
+Earlier: `make signoff` of `e88a966` ran twice from empty build folders
+side by side (4 h 33 min); the two builds wrote the same databases at every
+stage up to the top's ECO result, so the build repeats. The lane gave
+SIGNOFF PASS; the top gave SIGNOFF FAIL on slack alone, setup -6.1 ps at SS
+on two carry-network base registers, and flat timing failed on the same
+path (section 19).
 
-The top's ECO rounds now repair hold at the lanes' inputs against 15 ps
-more hold uncertainty at the lanes' clock pins (`7a5d4d2`). On a copy of
-the closing run's build, one more round with it changed 13 nets, and flat
-timing then passed in every mode and corner (hold +3.3 ps at FF, +4.9 ps
-across the levels), and the top's sign-off of that database gave SIGNOFF
-PASS with 29 checks, the record check included. The scan stitch now takes its nets in name order
-(`05419f5`) and gave one database in six runs. No `make signoff` from an
-empty folder has run with either change, so no build has yet been shown
-to repeat as a whole.
-
-The ECO rounds route the changed nets incrementally, and a round whose
-incremental route leaves violations routes the whole top again. On the
-placement of `d440487` the incremental route stood at 633 and 442
-violations in the central channel, and the full route routed clean but
-read -62.1 ps of setup at SS against the round's estimate of +18.5 ps
-(section 16). In the closing runs of `feef73d` and `43e395b` every round
-routed incrementally without a violation.
+Every repair round reads better in its own session than in the extraction
+after it, by 17 to 50 ps on the top of `e88a966`: the repair judges the nets
+that it changes by placement estimates, which held 16% less wire
+capacitance than the extraction there (section 20). The ECO rounds route
+the changed nets incrementally, and a round whose incremental route leaves
+violations routes the whole top again. On the placement of `d440487` the
+incremental route stood at 633 and 442 violations in the central channel,
+and the full route routed clean but read -62.1 ps of setup at SS against
+the round's estimate of +18.5 ps (section 16). In the closing runs of
+`feef73d`, `43e395b` and `e88a966` and in the closing round of `496ab26`
+every round routed incrementally without a violation.
 
 Every timing figure rests on the kit's typical-only SRAM model, so all of
 them are estimates.
 
-The table comes from the `make signoff` of `43e395b` from an empty build
-folder (its sign-off runs, scan and four-state simulations, flat timing,
+The table comes from the `make signoff` of `496ab26` on the build of
+`e88a966` (its sign-off runs, scan and four-state simulations, flat timing,
 layout checks and hand-off), with report lines in
-[runs/excerpts/closing_43e395b.txt](runs/excerpts/closing_43e395b.txt).
+[runs/excerpts/closing_496ab26.txt](runs/excerpts/closing_496ab26.txt) and,
+for the stages before the closing rounds, in
+[runs/excerpts/closing_e88a966.txt](runs/excerpts/closing_e88a966.txt).
 
-| Target | Limit | Closing run of `43e395b` |
+| Target | Limit | `496ab26` on the `e88a966` build |
 |---|---|---|
 | Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 |
 | Add latency, west port to east port | at most 16 cycles | 10 |
-| Testbench runs, top and lane | all pass | pass at both levels (12 runs) |
-| Coverage, lines and branches | 90% | pass at both levels |
+| Testbench runs, top and lane | all pass | pass at both levels |
+| Coverage, lines and branches | 90% | pass at both levels (top 99.5% and 99.2%, lane 99.3% and 99.0%) |
 | Mutants caught | 85% all, 70% control | top 30 of 30 and 20 of 20; lane 29 of 30 and 19 of 20, survivors equivalent in the top |
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks |
-| Lane setup and hold | met at every corner | +2.7 ps (SS), +4.1 ps (FF) |
+| Lane setup and hold | met at every corner | +5.7 ps (SS), +3.8 ps (FF) |
 | Lane die area | at most 9,360 um2 | 9,172.1 um2 |
-| Lane IR drop | at most 1% | VSS 0.91%, VDD 0.65% |
+| Lane IR drop | at most 1% | VSS 0.92%, VDD 0.65% |
 | Top cells | at most 45,000 | 21,437 |
 | Top die area | at most 51,950 um2 | 50,688 um2 |
 | Top routing, DRC, LVS | clean | clean |
-| Top setup, func, SS | met | +2.5 ps |
-| Top hold | met at SS and FF | +3.3 ps (FF) |
-| Top port registers off their mean | at most 53.3 ps | 38.4 ps (`u_aligner.ingress_data[2]`, SS) |
+| Top setup, func, SS | met | +13.2 ps |
+| Top hold | met at SS and FF | +1.1 ps (FF) |
+| Top port registers off their mean | at most 53.3 ps | 42.3 ps (`u_aligner.ingress_data[5]`, SS) |
 | Slew at SS | at most 320 ps | 0 pins at both levels, lane pins included |
 | Top IR drop | at most 2% | VDD 1.59%, VSS 1.52%, VDDPLL 1.28%, VSSPLL 0.71% |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass; `record`: wire length 366,040 um against 350,920 um recorded. SIGNOFF PASS (28 checks) with `--record` on the same build |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, `record` included (wire length 367,030 um against 366,040 um recorded) |
 | Scan shift and capture, routed levels | every chain flushed | SCAN PASS at both levels (top: 20 chains, 13,512 flip-flops) |
 | Four-state simulation | pass | FOURSTATE PASS, 200 samples |
-| Flat timing, every mode and corner | met | **FAIL**: hold -0.6 ps at FF into `u_lane2/u_accumulator.carry_in_q[21]` in every mode; setup +2.5 ps (SS), across the levels +8.5 ps |
+| Flat timing, every mode and corner | met | **PASS**: setup +5.7 ps (SS), hold +1.1 ps (FF); across the levels setup +9.7 ps, hold +2.2 ps |
 | Layout checks and hand-off views | pass | PASS; hand-off PASS, 27 files |
 
 ## Release 1.0
@@ -120,24 +116,33 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
   into bit 27 alone changes no output by proof. The closing run of
   `43e395b` ran the case's earlier version.
 - The lane from RTL to GDS through `make`, signed off from an empty build
-  folder in release 1.0 and in the closing runs of `ab97867`, `feef73d`
-  and `43e395b`.
+  folder in release 1.0 and in the closing runs of `ab97867`, `feef73d`,
+  `43e395b` and `e88a966`.
+- The build repeats: two `make signoff` runs of `e88a966` from empty
+  folders wrote the same databases at every stage of both levels up to the
+  top's ECO result (runs/closure.rst, section 19).
 - The top from RTL to GDS through `make` from an empty folder, routed
   without overflow or router violation; ECO stage with incremental routing
   of the changed nets on the routing stage's layers, a full route when the
   incremental one leaves violations, a window round for the port registers
   and a last round that resizes drivers over the slew limit on the
-  extracted parasitics (closing run of `43e395b`: every round routed
-  incrementally, setup +2.5 ps, hold +3.3 ps, 0 slew pins).
+  extracted parasitics; closing rounds while a figure misses, with the
+  estimate's wire capacitance scaled to the extraction, a 40 ps setup
+  margin, and a round that reads worse set aside (`496ab26` on the build
+  of `e88a966`: one closing round, setup +13.2 ps, hold +1.1 ps, 0 slew
+  pins).
 - Slew at the lane pins: the lane views carry the kit's limit, so the top's
   repair and sign-off judge them, and flat timing fails on lane cells over
-  their limit (none in the closing run of `43e395b`).
+  their limit (none in the run of `496ab26` on the build of `e88a966`).
 - The port-register window, measured in the flow as sign-off measures it
-  (closing run of `43e395b`: 38.4 ps against 53.3 ps); the clock stage finds every end-of-chain
-  lock-up latch through any run of buffers and checks their number against
-  the top's chains.
+  (`496ab26` on the build of `e88a966`: 42.3 ps against 53.3 ps); the
+  clock stage finds every end-of-chain lock-up latch through any run of
+  buffers and checks their number against the top's chains.
 - Top IR drop (VDD 1.59%, VSS 1.52%, west VSS bumps added after the ECO
   stage).
+- On the build of `e88a966` with the closing stage of `496ab26`: SIGNOFF
+  PASS at both levels, with flat timing, the scan and four-state
+  simulations, the layout checks and the hand-off passing.
 - On the build of the closing run of `feef73d`: SIGNOFF PASS at both levels
   (the top's after the lane's run), with flat timing, the scan and
   four-state simulations, the layout checks and the hand-off views
@@ -152,33 +157,30 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ### Open
 
-- The block is not signed off by one `make signoff`. The closing run of
-  `43e395b` from an empty folder missed the top's `record` check (wire
-  length 4.3% over the recorded figure) and flat timing (hold -0.6 ps at
-  FF into a lane). The hold margin at the lanes' inputs (`7a5d4d2`) has
-  not been through a run from an empty folder (runs/closure.rst, sections
-  18 and 19).
+- The block is not signed off by one `make signoff` from an empty folder.
+  The flow of `496ab26` passed on the build of `e88a966` with its stages
+  before the closing rounds up to date; the run of `e88a966` from an empty
+  folder missed the top's setup at SS by 6.1 ps (runs/closure.rst,
+  sections 19 and 20).
+- The closing rounds' 40 ps margin rests on the estimate-to-extraction gaps
+  of one build (17 to 27 ps); the repair still judges the nets that it
+  changes by placement estimates, with no routed or global-route
+  parasitics.
 - The incremental detailed route of the ECO rounds keeps every unchanged
   wire. On the placement of the closing run of `d440487` it stood at 633
   and 442 violations in the central channel; the full route that then runs
   routed clean but read -62.1 ps at SS, so a placement like that one would
   not close (section 16).
-- Two builds of the same flow did not repeat: the top's setup after
-  routing has read -20.6, -72.7, -94.2, -5.5, -29.6, -31.6 and -48.7 ps on
-  seven placements of one floorplan, and its wire length moved by 4.3%
-  between the closing runs of `feef73d` and `43e395b`. The scan stitch,
-  which numbered the database's objects in address order, now repeats
-  (`05419f5`); no whole build has been repeated with it.
-- The top's clock stage inserts about 4,900 to 5,900 hold buffers (5,222
-  in the closing run of `43e395b`; cap raised from 20% to 30% of the
+- The top's clock stage inserts about 4,900 to 5,900 hold buffers (5,232
+  in the closing run of `e88a966`; cap raised from 20% to 30% of the
   cells).
 - Lane partition budgets derived from the routed top are recorded in the
   integration notes; the lane misses them and has not been rebuilt against
   them.
 - 1,232 flip-flops can capture unknown SRAM read data in test mode; no
   test-mode block exists.
-- Every sign-off item stands in [signoff/pending](signoff/pending) with its
-  figure; other weaknesses are listed in the run records.
+- The open items of the flow stand in [signoff/pending](signoff/pending)
+  with their figures; other weaknesses are listed in the run records.
 
 ## Layout of the repository
 
