@@ -70,6 +70,8 @@ top    routed    43e395b, hold-margin round  +6.0       0.0       +3.3        0 
 lane   routed    closing run, e88a966        +5.7       0.0       +3.8        0         0    3,249.4     closure.rst
 top    routed    closing run, e88a966        -6.1       -6.1      +1.1        0         0    4,364.1     closure.rst
 top    routed    496ab26 closing round       +13.2      0.0       +1.1        0         0    4,366.5     closure.rst
+lane   routed    closing run, 7cbcd50        +5.7       0.0       +3.8        0         0    3,249.4     closure.rst
+top    routed    closing run, 7cbcd50        +13.2      0.0       +1.1        0         0    4,366.5     closure.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -141,7 +143,9 @@ The rows of the closing run of ``e88a966`` are the sign-off runs of one of
 its two ``make signoff`` runs from empty folders (section 19); the
 ``496ab26`` row is the sign-off run of ``make signoff`` of that commit on
 the same build, whose closing ECO round ran on the build's ECO result with
-the earlier stages up to date (section 20).
+the earlier stages up to date (section 20). The rows of the closing run
+of ``7cbcd50`` are the sign-off runs of its ``make signoff`` from an empty
+folder (section 21).
 
 Other records: synthesis.rst (cell counts and the choice of ``RF_DEPTH``),
 units.rst (stage depth of the adder and multiplier), function.rst

@@ -7,7 +7,7 @@ to the raw channels. The block runs at 937.5 MHz from an integrated PLL in
 ASAP7, as a top level (`wme_top`) with four identical hardened lane partitions
 (`wme_lane`) and 19 SRAMs.
 
-![Routed top of the make signoff of 496ab26 on the e88a966 build, after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
+![Routed top of the closing run of 7cbcd50 (make signoff from an empty folder), after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the integration
@@ -17,21 +17,20 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 
 ## Status
 
-**Both levels gave SIGNOFF PASS, and every project script passed, on one
-build; no `make signoff` from an empty folder has done so yet.** Latest:
-`make signoff` of `496ab26` ran on the build of `e88a966` that had been
-made from an empty folder (runs/closure.rst, section 19), with every stage
-before the top's closing ECO rounds up to date. The closing stage, which
-now estimates the changed nets with the wire capacitance scaled to the
-extraction (ratio 1.19) and repairs to a 40 ps setup margin, ran one round:
-+13.2 ps of setup at SS against the -6.1 ps at which the run of `e88a966`
-had ended, hold +1.1 ps at FF, no slew or capacitance miss. Then `wme_lane`
-and `wme_top` gave SIGNOFF PASS (28 and 29 checks, the top's `record`
-included), and flat timing, scan at both levels, the four-state simulation,
-the layout checks and the hand-off passed (runs/closure.rst, section 20).
-The same closing stage, run by hand on a second copy of that build, wrote
-the same database. The flow of `496ab26` has not run as a whole from an
-empty folder, which takes about 4.5 hours.
+**Signed off: one `make signoff` of `7cbcd50` on a fresh clone with an
+empty build folder gave SIGNOFF PASS for `wme_lane` and `wme_top`, and every
+project script in it passed** (runs/closure.rst, section 21). The run took
+4 h 1 min at the pinned thread counts (GNU time 4:01:49, exit status 0).
+The top's ECO stage ran its two repair rounds, the window round and the
+slew round to -6.1 ps of setup at SS, then one closing round, which
+estimates the changed nets with the wire capacitance scaled to the
+extraction (ratio 1.19) and repairs to a 40 ps setup margin: +13.2 ps of
+setup at SS, hold +1.1 ps at FF, no slew or capacitance miss. `wme_lane`
+gave SIGNOFF PASS with 28 checks and `wme_top` with 29 (its `record`
+included), and flat timing, scan at both levels, the four-state
+simulation, the layout checks and the hand-off passed. Its final databases
+are the same files as those of the closing stage of `496ab26` run on the
+build of `e88a966` (section 20).
 
 Earlier: `make signoff` of `e88a966` ran twice from empty build folders
 side by side (4 h 33 min); the two builds wrote the same databases at every
@@ -49,20 +48,18 @@ violations routes the whole top again. On the placement of `d440487` the
 incremental route stood at 633 and 442 violations in the central channel,
 and the full route routed clean but read -62.1 ps of setup at SS against
 the round's estimate of +18.5 ps (section 16). In the closing runs of
-`feef73d`, `43e395b` and `e88a966` and in the closing round of `496ab26`
-every round routed incrementally without a violation.
+`feef73d`, `43e395b`, `e88a966` and `7cbcd50` every round routed
+incrementally without a violation.
 
 Every timing figure rests on the kit's typical-only SRAM model, so all of
 them are estimates.
 
-The table comes from the `make signoff` of `496ab26` on the build of
-`e88a966` (its sign-off runs, scan and four-state simulations, flat timing,
-layout checks and hand-off), with report lines in
-[runs/excerpts/closing_496ab26.txt](runs/excerpts/closing_496ab26.txt) and,
-for the stages before the closing rounds, in
-[runs/excerpts/closing_e88a966.txt](runs/excerpts/closing_e88a966.txt).
+The table comes from the closing run of `7cbcd50`, `make signoff` from an
+empty folder (its sign-off runs, scan and four-state simulations, flat
+timing, layout checks and hand-off), with report lines in
+[runs/excerpts/closing_7cbcd50.txt](runs/excerpts/closing_7cbcd50.txt).
 
-| Target | Limit | `496ab26` on the `e88a966` build |
+| Target | Limit | closing run of `7cbcd50` |
 |---|---|---|
 | Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 |
 | Add latency, west port to east port | at most 16 cycles | 10 |
@@ -117,10 +114,14 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
   `43e395b` ran the case's earlier version.
 - The lane from RTL to GDS through `make`, signed off from an empty build
   folder in release 1.0 and in the closing runs of `ab97867`, `feef73d`,
-  `43e395b` and `e88a966`.
+  `43e395b`, `e88a966` and `7cbcd50`.
 - The build repeats: two `make signoff` runs of `e88a966` from empty
   folders wrote the same databases at every stage of both levels up to the
   top's ECO result (runs/closure.rst, section 19).
+- Sign-off: one `make signoff` of `7cbcd50` from an empty folder gave
+  SIGNOFF PASS at both levels, with flat timing, the scan and four-state
+  simulations, the layout checks and the hand-off passing
+  (runs/closure.rst, section 21).
 - The top from RTL to GDS through `make` from an empty folder, routed
   without overflow or router violation; ECO stage with incremental routing
   of the changed nets on the routing stage's layers, a full route when the
@@ -128,15 +129,14 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
   and a last round that resizes drivers over the slew limit on the
   extracted parasitics; closing rounds while a figure misses, with the
   estimate's wire capacitance scaled to the extraction, a 40 ps setup
-  margin, and a round that reads worse set aside (`496ab26` on the build
-  of `e88a966`: one closing round, setup +13.2 ps, hold +1.1 ps, 0 slew
+  margin, and a round that reads worse set aside (closing run of
+  `7cbcd50`: one closing round, setup +13.2 ps, hold +1.1 ps, 0 slew
   pins).
 - Slew at the lane pins: the lane views carry the kit's limit, so the top's
   repair and sign-off judge them, and flat timing fails on lane cells over
-  their limit (none in the run of `496ab26` on the build of `e88a966`).
+  their limit (none in the closing run of `7cbcd50`).
 - The port-register window, measured in the flow as sign-off measures it
-  (`496ab26` on the build of `e88a966`: 42.3 ps against 53.3 ps); the
-  clock stage finds every end-of-chain lock-up latch through any run of
+  (closing run of `7cbcd50`: 42.3 ps against 53.3 ps); the clock stage finds every end-of-chain lock-up latch through any run of
   buffers and checks their number against the top's chains.
 - Top IR drop (VDD 1.59%, VSS 1.52%, west VSS bumps added after the ECO
   stage).
@@ -157,22 +157,19 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ### Open
 
-- The block is not signed off by one `make signoff` from an empty folder.
-  The flow of `496ab26` passed on the build of `e88a966` with its stages
-  before the closing rounds up to date; the run of `e88a966` from an empty
-  folder missed the top's setup at SS by 6.1 ps (runs/closure.rst,
-  sections 19 and 20).
 - The closing rounds' 40 ps margin rests on the estimate-to-extraction gaps
-  of one build (17 to 27 ps); the repair still judges the nets that it
-  changes by placement estimates, with no routed or global-route
-  parasitics.
+  of one build (17 to 27 ps), and the closing run of `7cbcd50` wrote that
+  build's databases again, so no other build has tested it; the repair
+  still judges the nets that it changes by placement estimates, with no
+  routed or global-route parasitics. The top's setup at SS stands 13.2 ps
+  inside its limit, on estimates (typical-only SRAM model).
 - The incremental detailed route of the ECO rounds keeps every unchanged
   wire. On the placement of the closing run of `d440487` it stood at 633
   and 442 violations in the central channel; the full route that then runs
   routed clean but read -62.1 ps at SS, so a placement like that one would
   not close (section 16).
 - The top's clock stage inserts about 4,900 to 5,900 hold buffers (5,232
-  in the closing run of `e88a966`; cap raised from 20% to 30% of the
+  in the closing runs of `e88a966` and `7cbcd50`; cap raised from 20% to 30% of the
   cells).
 - Lane partition budgets derived from the routed top are recorded in the
   integration notes; the lane misses them and has not been rebuilt against
