@@ -64,8 +64,13 @@ for target in carry35 carry43 carry51 tie27 false27; do
   tail -n 1 "$log/prefix_miter_$target.log"
 done
 
+# The hand-off manifest's refusal of two Liberty files of one library name
+echo "== hand-off library names"
+tests/handoff/library_names.sh > "$log/library_names.log" 2>&1 || failed+=(library_names)
+tail -n 1 "$log/library_names.log"
+
 # Summary in the plain form that CI reads
-total=15
+total=16
 if [ ${#failed[@]} -eq 0 ]; then
   echo "ci: ${total} passed, 0 failed"
   exit 0

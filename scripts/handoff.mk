@@ -84,8 +84,10 @@ define handoff_lane
 	@$(call handoff_copy,$(HANDOFF_LANE)/wme_lane.lef,wme_lane.lef,lane-views,\
 	  write_abstract_lef -bloat_occupied_layers; lane_corridor.py $(LANE_CORRIDOR_UM))
 	@$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call handoff_copy,$(HANDOFF_LANE)/wme_lane_$(lane_view_$(corner)).lib,wme_lane_$(corner).lib,lane-views,\
-	    write_timing_model in write_views.tcl with 6_final.spef; add_slew_limit) &&) true
+	  $(PYTHON_EXE) scripts/handoff_liberty.py $(HANDOFF_LANE)/wme_lane_$(lane_view_$(corner)).lib \
+	    $(HANDOFF_NEW)/wme_lane_$(corner).lib wme_lane_$(corner) > /dev/null && \
+	  $(call record,wme_lane_$(corner).lib,lane-views,write_timing_model in write_views.tcl with 6_final.spef; \
+	    add_slew_limit; handoff_liberty.py wme_lane_$(corner),$(HANDOFF_LANE)/wme_lane_$(lane_view_$(corner)).lib) &&) true
 	@$(foreach corner,$(HANDOFF_CORNERS),\
 	  $(call handoff_session,$(LANE),wme_lane_$(corner),HANDOFF_STEP=corner HANDOFF_CORNER=$(corner) \
 	    HANDOFF_ODB=$(HANDOFF_LANE)/6_final.odb HANDOFF_LIBS=$(call lane_libs,$(corner))) && \

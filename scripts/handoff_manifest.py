@@ -8,11 +8,14 @@
 RECORDS holds a line for each view: its name, the make target that wrote
 it, the command and the source, separated by tabs. The manifest is written
 only when every file of FOLDER has exactly one record and every record its
-file, and no file is empty.
+file, no file is empty, and every Liberty file (.lib) holds one library
+statement whose name no other Liberty file of FOLDER holds, so that a timing
+session can load every corner of every level at once.
 """
 
 import hashlib
 import os
+import re
 import sys
 
 MANIFEST = "manifest.txt"
@@ -40,6 +43,13 @@ constraints had been read at SS with the routed clock tree, so its port
 delays name their reference registers.
 """
 
+LIBRARIES = """\
+Each Liberty file holds a library of its own name, so that the corners of
+both levels can be loaded in one timing session:
+"""
+
+LIBRARY = re.compile(r"^\s*library\s*\(\s*([^)\s]+)\s*\)\s*\{")
+
 COLUMNS = ["file", "bytes", "sha256", "stage", "command", "source"]
 
 
@@ -66,6 +76,27 @@ def read_records(path):
     return records, problems
 
 
+def library_names(folder, files):
+    """Library name of each Liberty file, and the problems found."""
+    names = {}
+    problems = []
+    for name in files:
+        if not name.endswith(".lib"):
+            continue
+        with open(os.path.join(folder, name)) as handle:
+            found = [match.group(1) for match in map(LIBRARY.match, handle) if match]
+        if len(found) != 1:
+            problems.append(f"{name} holds {len(found)} library statements, not one")
+        else:
+            names[name] = found[0]
+    owners = {}
+    for name, library in names.items():
+        owners.setdefault(library, []).append(name)
+    problems += [f"library {library} is held by {', '.join(sorted(held))}"
+                 for library, held in sorted(owners.items()) if len(held) > 1]
+    return names, problems
+
+
 def main():
     if len(sys.argv) != 4:
         sys.exit(__doc__)
@@ -78,6 +109,8 @@ def main():
     problems += [f"{name} is missing" for name in records if name not in files]
     problems += [f"{name} is empty" for name in files
                  if os.path.getsize(os.path.join(folder, name)) == 0]
+    names, library_problems = library_names(folder, files)
+    problems += library_problems
     if problems:
         for problem in problems:
             print(f"handoff_manifest: {problem}")
@@ -99,6 +132,11 @@ def main():
         if "wme_top.gds" in files:
             handle.write(LAYOUT + "\n")
         handle.write(TIMING + "\n")
+        if names:
+            handle.write(LIBRARIES + "\n")
+            width = max(len(name) for name in names)
+            handle.write("".join(f"  {name.ljust(width)}  library {library}\n"
+                                 for name, library in sorted(names.items())) + "\n")
         handle.write("\n".join(lines) + "\n")
     print(f"handoff_manifest: PASS {len(files)} files in {os.path.join(folder, MANIFEST)}")
 
