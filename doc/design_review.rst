@@ -182,11 +182,13 @@ that replaced the ``aclk`` divider.
 2 State
 =======
 
-The state of each finding at this stage of the implementation is listed in
-the following table. "Passes" names a testbench run that was run on the RTL
-and passed. Both levels have had a sign-off run on a routed layout, and the
-findings whose run still misses stay open. The routed top of those runs has
-the earlier clock structure.
+The state of each finding in release 1.1 is listed in the following table.
+"Passes" names a testbench run that passed on the RTL; every run named
+here also passed in the sign-off bench of both levels in the release run
+of release 1.1, ``make signoff`` of commit ``5d527bd`` from an empty build
+folder (run record "Release 1.1"). Every other figure comes from that run
+and names its step. Timing figures rest on the kit's typical-only SRAM
+model and are estimates.
 
 =====  ==========  =========================================================
 ID     State       Evidence
@@ -199,44 +201,40 @@ R5     passes      ``divide`` and ``divide_limits`` against the exact
                    quotient, worst error 0.61 ulp in the model's self-check
 R6     passes      ``banks`` phases 1 and 2
 R7     passes      ``resets`` and ``pll``
-R8     passes      the flat timing run of the routed top after its ECO
-                   round puts ``clk_out`` 47.4 ps (SS) and 30.0 ps (FF)
-                   after the mean ``clk`` register arrival and ``aclk_out``
-                   101.5 and 54.4 ps after the ``aclk`` mean; every port
-                   group keeps a positive slack with that lag, the least
-                   3.2 ps (``in_valid`` setup at SS) (integration notes,
-                   section 4)
+R8     passes      in the release run's top, ``clk_out`` arrives 18.2 ps
+                   (SS) and 9.4 ps (FF) after the mean ``clk``
+                   register arrival and ``aclk_out`` 106.6 and
+                   57.1 ps after the ``aclk`` mean; every port group
+                   keeps a positive slack with that lag, the least
+                   +5.2 ps (``s_axi_rdata[29]`` output hold at FF;
+                   integration notes, section 4,
+                   ``scripts/forwarded_clocks.tcl`` on the hand-off views)
 R9     passes      ``deskew``
 R10    passes      ``carry_limits`` and the model's self-check
-R11    passes      the scan-shift and capture simulation passes on the
-                   routed lane and on the routed top of the present clock
-                   structure before its ECO round, with the PLL held in
-                   reset (SCAN PASS, run record "Scan chains", section 5)
-R12    passes      both levels start at 0.54 (0.540 and 0.539); final 0.591
-                   in the lane and 0.706 at the top
-R13    passes      with M5 open over the lanes' corridors, global routing
-                   of the top ends with no overflow and detailed routing
-                   with no violation; routing, DRC and LVS pass in
-                   sign-off (run record "Closure on the root-gate clocks",
-                   sections 3, 5 and 7)
-R14    passes      the release build reads 1.59% (VDD) and 1.52% (VSS) at
-                   the top against 2%, with the west VSS bumps added after
-                   the ECO stage, and 2.24% and 2.43% over both levels
-                   against 3%; the top r2 reads the same (run records
-                   "Release 1.0", sections 2 and 4, and "Closure on the
-                   root-gate clocks", section 10)
+R11    passes      the scan-shift and capture simulation passes on both
+                   routed levels of the release run with the PLL held in
+                   reset (SCAN PASS; top: 20 chains, 13,512 flip-flops)
+R12    passes      both levels start at 0.54 (lane 0.540, top 0.539); the
+                   release run's outline check reads 0.592 in the lane and
+                   0.708 at the top after routing
+R13    passes      global routing of the release run's top ends with no
+                   overflow on any layer, detailed routing with no
+                   violation, and the sign-off routing, DRC and LVS checks
+                   pass
+R14    passes      the release run's layout checks read 1.59% (VDD) and
+                   1.52% (VSS) at the top against 2%, 0.65% and 0.92% in
+                   the lane against 1%, and 2.25% and 2.44% over both
+                   levels against 3%
 R15    passes      ``divide`` (records of 1, 2, 3, 4, 7 and 9 blocks)
 R16    passes      ``banks`` phases 0 and 4
 R17    passes      ``latency`` (gap pattern and random gaps)
-R18    passes      sign-off of the routed top with the root gates shows no
-                   miss between ``aclk`` and ``clk`` in the shift and
-                   capture modes (earlier structure: -258.5 ps at 136
-                   endpoints). The separate scan-mode hold miss from
-                   ``rst_n`` to the core reset synchronizer (-25.6 ps on
-                   the release build) is met on the top r2, whose clock
-                   stage repairs hold in the scan modes (run record
-                   "Closure on the root-gate clocks", section 10)
-R19    passes      ``resets``; the four-state simulation passes
+R18    passes      the release run's top sign-off meets setup and hold in
+                   the shift and capture modes at every corner (hold
+                   +3.0 ps at SS, +1.1 ps at FF), with no miss between
+                   ``aclk`` and ``clk``; flat timing of both levels meets
+                   hold in both scan modes (+1.1 ps at FF)
+R19    passes      ``resets``; the release run's four-state simulation
+                   passes (FOURSTATE PASS, 200 samples)
 =====  ==========  =========================================================
 
 3 Clock structure
@@ -248,8 +246,10 @@ with a second root clock gate beside the ``clk`` gate, behind the one test
 multiplexer. The changed clocking was reviewed on its RTL, constraints and
 clock tree stage and against the records of the routed top of variant
 ``m2``, which has the earlier structure. Its findings are listed in the
-following table with their state. Figures of variant ``m2`` rest on the
-typical-only SRAM model and are estimates.
+following table. The failing cases give the figures of variant ``m2``, and
+the State column those of the release run of release 1.1 (run record
+"Release 1.1"). All of them rest on the typical-only SRAM model and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -273,9 +273,10 @@ typical-only SRAM model and are estimates.
        latch is placed where a chain changes between the two.
      - stitch report of the next top build, scan shift and capture
        simulation
-     - fixed: the stitch places a lock-up latch where chain 19 passes
-       from the ``aclk`` to the ``clk`` flip-flops, and the scan simulation
-       shifts through it (SCAN PASS)
+     - fixed: in the release run of release 1.1 the stitch places a
+       lock-up latch where chain 19 passes from the ``aclk`` to the ``clk``
+       flip-flops (5 latches on the top's 4 chains), and the scan
+       simulation of the routed top shifts through it (SCAN PASS)
    * - C2
      - The buffer chain that brings ``aclk`` to the ``clk`` tree's mean
        register arrival is sized with placement parasitics. On the routed
@@ -288,9 +289,13 @@ typical-only SRAM model and are estimates.
        ``clk`` mean. No rebalance follows global routing.
      - mean register arrivals in the clock stage's figures and in sign-off
        of the routed top
-     - open, partly addressed: at sign-off the ``aclk`` mean lies 32.1 ps
-       before the ``clk`` mean at SS, inside the 53.3 ps that the spread
-       check allows
+     - met in the release run of release 1.1, with no rebalance after
+       routing: the clock stage's 6-buffer chain brought the ``aclk`` mean
+       to 613.4 ps against a 602.0 ps target at SS on placement
+       parasitics; at sign-off the ``aclk`` mean lies 28.6 ps before the
+       ``clk`` mean at SS (589.0 and 617.6 ps) and 37.5 ps at FF, inside
+       the 53.3 ps that the spread check of every ``make signoff``
+       allows
    * - C3
      - On loss of lock both gates close on their own enables as the lock
        stages clear, so ``aclk`` can pass one edge more than ``clk``.
@@ -335,9 +340,14 @@ typical-only SRAM model and are estimates.
      - moderate
      - The clock stage stops with an error at 48 buffers, giving the
        arrival reached and the target.
-     - clock tree stage of the next top build; not yet seen to fail on a
-       bad input
-     - fixed
+     - the clock stage of every top build; the chain's procedures from
+       the stage, run on the release run's clock tree result with a target
+       out of reach (``tests/trials/aclk_stop.tcl``)
+     - fixed: the trial on the release run's clock tree result, with the
+       target moved 3,000 ps later, stopped at 48 buffers with the
+       stage's error ("aclk chain: 48 buffers
+       reach 2004.8 ps of a 3618.0 ps target"); with the target moved 1,000 ps the
+       chain reached it at 37 buffers, so that trial had no bad input
    * - C8
      - On the routed top of variant ``m2`` the root gate's enable setup
        slack read -14.1 ps at SS, and no report of the clock stage showed
@@ -346,5 +356,5 @@ typical-only SRAM model and are estimates.
      - The clock stage's figures report gives the enable setup slack of
        both root gates.
      - clock tree stage figures of the next top build, sign-off timing
-     - fixed: the clock stage reports +293.6 ps (``clk`` gate) and
-       +414.0 ps (``aclk`` gate) at SS
+     - fixed: the clock stage of the release run of release 1.1 reports
+       +294.3 ps (``clk`` gate) and +415.7 ps (``aclk`` gate) at SS

@@ -24,13 +24,14 @@ other root edge. In test mode the multiplexer selects ``scan_clk`` and both
 gates are forced open (Baalbek-WME Waveform Math Engine, sections 7.1 and
 10.1).
 
-Every figure in these notes names its run. Timing figures rest on the kit's
-typical-only SRAM model, and power and IR figures on the macros' own power
-figures, so all of them are estimates. The last routed top, variant ``m2``,
-was built with the earlier clock structure, in which ``aclk`` came from a
-divider register behind a test multiplexer of its own. Its figures are given
-where no run of the present structure exists, and the present structure's
-cells then read "not yet measured".
+Every figure in these notes names its run. Unless a figure names another
+run, it comes from the release run of release 1.1: ``make signoff`` of
+commit ``5d527bd`` on a fresh clone with an empty build folder, its
+sign-off, scan, four-state, flat timing, layout-check and hand-off steps,
+and the sessions run on its databases and hand-off views afterwards (run
+record "Release 1.1"). Timing figures rest on the kit's typical-only SRAM
+model, and power and IR figures on the macros' own power figures, so all of
+them are estimates.
 
 2 Pins
 ======
@@ -39,9 +40,10 @@ Every signal pin lies on the die edge. The pins of a group are spread evenly
 over a segment of their edge, from south or west in the order of the table
 with names under one pattern in name order and buses in bit order, on the
 routing tracks of their layer, and each pin is four wire widths deep. The
-segments are listed in the following table. Their positions follow from the
-floorplan script on the die of 322.97 x 157.68 um (Baalbek-WME Waveform Math
-Engine, section 9.3).
+segments are listed in the following table (Baalbek-WME Waveform Math
+Engine, section 9.3), with the centres of each segment's first and last
+pins in the final database of the release run, on its die of 321.46 x
+157.68 um.
 
 .. list-table::
    :header-rows: 1
@@ -56,33 +58,33 @@ Engine, section 9.3).
      - M4
      - ``in_data``, ``in_last``, ``in_ready``, ``in_valid``
      - 131
-     - y = 47.2 to 156.1, above the PLL's halo
+     - y = 47.5 to 155.7, above the PLL's halo
    * - east
      - M4
      - ``out_data``, ``out_last``, ``out_ready``, ``out_tag``, ``out_valid``
      - 133
-     - y = 1.6 to 156.1
+     - y = 2.1 to 155.5
    * - south
      - M5
      - ``pll_*``, ``rst_n``, ``axi_rst_n``, ``clk_out``, ``aclk_out``,
        ``test_mode``, ``scan_clk``, ``scan_enable``
      - 17
-     - x = 36.1 to 41.8, east of the PLL's halo
+     - x = 36.3 to 41.6, east of the PLL's halo
    * - south
      - M5
      - ``s_axi_*``
      - 106
-     - x = 41.8 to 55.1, west of the lane cluster
+     - x = 41.8 to 55.0, west of the lane cluster
    * - south
      - M5
      - ``scan_in``, ``scan_out``
      - 40
-     - x = 183.9 to 188.4, under the middle channel
+     - x = 183.9 to 188.3, under the middle channel
 
 The supply connections are bumps on M9 (section 7). The top routes signals
 on M2 to M7, and M8 and M9 carry power. The layout check ``pin_sides``, which
-requires every signal pin on its edge, passed on the routed top of variant
-``m2`` (run record "Top clock tree and central channel", section 10.5).
+requires every signal pin on its edge, passed in the release run (427
+signal pins, none misplaced).
 
 3 Port budgets
 ==============
@@ -148,35 +150,34 @@ The port budgets of section 3 count from the mean clock arrival at the port
 registers. A forwarded clock that arrives later than that mean delays a
 neighbor's launch by the difference, which comes off the budget of the
 block's inputs and adds to their hold margin, and it acts the other way on
-the block's outputs. The arrivals at the ports are listed in the
-following table, from the flat timing run of the top of commit f3782cf
-after its ECO round (``make flat-timing``), beside the mean register
-arrival of each clock from its sign-off run (run record "Closure on the
-root-gate clocks", section 7). The difference is taken off the input setup
-slack and the output hold slack of the port group that the clock serves,
-which the table gives from an OpenSTA session of its own on the same
-sign-off layout and parasitics.
+the block's outputs. The arrivals are listed in the following table from
+``scripts/forwarded_clocks.tcl``, an OpenSTA session on the release run's
+hand-off views (the top's netlist and SPEF, the lane, PLL and SRAM views)
+with the functional constraints, one session a corner: the clock arrival at
+the port buffer's output, the mean register arrival of the clock that it
+forwards, and the worst input setup slack and output hold slack of the port
+group that the clock serves, each less the lag.
 
 ==========  ======  ===========  ===========  =======  =====================  ==================
 Clock       Corner  Port (ps)    Mean (ps)    Later    Group slack (ps)       Slack left (ps)
 ==========  ======  ===========  ===========  =======  =====================  ==================
-clk_out     SS      679.9        632.5        47.4     in setup +50.6         +3.2
-                                                       out hold +81.6         +34.2
-clk_out     FF      394.5        364.5        30.0     in setup +328.4        +298.4
-                                                       out hold +39.3         +9.3
-aclk_out    SS      702.6        601.1        101.5    in setup +851.1        +749.6
-                                                       out hold +130.2        +28.7
-aclk_out    FF      382.1        327.7        54.4     in setup +993.5        +939.1
-                                                       out hold +62.0         +7.6
+clk_out     SS      635.6        617.4        18.2     in setup +84.2         +66.0
+                                                       out hold +95.3         +77.1
+clk_out     FF      367.8        358.4        9.4      in setup +337.5        +328.1
+                                                       out hold +46.9         +37.6
+aclk_out    SS      696.3        589.7        106.6    in setup +836.7        +730.1
+                                                       out hold +127.8        +21.2
+aclk_out    FF      378.2        321.1        57.1     in setup +990.1        +933.0
+                                                       out hold +62.3         +5.2
 ==========  ======  ===========  ===========  =======  =====================  ==================
 
 The ``in`` and ``out`` groups of ``clk_out`` are the ingress and egress
 ports (worst of ``in_valid``, ``in_data`` and ``in_last``, and of
 ``out_valid``, ``out_data``, ``out_last`` and ``out_tag``), and those of
 ``aclk_out`` the AXI4-Lite ports. Every group keeps a positive slack with
-the forwarded clocks' lag, so finding R8 is met, with 3.2 ps left on
-``in_valid`` at SS and 7.6 ps on the AXI4-Lite outputs at FF. These are
-estimates, since the top's SRAMs have typical views only.
+the forwarded clocks' lag, so finding R8 is met: the least slack left is +66.0 ps on input
+setup (``in_valid``, ``clk_out`` at SS) and +5.2 ps on output hold
+(``s_axi_rdata[29]``, ``aclk_out`` at FF). These are estimates, since the top's SRAMs have typical views only.
 
 5 Resets and lock
 =================
@@ -262,8 +263,8 @@ The constraints on the PLL pins are listed in the following table.
 The layout check ``pll_keep_out`` requires no instance within 5 um of the
 PLL, no wire, via or supply shape of another net on M1 to M5 over it, and
 ``VDDPLL`` and ``VSSPLL`` on their own nets and bumps within the PLL's area.
-It passed on the routed top of variant ``m2`` (run record "Top clock tree
-and central channel", section 10.5).
+It passed in the release run: no instance in the halo, no shape of another
+net on M1 to M5 over the PLL, one ``VDDPLL`` and one ``VSSPLL`` bump.
 
 7 Power grid and bumps
 ======================
@@ -300,30 +301,27 @@ PLL ground  ``VSSPLL``  10 east of the PLL's centre, 13 above its south     8 lo
 
 Core bumps are left out over the PLL and within half a pitch of it. The
 pitch p is 30 um, and the VSS rows start at the west edge (k from 0). The
-static IR drop of each rail is listed in the following table, from the
-sign-off run of the top of commit f3782cf after its ECO round, whose VSS rows
-still started one pitch in from the west edge, and from the IR check alone on
-the top of the present bump map (run record "Closure on the root-gate
-clocks", sections 7 and 8). Of the 3% allowed over both levels, the lane
-takes 1% and the top 2%.
+static IR drop of each rail is listed in the following table from the
+release run: the sign-off IR check of each level, and the layout check
+``ir_drop``, which adds the two levels' drops. Of the 3% allowed over both
+levels, the lane takes 1% and the top 2%.
 
 ==========  ==============  ==========  ============================  ==========================================
-Rail        Level           Limit       Result                        Run
+Rail        Level           Limit       Result                        Step of the release run
 ==========  ==============  ==========  ============================  ==========================================
-``VDD``     top             2%          1.59% (11.1 mV, over lane 0)  sign-off of the top, section 7
-``VSS``     top             2%          2.06% (14.4 mV, west edge)    same
-``VSS``     top, west-edge  2%          1.52% (10.6 mV, over lane 0)  IR check alone, section 8
-            bumps
-``VDDPLL``  top             2% at 3 mW  1.28%                         sign-off of the top, section 7
+``VDD``     top             2%          1.59% (11.2 mV)               sign-off of the top, ``ir``
+``VSS``     top             2%          1.52%                         layout check ``ir_drop``
+``VDDPLL``  top             2% at 3 mW  1.28%                         same
 ``VSSPLL``  top             2% at 3 mW  0.72%                         same
-``VDD``     lane            1%          0.65%                         ``make signoff-checks``, section 7
-``VSS``     lane            1%          0.91%                         same
-``VDD``     lane and top    3%          2.24%                         same
-``VSS``     lane and top    3%          2.97%                         same
+``VDD``     lane            1%          0.65%                         same
+``VSS``     lane            1%          0.92%                         same
+``VDD``     lane and top    3%          2.25%                         same
+``VSS``     lane and top    3%          2.44%                         same
 ==========  ==============  ==========  ============================  ==========================================
 
-Sign-off of the top of section 7 gives 125.2 mW at TT on the workload, of
-which 114.3 mW are the lanes' and the macros' own figures.
+The top's sign-off in the release run gives 125.5 mW at TT on the workload,
+of which 114.3 mW are the lanes' and the macros' own figures; the lane's
+gives 23.8 mW.
 
 8 Lane partition budgets
 ========================
@@ -424,18 +422,22 @@ banks have typical views only.
 set so that a lane that meets them and a top that meets its own sign-off
 also meet every flop-to-flop path across the boundary of the routed top of
 commit f3782cf. The lane's output load in the top (up to 30 fF) and the
-slew that the top delivers to its inputs (up to 669 ps at SS) are folded
-into the figures. In the flat timing run of commit f3782cf on the lane of
-variant ``base_eco`` (run record "Flat timing", section 6), the worst path
-across the boundary reads +51.3 ps for setup at SS, into lane 3's bank read
-address, and +13.9 ps for hold at FF, from lane 0's ``carry_out[0]``.
+slew that the top delivers to its inputs (up to 669 ps at SS on that top)
+are folded into the figures. The derivation has not been repeated on the
+top of the release run, so the budgets above are those of commit f3782cf.
 
-The lane's constraints still give every group 650 ps and 0 ps, the split
-that the lane of variant ``base_eco`` was built and signed off with. That
-lane does not yet meet the derived budgets. With them in its constraints,
-the sign-off slack check of that lane misses in the groups listed in the
-following table (worst slack in ps). The lane must be closed to them before
-they replace the uniform split.
+In the release run the lane is built and signed off with the uniform split
+of 650 ps and 0 ps in its constraints, and flat timing of the two levels
+meets every path across the boundary: the worst reads +9.7 ps for setup at
+SS, from lane 0's ``carry_out[0]`` to the west carry network, and +2.2 ps
+for hold at FF, from the west carry network into lane 0's ``carry_in``
+register.
+
+With the derived budgets in its constraints, the sign-off slack check of
+the lane of commit f3782cf (variant ``base_eco``) missed in the groups
+listed in the following table (worst slack in ps); this check has not been
+run on the lane of the release run. The lane must be closed to the budgets
+before they replace the uniform split.
 
 ================  ======  =========  ========================================
 Group             Check   Corner     Worst slack and endpoints
@@ -460,53 +462,31 @@ record "Flat timing", section 5).
 Flat timing (``make flat-timing``) times the top's final netlist with the
 lanes' final netlist bound under each lane instance and each level's
 extracted parasitics, in one session for each mode and corner (run record
-"Flat timing", section 1). Its results for the top of commit f3782cf after
-its ECO round, on the lane of commit b45709d, are listed in the following
-table in ps (run record "Closure on the root-gate clocks", section 7).
+"Flat timing", section 1). Its results in the release run are listed in the
+following table in ps: the worst slack over all paths, over the paths
+across a lane boundary, and, in the last two columns, over the paths inside
+the lanes.
 
-=======  ======  =========  =============  ========  =============
-Mode     Corner  Setup WNS  Setup across   Hold WNS  Hold across
-=======  ======  =========  =============  ========  =============
-func     SS      -7.3       +51.6          +20.4     +44.8
-func     TT      +159.0     +363.0         +10.3     +30.1
-func     FF      +209.6     +525.1         +3.1      +14.0
-shift    SS      +974.0     +6,088.2       -50.5     +44.8
-shift    TT      +1,003.1   +6,357.2       -42.4     +30.1
-shift    FF      +1,017.4   +6,509.1       -41.9     +14.0
-capture  SS      +974.0     +6,088.2       -50.5     +44.8
-capture  FF      +1,017.4   +6,509.1       -41.9     +14.0
-=======  ======  =========  =============  ========  =============
+=======  ======  =========  =============  ========  =============  ==========  =========
+Mode     Corner  Setup WNS  Setup across   Hold WNS  Hold across    Lane setup  Lane hold
+=======  ======  =========  =============  ========  =============  ==========  =========
+func     SS      +5.7       +9.7           +3.3      +38.6          +5.7        +21.9
+func     TT      +155.7     +306.1         +4.8      +18.6          +308.6      +11.8
+func     FF      +202.5     +464.9         +1.1      +2.2           +466.9      +2.2
+shift    SS      +983.4     +5,981.6       +3.3      +29.3          +5,981.6    +21.9
+shift    TT      +1,006.8   +6,271.6       +4.8      +17.7          +6,271.6    +11.8
+shift    FF      +1,020.6   +6,438.4       +1.1      +2.2           +6,438.4    +2.2
+capture  SS      +983.4     +5,981.6       +3.3      +29.3          +5,981.6    +21.9
+capture  FF      +1,020.6   +6,438.4       +1.1      +2.2           +6,438.4    +2.2
+=======  ======  =========  =============  ========  =============  ==========  =========
 
-Every path across the levels meets timing. The functional setup miss lies
-inside the top (the egress read pointer to ``out_data``), as in the top's
-own sign-off, and the scan-mode hold miss runs from ``rst_n`` to the core
-reset synchronizer's first stage. On the earlier clock structure (variant
-``m2``) the same run read -115.6 ps of functional setup at SS, -47.4 ps
-across the levels, and down to -521.3 ps of scan-mode hold (run record
-"Flat timing", section 5).
-
-The same run on the top r2 (the placement of the top above with the clock
-and ECO stages of commit 8df028f, on the same lane) passed in every mode
-and corner (run record "Closure on the root-gate clocks", section 10):
-
-=======  ======  =========  =============  ========  =============
-Mode     Corner  Setup WNS  Setup across   Hold WNS  Hold across
-=======  ======  =========  =============  ========  =============
-func     SS      +0.7       +47.0          +14.2     +48.9
-func     TT      +156.3     +350.3         +6.3      +26.5
-func     FF      +209.9     +515.9         +1.1      +3.6
-shift    SS      +963.3     +6,025.0       +14.2     +48.9
-shift    TT      +995.9     +6,325.9       +6.3      +26.5
-shift    FF      +1,012.0   +6,499.5       +1.1      +3.6
-capture  SS      +963.3     +6,025.0       +14.2     +48.9
-capture  FF      +1,012.0   +6,499.5       +1.1      +3.6
-=======  ======  =========  =============  ========  =============
-
-On the top of release 1.0, placed anew from the same floorplan, every path
-across the levels met (+19.0 ps setup at SS, +8.1 ps hold at FF), and the
-top missed -67.4 ps of functional setup at SS (the worst path inside the
-top was not read out) and -7.0 to -11.2 ps of scan-mode hold (run record
-"Release 1.0", section 4).
+Every mode and corner meets timing. The worst functional setup path at SS
+runs inside lane 2 (crossbar operand to multiplier); the worst hold paths
+run inside the top's aligner (at FF along the scan path between two
+ingress registers). The sign-off runs of the two levels in the same
+release run read, for the top, setup +13.2 ps at SS and hold +1.1 ps at FF
+in the functional mode, and for the lane setup +5.7 ps at SS and hold
++3.8 ps at FF.
 
 10 Test
 =======
@@ -543,16 +523,22 @@ Level                Ports       Flip-flops per chain        Latches   Polarity
 ===================  ==========  ==========================  ========  =============================
 lane i               4i to 4i+3  537, 536, 536, 536          0         inverting for 4i,
                                                                        non-inverting for the others
-top, earlier clocks  16 to 19    1,276, 1,276, 1,275, 1,275  5         non-inverting for 16 and 17,
-                                                                       inverting for 18 and 19
-top, present clocks  16 to 19    not yet measured            not yet   not yet measured
-                                                             measured
+top                  16 to 19    1,233, 1,233, 1,233, 1,233  1, 1,     inverting for all four
+                                                             1, 2
 ===================  ==========  ==========================  ========  =============================
 
-The scan shift and capture simulation passed on the routed top of variant
-``m2`` with its lanes (20 chains, 13,683 flip-flops, SCAN PASS, run record
-"Scan chains", section 4) and on the routed lane (run record "Lane with scan
-chains through sign-off", section 7).
+The chains are listed from the stitch reports of the release run. The top's
+4,932 chain flip-flops are 4,841 on ``clk`` and 91 on ``aclk``; chain 19
+holds a second latch where it passes from the ``aclk`` to the ``clk``
+flip-flops. The scan shift and capture simulation passed in the release run on
+the routed lane (4 chains, 2,145 flip-flops) and on the routed top with its
+lanes (20 chains, 13,512 flip-flops), with the PLL held in reset (SCAN
+PASS). In the capture cycle, the unknown read data of the SRAMs, whose
+models start unwritten, reaches the same 80 chain flip-flops from each of
+a lane's four banks, the same 560 from both aligner delay-line SRAMs and
+352 from the operation-list SRAM, 1,232 flip-flops in all; no test-mode
+logic holds these SRAMs' read data constant, so pattern generation must
+treat the SRAMs as sources of unknown data (run record "Scan chains").
 
 11 Hand-off views
 =================
@@ -566,11 +552,14 @@ View         Contents
 ===========  ====================================================================
 GDS          ``wme_top`` with the four lane instances merged
 LEF          abstracts of ``wme_top``, ``wme_lane`` and ``wme_pll``
-Liberty      ``wme_top`` and ``wme_lane`` at the slow and fast corners, and
-             ``wme_pll`` at the slow, typical and fast corners
+Liberty      ``wme_top``, ``wme_lane`` and ``wme_pll`` at the slow, typical and
+             fast corners, each file a library of its own name
+             (``wme_lane_ss``, ``wme_lane_tt``, ``wme_lane_ff`` and the same
+             for the other two), so that every corner of every level can be
+             loaded in one timing session
 Netlist      Verilog of ``wme_top`` and ``wme_lane`` after scan insertion
-SPEF         parasitics of ``wme_top`` and ``wme_lane`` at the slow and fast
-             corners
+SPEF         parasitics of ``wme_top`` and ``wme_lane`` at the slow, typical
+             and fast corners
 SDC          ``wme_top`` in the functional, shift and capture modes, and
              ``wme_lane`` in the functional and shift modes
 ===========  ====================================================================

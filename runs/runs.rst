@@ -72,6 +72,8 @@ top    routed    closing run, e88a966        -6.1       -6.1      +1.1        0 
 top    routed    496ab26 closing round       +13.2      0.0       +1.1        0         0    4,366.5     closure.rst
 lane   routed    closing run, 7cbcd50        +5.7       0.0       +3.8        0         0    3,249.4     closure.rst
 top    routed    closing run, 7cbcd50        +13.2      0.0       +1.1        0         0    4,366.5     closure.rst
+lane   routed    release 1.1, 5d527bd        +5.7       0.0       +3.8        0         0    3,249.4     release_1_1.rst
+top    routed    release 1.1, 5d527bd        +13.2      0.0       +1.1        0         0    4,366.5     release_1_1.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -145,7 +147,9 @@ its two ``make signoff`` runs from empty folders (section 19); the
 the same build, whose closing ECO round ran on the build's ECO result with
 the earlier stages up to date (section 20). The rows of the closing run
 of ``7cbcd50`` are the sign-off runs of its ``make signoff`` from an empty
-folder (section 21).
+folder (section 21). The rows of release 1.1 are the sign-off runs of
+its ``make signoff`` from an empty folder, whose databases equal those of
+the closing run of ``7cbcd50`` (release_1_1.rst).
 
 Other records: synthesis.rst (cell counts and the choice of ``RF_DEPTH``),
 units.rst (stage depth of the adder and multiplier), function.rst

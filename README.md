@@ -7,7 +7,7 @@ to the raw channels. The block runs at 937.5 MHz from an integrated PLL in
 ASAP7, as a top level (`wme_top`) with four identical hardened lane partitions
 (`wme_lane`) and 19 SRAMs.
 
-![Routed top of the closing run of 7cbcd50 (make signoff from an empty folder), after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
+![Routed top of release 1.1 (make signoff of 5d527bd from an empty folder; the same databases as the closing run of 7cbcd50, whose picture this is), after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the integration
@@ -17,20 +17,19 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 
 ## Status
 
-**Signed off: one `make signoff` of `7cbcd50` on a fresh clone with an
-empty build folder gave SIGNOFF PASS for `wme_lane` and `wme_top`, and every
-project script in it passed** (runs/closure.rst, section 21). The run took
-4 h 1 min at the pinned thread counts (GNU time 4:01:49, exit status 0).
-The top's ECO stage ran its two repair rounds, the window round and the
-slew round to -6.1 ps of setup at SS, then one closing round, which
-estimates the changed nets with the wire capacitance scaled to the
-extraction (ratio 1.19) and repairs to a 40 ps setup margin: +13.2 ps of
-setup at SS, hold +1.1 ps at FF, no slew or capacitance miss. `wme_lane`
-gave SIGNOFF PASS with 28 checks and `wme_top` with 29 (its `record`
-included), and flat timing, scan at both levels, the four-state
-simulation, the layout checks and the hand-off passed. Its final databases
-are the same files as those of the closing stage of `496ab26` run on the
-build of `e88a966` (section 20).
+**Signed off, release 1.1 (`5d527bd`): one `make signoff` of the release
+commit on a fresh clone with an empty build folder gave SIGNOFF PASS for
+`wme_lane` and `wme_top`, and every project step in it passed**
+([runs/release_1_1.rst](runs/release_1_1.rst)). The run took 3 h 59 min
+at the pinned thread counts (GNU time 3:59:18, exit status 0), and its
+final databases are byte-identical to those of the closing run of
+`7cbcd50` (runs/closure.rst, section 21), so the build repeated and the
+layout picture of that run stands for it. `signoff run --release` gave
+SIGNOFF PASS at both levels as well. The top's ECO stage ran its two repair rounds, the window
+round and the slew round to -6.1 ps of setup at SS, then one closing
+round, which estimates the changed nets with the wire capacitance scaled
+to the extraction (ratio 1.19) and repairs to a 40 ps setup margin:
++13.2 ps of setup at SS, hold +1.1 ps at FF, no slew or capacitance miss.
 
 Earlier: `make signoff` of `e88a966` ran twice from empty build folders
 side by side (4 h 33 min); the two builds wrote the same databases at every
@@ -54,12 +53,12 @@ incrementally without a violation.
 Every timing figure rests on the kit's typical-only SRAM model, so all of
 them are estimates.
 
-The table comes from the closing run of `7cbcd50`, `make signoff` from an
-empty folder (its sign-off runs, scan and four-state simulations, flat
-timing, layout checks and hand-off), with report lines in
-[runs/excerpts/closing_7cbcd50.txt](runs/excerpts/closing_7cbcd50.txt).
+The table comes from the release run of release 1.1, `make signoff` of
+`5d527bd` from an empty folder (its sign-off runs, scan and four-state
+simulations, flat timing, layout checks and hand-off), with report lines
+in [runs/excerpts/release_1_1.txt](runs/excerpts/release_1_1.txt).
 
-| Target | Limit | closing run of `7cbcd50` |
+| Target | Limit | release run of release 1.1 (`5d527bd`) |
 |---|---|---|
 | Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 |
 | Add latency, west port to east port | at most 16 cycles | 10 |
@@ -82,17 +81,19 @@ timing, layout checks and hand-off), with report lines in
 | Scan shift and capture, routed levels | every chain flushed | SCAN PASS at both levels (top: 20 chains, 13,512 flip-flops) |
 | Four-state simulation | pass | FOURSTATE PASS, 200 samples |
 | Flat timing, every mode and corner | met | **PASS**: setup +5.7 ps (SS), hold +1.1 ps (FF); across the levels setup +9.7 ps, hold +2.2 ps |
-| Layout checks and hand-off views | pass | PASS; hand-off PASS, 27 files |
+| Layout checks and hand-off views | pass | PASS; hand-off PASS, 27 files, one library name per Liberty file |
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `2c82945`, with the block **not signed off**. On a
-fresh clone with an empty build folder, `make signoff` ran for 4 h 13 min
-and ended with SIGNOFF PASS for `wme_lane` and SIGNOFF FAIL for `wme_top`;
-`signoff run signoff/NAME.toml --release` then gave SIGNOFF PASS for the
-lane and SIGNOFF FAIL for the top. The commands, durations, both levels'
-verdicts, the project scripts' results, the hand-off manifest and the
-figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
+Release 1.1 is commit `5d527bd`, tag `release-1.1`: the signed-off block.
+`make signoff` on a fresh clone with an empty build folder gave SIGNOFF
+PASS at both levels with every project step passing, and `signoff run
+signoff/NAME.toml --release` gave SIGNOFF PASS at both levels as well. The commands, durations,
+verdicts, project scripts' results, hand-off manifest, hash comparison and
+figures are in [runs/release_1_1.rst](runs/release_1_1.rst).
+
+Release 1.0 (`2c82945`) went out with `wme_lane` signed off and `wme_top`
+at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ### Closed
 
@@ -118,6 +119,11 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
 - The build repeats: two `make signoff` runs of `e88a966` from empty
   folders wrote the same databases at every stage of both levels up to the
   top's ECO result (runs/closure.rst, section 19).
+- Release 1.1: `make signoff` of `5d527bd` from an empty folder gave
+  SIGNOFF PASS at both levels with every project step passing, with the
+  same databases as the closing run of `7cbcd50`; each hand-off Liberty
+  file holds a library of its own name, and the manifest step fails on
+  two equal names.
 - Sign-off: one `make signoff` of `7cbcd50` from an empty folder gave
   SIGNOFF PASS at both levels, with flat timing, the scan and four-state
   simulations, the layout checks and the hand-off passing
@@ -176,6 +182,9 @@ figures are in [runs/release_1_0.rst](runs/release_1_0.rst).
   them.
 - 1,232 flip-flops can capture unknown SRAM read data in test mode; no
   test-mode block exists.
+- The top's Liberty views differ between writes from one database in the
+  forwarded-clock ports' self-related arcs (runs/release_1_1.rst,
+  section 6); the cause in the model writer was not traced.
 - The open items of the flow stand in [signoff/pending](signoff/pending)
   with their figures; other weaknesses are listed in the run records.
 
@@ -220,3 +229,5 @@ Python 3 with pytest.
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
 | `tests/bench/run.sh` | builds and runs the testbench outside `signoff` |
 | `tests/fourstate/run.sh` | four-state simulation in Icarus |
+| `FC_HANDOFF=build/handoff FC_CORNER=SS sta -no_splash -exit scripts/forwarded_clocks.tcl` | forwarded-clock lag against the port groups, from the hand-off views (integration notes, section 4) |
+| `make -f Makefile -f tests/trials/aclk_stop.mk aclk-stop-trial` | trial of the clock stage's 48-buffer stop of the `aclk` chain on the clock tree result in `build/` |
