@@ -216,8 +216,8 @@ A start-up sequence that meets the minimum lengths is as follows.
 6 PLL
 =====
 
-``wme_pll`` is a 30 x 40 um hard macro with its signal pins on its north edge
-on M5. It stands in the south-west corner against the south edge, with its
+``wme_pll`` is a 40 x 30 um hard macro, 40 um wide and 30 um tall, with its
+signal pins on its 40 um north edge on M5. It stands in the south-west corner against the south edge, with its
 lower-left corner at (1.10, 1.08) um in R0, and with its reference pin close
 to the ``pll_ref_clk`` pin. A halo of 5 um around it, rounded up to a row
 boundary on its north side, is kept free of cells, and the top has

@@ -389,8 +389,8 @@ T + 1 with the other operands.
 8 PLL macro
 ===========
 
-``wme_pll`` is a 30 x 40 um hard macro with its pins on the north edge. Its
-pins are listed in the following table.
+``wme_pll`` is a 40 x 30 um hard macro, 40 um wide and 30 um tall, with its
+pins on its 40 um north edge. Its pins are listed in the following table.
 
 ===========  =====  =====  ==================================================================
 Pin          Dir    Width  Function

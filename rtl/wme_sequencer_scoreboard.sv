@@ -127,10 +127,12 @@ module wme_sequencer_scoreboard
       pipe_key[j] <= pipe_key[j + 1];
     end
     pipe_key[PIPE_DEPTH - 1] <= head.dest_key;
-    if (issue && head.latency_3) begin
+    // Only a write-back takes an entry's key: a micro-operation without a
+    // destination leaves the key of an earlier write-back pending there.
+    if (issue && head.has_dest && head.latency_3) begin
       pipe_key[LAT_ARITH] <= head.dest_key;
     end
-    if (issue && head.latency_7) begin
+    if (issue && head.has_dest && head.latency_7) begin
       pipe_key[LAT_DERIV] <= head.dest_key;
     end
   end

@@ -66,6 +66,13 @@ module wme_top (
   logic         lock_ok;
 
   logic         aligner_in_ready;
+  logic         in_valid_open;
+  logic         out_ready_open;
+  logic         axi_awvalid_open;
+  logic         axi_wvalid_open;
+  logic         axi_bready_open;
+  logic         axi_arvalid_open;
+  logic         axi_rready_open;
   logic         egress_out_valid;
   logic         axi_awready;
   logic         axi_wready;
@@ -162,7 +169,17 @@ module wme_top (
     .aclk_out   (aclk_out)
   );
 
-  // Handshake outputs fall at once when lock is lost
+  // Handshake outputs fall at once when lock is lost. The handshake inputs
+  // reach the units through the same lock_ok term, so that a unit counts a
+  // transfer only at an edge at which its pin showed ready or valid.
+  assign in_valid_open      = in_valid && lock_ok;
+  assign out_ready_open     = out_ready && lock_ok;
+  assign axi_awvalid_open   = s_axi_awvalid && lock_ok;
+  assign axi_wvalid_open    = s_axi_wvalid && lock_ok;
+  assign axi_bready_open    = s_axi_bready && lock_ok;
+  assign axi_arvalid_open   = s_axi_arvalid && lock_ok;
+  assign axi_rready_open    = s_axi_rready && lock_ok;
+
   assign in_ready      = aligner_in_ready && lock_ok;
   assign out_valid     = egress_out_valid && lock_ok;
   assign s_axi_awready = axi_awready && lock_ok;
@@ -189,21 +206,21 @@ module wme_top (
   wme_axi_slave u_axi_slave (
     .aclk               (aclk),
     .rst_n              (aclk_rst_n),
-    .s_axi_awvalid      (s_axi_awvalid),
+    .s_axi_awvalid      (axi_awvalid_open),
     .s_axi_awready      (axi_awready),
     .s_axi_awaddr       (s_axi_awaddr),
-    .s_axi_wvalid       (s_axi_wvalid),
+    .s_axi_wvalid       (axi_wvalid_open),
     .s_axi_wready       (axi_wready),
     .s_axi_wdata        (s_axi_wdata),
     .s_axi_wstrb        (s_axi_wstrb),
     .s_axi_bvalid       (axi_bvalid),
-    .s_axi_bready       (s_axi_bready),
+    .s_axi_bready       (axi_bready_open),
     .s_axi_bresp        (s_axi_bresp),
-    .s_axi_arvalid      (s_axi_arvalid),
+    .s_axi_arvalid      (axi_arvalid_open),
     .s_axi_arready      (axi_arready),
     .s_axi_araddr       (s_axi_araddr),
     .s_axi_rvalid       (axi_rvalid),
-    .s_axi_rready       (s_axi_rready),
+    .s_axi_rready       (axi_rready_open),
     .s_axi_rdata        (s_axi_rdata),
     .s_axi_rresp        (s_axi_rresp),
     .core_rst_n         (core_rst_n),
@@ -285,7 +302,7 @@ module wme_top (
   wme_aligner u_aligner (
     .clk         (clk),
     .rst_n       (core_rst_n),
-    .in_valid    (in_valid),
+    .in_valid    (in_valid_open),
     .in_ready    (aligner_in_ready),
     .in_data     (in_data),
     .in_last     (in_last),
@@ -320,7 +337,7 @@ module wme_top (
     .result_tag    (lane_result_tag[1:0]),
     .result_last   (lane_result_last[0]),
     .out_valid     (egress_out_valid),
-    .out_ready     (out_ready),
+    .out_ready     (out_ready_open),
     .out_data      (out_data),
     .out_last      (out_last),
     .out_tag       (out_tag),

@@ -41,20 +41,17 @@ wait_steps() {
 }
 
 # --- Sign-off command, simulations and flat timing -----------------------------------
-# SIGNOFF OPEN exits 0 with every failure on the pending list, so the verdict
-# line decides. The lane's sign-off run comes first: the top's run judges the
-# lane's GDS by it (levels) and takes the lane's power from it. Run beside the
+# A level's step passes only where its run ends in SIGNOFF PASS
+# (signoff_verdict.sh); SIGNOFF OPEN and SIGNOFF PARTIAL exit 0 and fail the
+# step. The lane's sign-off run comes first: the top's run judges the lane's
+# GDS by it (levels) and takes the lane's power from it. Run beside the
 # lane's, the closing run of feef73d read 'no run of its own has judged this
 # GDS' and 29.9 mW against 125.4 mW. The simulations, flat timing and the
 # hand-off run beside the lane's run.
-verdict() {
-  local config=$1 out=$2 jobs=$3
-  shift 3
-  signoff run "$config" -j "$jobs" --out "$out" "$@" || return 1
-}
+verdict=scripts/signoff_verdict.sh
 side_threads=$(( threads / 4 > 0 ? threads / 4 : 1 ))
 lane_threads=$(( threads - side_threads > 0 ? threads - side_threads : 1 ))
-step signoff_lane verdict signoff/wme_lane.toml build/signoff/wme_lane $lane_threads \
+step signoff_lane $verdict signoff/wme_lane.toml build/signoff/wme_lane $lane_threads \
   -D results=$lane_results
 step scan_lane tests/scan/run.sh lane $lane_results/6_final.v --out build/scan/final_lane
 step scan_top tests/scan/run.sh top $top_results/6_final.v \
@@ -64,7 +61,7 @@ step flat_timing make flat-timing LANE_RESULTS=$PWD/$lane_results TOP_RESULTS=$P
 step handoff make handoff VARIANT=$variant
 wait_steps
 # --- Top sign-off ------------------------------------------------------------------
-step signoff_top verdict signoff/wme_top.toml build/signoff/wme_top $threads \
+step signoff_top $verdict signoff/wme_top.toml build/signoff/wme_top $threads \
   -D results=$top_results -D lane_results=$lane_results
 wait_steps
 # --- Layout targets ----------------------------------------------------------------

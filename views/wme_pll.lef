@@ -10,7 +10,7 @@ MACRO wme_pll
   CLASS BLOCK ;
   FOREIGN wme_pll 0 0 ;
   ORIGIN 0 0 ;
-  SIZE 30.000 BY 40.000 ;
+  SIZE 40.000 BY 30.000 ;
   SYMMETRY X Y ;
 
   # Signal pins
@@ -22,7 +22,7 @@ MACRO wme_pll
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 7.680 39.808 7.704 40.000 ;
+        RECT 17.664 29.808 17.688 30.000 ;
     END
   END REF_CLK
   PIN RESET
@@ -30,7 +30,7 @@ MACRO wme_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 9.600 39.808 9.624 40.000 ;
+        RECT 19.584 29.808 19.608 30.000 ;
     END
   END RESET
   PIN ENABLE
@@ -38,7 +38,7 @@ MACRO wme_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 11.520 39.808 11.544 40.000 ;
+        RECT 21.504 29.808 21.528 30.000 ;
     END
   END ENABLE
   PIN DIV[0]
@@ -46,7 +46,7 @@ MACRO wme_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 13.440 39.808 13.464 40.000 ;
+        RECT 23.424 29.808 23.448 30.000 ;
     END
   END DIV[0]
   PIN DIV[1]
@@ -54,7 +54,7 @@ MACRO wme_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 15.360 39.808 15.384 40.000 ;
+        RECT 25.344 29.808 25.368 30.000 ;
     END
   END DIV[1]
   PIN DIV[2]
@@ -62,7 +62,7 @@ MACRO wme_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 17.280 39.808 17.304 40.000 ;
+        RECT 27.264 29.808 27.288 30.000 ;
     END
   END DIV[2]
   PIN DIV[3]
@@ -70,7 +70,7 @@ MACRO wme_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 19.200 39.808 19.224 40.000 ;
+        RECT 29.184 29.808 29.208 30.000 ;
     END
   END DIV[3]
   PIN DIV[4]
@@ -78,7 +78,7 @@ MACRO wme_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 21.120 39.808 21.144 40.000 ;
+        RECT 31.104 29.808 31.128 30.000 ;
     END
   END DIV[4]
   PIN DIV[5]
@@ -86,7 +86,7 @@ MACRO wme_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 23.040 39.808 23.064 40.000 ;
+        RECT 33.024 29.808 33.048 30.000 ;
     END
   END DIV[5]
   PIN LOCK
@@ -94,7 +94,7 @@ MACRO wme_pll
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 24.960 39.808 24.984 40.000 ;
+        RECT 34.944 29.808 34.968 30.000 ;
     END
   END LOCK
   # One empty pin slot before CLK_OUT keeps the output clock off its neighbours
@@ -103,7 +103,7 @@ MACRO wme_pll
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 28.800 39.808 28.824 40.000 ;
+        RECT 38.784 29.808 38.808 30.000 ;
     END
   END CLK_OUT
 
@@ -115,14 +115,12 @@ MACRO wme_pll
     USE POWER ;
     PORT
       LAYER M6 ;
-        RECT 0.000 1.728 30.000 2.272 ;
-        RECT 0.000 6.528 30.000 7.072 ;
-        RECT 0.000 11.328 30.000 11.872 ;
-        RECT 0.000 16.128 30.000 16.672 ;
-        RECT 0.000 20.928 30.000 21.472 ;
-        RECT 0.000 25.728 30.000 26.272 ;
-        RECT 0.000 30.528 30.000 31.072 ;
-        RECT 0.000 35.328 30.000 35.872 ;
+        RECT 0.000 1.728 40.000 2.272 ;
+        RECT 0.000 6.528 40.000 7.072 ;
+        RECT 0.000 11.328 40.000 11.872 ;
+        RECT 0.000 16.128 40.000 16.672 ;
+        RECT 0.000 20.928 40.000 21.472 ;
+        RECT 0.000 25.728 40.000 26.272 ;
     END
   END VDDPLL
   PIN VSSPLL
@@ -130,29 +128,27 @@ MACRO wme_pll
     USE GROUND ;
     PORT
       LAYER M6 ;
-        RECT 0.000 4.160 30.000 4.704 ;
-        RECT 0.000 8.960 30.000 9.504 ;
-        RECT 0.000 13.760 30.000 14.304 ;
-        RECT 0.000 18.560 30.000 19.104 ;
-        RECT 0.000 23.360 30.000 23.904 ;
-        RECT 0.000 28.160 30.000 28.704 ;
-        RECT 0.000 32.960 30.000 33.504 ;
-        RECT 0.000 37.760 30.000 38.304 ;
+        RECT 0.000 4.160 40.000 4.704 ;
+        RECT 0.000 8.960 40.000 9.504 ;
+        RECT 0.000 13.760 40.000 14.304 ;
+        RECT 0.000 18.560 40.000 19.104 ;
+        RECT 0.000 23.360 40.000 23.904 ;
+        RECT 0.000 28.160 40.000 28.704 ;
     END
   END VSSPLL
 
   # Keep-out for the analog core
   OBS
     LAYER M1 ;
-      RECT 0.000 0.000 30.000 40.000 ;
+      RECT 0.000 0.000 40.000 30.000 ;
     LAYER M2 ;
-      RECT 0.000 0.000 30.000 40.000 ;
+      RECT 0.000 0.000 40.000 30.000 ;
     LAYER M3 ;
-      RECT 0.000 0.000 30.000 40.000 ;
+      RECT 0.000 0.000 40.000 30.000 ;
     LAYER M4 ;
-      RECT 0.000 0.000 30.000 40.000 ;
+      RECT 0.000 0.000 40.000 30.000 ;
     LAYER M5 ;
-      RECT 0.000 0.000 30.000 40.000 ;
+      RECT 0.000 0.000 40.000 30.000 ;
   END
 END wme_pll
 
