@@ -114,13 +114,16 @@ The response follows the address handshake by the number of ``aclk`` edges
 listed in the following table, counted to the edge at which
 ``s_axi_bvalid`` or ``s_axi_rvalid`` rises.
 
-====================================================  =====
-Access                                                Edges
-====================================================  =====
-ID, RSTAT, and SLVERR from the slave's own decode     1
-Core-domain registers and operation-list low words    3
-Operation-list reads and high-word writes             4
-====================================================  =====
+========================================================  =====
+Access                                                    Edges
+========================================================  =====
+ID, RSTAT, and SLVERR from the slave's own decode         1
+Core-domain registers and operation-list low words        3
+Operation-list reads and high-word writes                 4
+Operation-list accesses refused while RUN or BUSY is set  3
+========================================================  =====
+
+These latencies hold in the functional mode.
 
 The slave answers with SLVERR in its own decode for a strobe other than all
 ones, an unlisted address, a write to ID or RSTAT, and a core-domain address
@@ -331,7 +334,8 @@ listed in the following table.
        access completes with SLVERR, even if its operation-list write has
        already landed. Where the acknowledge comes first, the access
        completes with OKAY and the register that it wrote is then cleared by
-       the reset.
+       the reset. The SLVERR comes 1 to the access's own number of edges
+       (section 3) after the address handshake.
    * - Ingress during a core reset
      - ``in_ready`` is low.
    * - Egress during a core reset

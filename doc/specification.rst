@@ -110,7 +110,8 @@ Bits       Field        Meaning
 Input A and input B of a slot are the converted channel A and channel B
 samples of the block in slot ``xIDX[1:0]``. Source B kinds 5 to 7 are reserved
 and read as +0. Where source B is an immediate, ``FIELD`` is the 32-bit
-immediate. Otherwise ``FIELD`` holds the bank address and the integrate scale:
+immediate. Otherwise ``FIELD`` holds the bank address and the integrate scale.
+An integrate takes ``SCALE`` from bits 20:13 whatever ``BKIND`` is.
 
 =========  ===========  =========================================================
 Bits       Field        Meaning
@@ -164,7 +165,8 @@ so divides sustain four results every three cycles.
 3.4 Registers and banks
 -----------------------
 
-Each lane has ``RF_DEPTH`` registers of 40 bits. An FP32 value occupies bits
+Each lane has ``RF_DEPTH`` registers of 40 bits, and ``RF_DEPTH`` is 12. An
+FP32 value occupies bits
 31:0 with bits 39:32 zero. The divide intermediates t and y use all 40 bits
 (see 4.5). Register numbers at or above ``RF_DEPTH`` read as zero and are not
 written.
@@ -207,8 +209,8 @@ has at most one write-back. A squashed micro-operation reserves nothing. The
 egress is ordered like a register, so emitted beats reach the egress buffer
 in issue order even where their latencies differ.
 
-NOP and the reserved operations write and emit nothing, whatever their
-destination, and a ``CONSUME`` on them still takes a block. A program without
+NOP and the reserved operations read no source and write and emit nothing,
+whatever their fields, and a ``CONSUME`` on them still takes a block. A program without
 ``CONSUME`` squashes every micro-operation and keeps the sequencer busy until
 RUN is cleared.
 
@@ -236,7 +238,8 @@ previous sample. An integrate on the first block of a record starts the
 context's sum afresh, and a derivative on it starts the previous sample
 afresh, as 3.9 states. The operations on one context must appear in
 block order in the program, so a program holds at most four carry operations
-on different contexts, or several on one context in block order.
+on different contexts, or several on one context in block order. An
+integrate and a derivative may share a context.
 
 3.8 Sequencer
 -------------
@@ -268,8 +271,8 @@ consumed, and it returns to 0 after the last block of a record.
 Setting RUN starts a pass at ``START`` when no pass is active. Clearing RUN
 lets the current pass run to ``END``, after which issue stops. A pass that
 has not consumed a block yet and waits at a consume for input is dropped at
-once when RUN is clear, since it has had no effect. A pass that waits for
-input in the middle of a record keeps the sequencer busy until the input
+once when RUN is clear, since it has had no effect. A pass that has consumed
+a block and waits for input keeps the sequencer busy until the input
 arrives or the core domain is reset.
 
 BUSY is set while any of the following holds.
@@ -301,8 +304,8 @@ T + 5  lane carry input register
 
 The base is the context's sum C(k) for an integrate, zero for an integrate on
 the first block of a record, and the context's previous sample for a
-derivative. Where the operation before works on the same context, its result
-is forwarded into the base. The network thus accepts one carry operation per
+derivative. Where the operation before is of the same kind and works on the
+same context, its result is forwarded into the base. The network thus accepts one carry operation per
 cycle on any mix of contexts. Only the west column's sum and the base
 cross from the west column to the east column.
 
@@ -510,7 +513,8 @@ holds 4 blocks.
 taken by the sequencer would fill the queue. At most 4 such blocks exist,
 and the queue cannot overflow. A sequencer that takes one block per cycle
 keeps ``in_ready`` high. ``in_ready`` is low while the core domain is in reset
-and for one cycle after.
+and for one cycle after. After a relock it rises at root edge 7, with the
+other handshake outputs (see 7.4), so the first beat is taken at root edge 8.
 
 6 Pipelines and latency
 =======================
@@ -713,8 +717,9 @@ is locked or in test mode.
 
 The PLL's ``LOCK`` flag enters a 7-stage chain on the ungated root clock.
 All stages fall at once when ``LOCK`` falls, and stage n rises at the
-(n + 1)th root clock edge after ``LOCK`` rises. The stages are used as listed
-in the following table.
+(n + 1)th root clock edge after ``LOCK`` rises. Where ``LOCK`` rises at a root
+edge, that edge may count as the first. The stages are used as listed in the
+following table.
 
 =====  ==================  ======================================================
 Stage  Rises at root edge  Use
@@ -733,7 +738,10 @@ root edge 4 for the AXI domain) and the first two edges of the lanes still see
 the reset from before the clock stopped, and they run with the state held
 since then. A pending
 operation-list or bank write can land at that edge. Nothing reaches a port,
-since the handshake outputs are still closed.
+since the handshake outputs are still closed. The handshake inputs reach the
+units through the same lock term as the outputs, so no unit takes a transfer
+before root edge 8. ``in_ready`` can rise at root edge 7, and the first
+ingress beat is taken at root edge 8 or later.
 
 When ``LOCK`` falls, both root gates close without a glitch and both clocks
 stop. The registers keep their state until the clock returns, and the
