@@ -573,6 +573,81 @@ def case_mul_carries():
     return [Phase(0x60, program, beats)]
 
 
+# Source B kind 5 is reserved and reads +0
+ZERO_B = (5, 0)
+
+
+def hazard_example_phase():
+    """An add without a destination five entries after an integrate."""
+    rng = random.Random(115)
+    program = [
+        assemble("NOP", consume=True),
+        assemble("INTEG", to_reg(1), a=in_a(0), context=1, scale=1),
+        *[assemble("NOP")] * 4,
+        assemble("ADD", a=in_b(0), b=in_a(0)),
+        assemble("ADD", emit(3), a=reg(1), b=ZERO_B),
+        assemble("SUB", emit(2), a=in_a(0), b=ZERO_B, last=True),
+    ]
+    return Phase(0, program, records(rng, [3] * 6))
+
+
+def hazard_phase(seed, start, kind):
+    """Seven writers, each followed by an operation without a destination and a reader.
+
+    An integrate is followed five entries later by an add, multiply or divide
+    step without a destination, a derivative four entries later by one of
+    them, and an integrate at once by a derivative without a destination.
+    The operation without a destination lands at the writer's own write-back
+    edge. Contexts 0 and 1 carry integrates and contexts 2 and 3 derivatives,
+    each on block 0 before block 1, so carry state follows block order.
+    """
+    rng = random.Random(seed)
+    pairs = [
+        (0, "INTEG", 0, "ADD"),
+        (0, "INTEG", 1, "MUL"),
+        (0, "DERIV", 2, "ADD"),
+        (0, "DERIV", 3, "MUL"),
+        (1, "INTEG", 0, "DIVT"),
+        (1, "DERIV", 2, "DIVT"),
+        (1, "INTEG", 1, "DERIV"),
+    ]
+    program = [assemble("NOP", consume=True, slot=0), assemble("NOP", consume=True, slot=1)]
+    for number, (slot, writer, context, other) in enumerate(pairs):
+        tag = number % 4
+        bank = number % 4
+        offset = 0x30 + 9 * number
+        if kind == "register":
+            dest = to_reg(1 + number)
+            reader = assemble("ADD", emit(tag), a=reg(1 + number), b=ZERO_B, last=True, slot=slot)
+        elif kind == "bank":
+            dest = TO_BANK
+            reader = assemble("ADD", emit(tag), a=BANK, b=ZERO_B, last=True, slot=slot,
+                              bank=bank, offset=offset)
+        else:
+            dest = emit(tag)
+            reader = assemble("SUB", emit(3 - tag), a=in_a(slot), b=in_b(slot), last=True, slot=slot)
+        program.append(assemble(writer, dest, a=in_a(slot), last=kind == "egress", slot=slot,
+                                context=context, bank=bank, offset=offset, scale=number - 3))
+        if other == "DERIV":
+            program.append(assemble("DERIV", a=in_b(slot), slot=slot, context=3))
+        else:
+            spacing = 4 if writer == "INTEG" else 3
+            program += [assemble("NOP", slot=slot)] * spacing
+            program.append(assemble(other, a=in_b(slot), b=in_a(slot), slot=slot))
+        program.append(reader)
+    specials = (0, 1, -1, 32767, -32768)
+    return Phase(start, program, records(rng, [1, 2, 3, 4, 5, 6, 9], specials))
+
+
+def case_hazards():
+    return [
+        hazard_example_phase(),
+        hazard_phase(116, 0x10, "register"),
+        hazard_phase(117, 0x50, "bank"),
+        hazard_phase(118, 0x90, "egress"),
+    ]
+
+
 def passthrough_program():
     return [
         assemble("MUL", emit(0), a=in_a(0), b=imm(FP_ONE), consume=True, last=True),
@@ -611,6 +686,8 @@ CASES = [
      "Slot reads after NOP runs, four slots a pass, records of 1 to 12 blocks"),
     ("mul_carries", case_mul_carries,
      "Four products on the high adder's carries into bits 27, 35, 43 and 51"),
+    ("hazards", case_hazards,
+     "Writers, operations without a destination on their write edge, readers"),
     ("deskew_p0", deskew_case(108, 0, SHORT_RECORDS),
      "Pass-through of A and B at a skew of 0"),
     ("deskew_p1", deskew_case(109, 1, SHORT_RECORDS),
