@@ -1575,6 +1575,17 @@ module wme_tb;
     run_case("carry", GAP_RANDOM, 4, READY_RANDOM, 85);
     reg_read(ADDR_STATUS, status);
     $display("carry: STATUS 0x%08h after the case", status);
+    test_hazards();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // hazards: writers followed by operations without a destination
+  // ---------------------------------------------------------------------------
+  // out_ready stays high, since a credit stall of a reader would hide a
+  // missing hazard stall
+  task automatic test_hazards();
+    run_case("hazards", GAP_RANDOM, 2, READY_ALWAYS, 100);
+    $display("hazards: 21 writer, no-destination and reader groups and the directed program");
   endtask
 
   task automatic test_carry_limits();
@@ -2387,6 +2398,123 @@ module wme_tb;
     relock();
     fresh_case(8);
     $display("pll: reference stop in mid-traffic done");
+    test_relock();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // relock: transfers offered from the first edges after a relock
+  // ---------------------------------------------------------------------------
+  localparam int RELOCK_ENTRY = 8'h30;
+
+  bit axi_count_on;
+  int aw_transfers;
+  int w_transfers;
+  int b_transfers;
+  int b_rises;
+  bit aw_both;
+  bit w_both;
+  bit b_both;
+  bit b_high;
+
+  task automatic clear_axi_counts();
+    aw_transfers = 0;
+    w_transfers  = 0;
+    b_transfers  = 0;
+    b_rises      = 0;
+    aw_both      = 1'b0;
+    w_both       = 1'b0;
+    b_both       = 1'b0;
+    b_high       = 1'b0;
+  endtask
+
+  initial begin
+    axi_count_on = 1'b0;
+    clear_axi_counts();
+  end
+
+  // Handshakes seen 0.2 ns after an edge complete at the next edge
+  always @(posedge aclk_out) begin
+    if (axi_count_on) begin
+      aw_transfers += int'(aw_both);
+      w_transfers  += int'(w_both);
+      b_transfers  += int'(b_both);
+    end
+    #0.2;
+    aw_both = s_axi_awvalid && s_axi_awready;
+    w_both  = s_axi_wvalid && s_axi_wready;
+    b_both  = s_axi_bvalid && s_axi_bready;
+    if (axi_count_on && s_axi_bvalid && !b_high) begin
+      b_rises++;
+    end
+    b_high = s_axi_bvalid;
+  end
+
+  task automatic test_relock();
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [1:0]  response;
+    if (running) begin
+      stop_run();
+      running = 1'b0;
+    end
+    write_entry(RELOCK_ENTRY, uop(OP_ADD, 1'b1, 1'b1, 0, DST_EMIT, 1, SRC_INA, 0, SRC_INB, 0, 32'd0));
+    for (int k = 0; k < 3; k++) begin
+      ingress.beats[k] = {3'd0, k == 2, $urandom, $urandom, $urandom, $urandom};
+      egress.expected[k][131:128] = {k == 2, 3'd1};
+      for (int lane = 0; lane < 4; lane++) begin
+        word = ingress.beats[k][32 * lane +: 32];
+        egress.expected[k][32 * lane +: 32] = fp32_of_int(int'($signed(word[15:0])) + int'($signed(word[31:16])));
+      end
+    end
+    wait_cycles(4);
+
+    // PLL reset at its minimum length
+    #0.3;
+    pll_reset = 1'b1;
+    lock_lost_checks();
+    repeat (PLL_RESET_CYCLES) @(posedge pll_ref_clk);
+
+    // The neighbors leave their resets with the clock stopped. The beat and
+    // the write of PROG, which the relock has cleared, are offered from the
+    // first edges of clk_out and aclk_out.
+    ingress.gap_mode  = GAP_NONE;
+    ingress.start(3);
+    egress.ready_mode = READY_ALWAYS;
+    egress.out_ready  = 1'b1;
+    egress.hold_check = 1'b1;
+    egress.expect_beats(3);
+    axi.abort = 1'b0;
+    clear_axi_counts();
+    axi_count_on = 1'b1;
+    #1.0;
+    pll_reset = 1'b0;
+    fork
+      axi.write(ADDR_PROG, {16'd0, 8'(RELOCK_ENTRY), 8'(RELOCK_ENTRY)}, 4'hF, response);
+      wait_lock();
+    join
+    if (response !== OKAY) begin
+      fail($sformatf("write offered from the first aclk_out edge after the relock: response %0d", response));
+    end
+    repeat (20) @(posedge aclk_out);
+    #0.3;
+    axi_count_on = 1'b0;
+
+    // RUN after the AXI reset, then every result beat once
+    wait_core_ready();
+    reg_expect(ADDR_PROG, 32'hFFFF_FFFF, {16'd0, 8'(RELOCK_ENTRY), 8'(RELOCK_ENTRY)});
+    reg_write(ADDR_CTRL, 32'd1);
+    running = 1'b1;
+    stream_finish();
+    if (ingress.accepted != 3 || egress.received != 3) begin
+      fail($sformatf("relock: %0d beats accepted and %0d result beats for a record of 3 beats", ingress.accepted,
+                     egress.received));
+    end
+    if (aw_transfers != 1 || w_transfers != 1 || b_transfers != 1 || b_rises != 1) begin
+      fail($sformatf("relock: one write gave %0d address, %0d data and %0d response transfers, bvalid rose %0d times",
+                     aw_transfers, w_transfers, b_transfers, b_rises));
+    end
+    $display("relock: beat 0 and a PROG write offered from the first edges after the relock, %0d result beats",
+             egress.received);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2426,6 +2554,8 @@ module wme_tb;
       "axi":           test_axi();
       "resets":        test_resets();
       "pll":           test_pll();
+      "hazards":       test_hazards();
+      "relock":        test_relock();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

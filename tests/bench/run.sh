@@ -12,7 +12,7 @@ kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog
 
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload latency divide divide_limits banks carry carry_limits deskew backpressure axi resets pll)
+  tests=(workload latency divide divide_limits banks carry carry_limits deskew backpressure axi resets pll hazards relock)
 fi
 
 # SRAM models
