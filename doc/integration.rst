@@ -217,14 +217,21 @@ A start-up sequence that meets the minimum lengths is as follows.
 =====
 
 ``wme_pll`` is a 40 x 30 um hard macro, 40 um wide and 30 um tall, with its
-signal pins on its 40 um north edge on M5. It stands in the south-west corner against the south edge, with its
-lower-left corner at (1.10, 1.08) um in R0, and with its reference pin close
+signal pins on its 40 um north edge on M5. It stands in the south-west
+corner against the south edge, with its lower-left corner at (1.10, 1.08) um in R0, and with its reference pin close
 to the ``pll_ref_clk`` pin. A halo of 5 um around it, rounded up to a row
 boundary on its north side, is kept free of cells, and the top has
 obstructions on M1 to M5 over the macro. The PLL has its own supply and ground
 pins, ``VDDPLL`` and ``VSSPLL``, fed from two bumps of their own above the PLL
 by a grid that never meets the core grid. The PLL draws 3 mW, and its rails
 are held to a static IR drop of 2%.
+
+The PLL site of the present floorplan does not fit this outline. With the
+macro in the south-west corner, the west strip is 9.94 um wider than in the
+release run of release 1.1, whose PLL abstract was 30 um wide and 40 um
+tall, and the top's die is 331.40 x 157.68 um (52,255 um2), over its limit
+of 51,950 um2, with a starting utilization of 0.430 against 0.54. The
+positions and figures in these notes come from that release run.
 
 The constraints on the PLL pins are listed in the following table.
 

@@ -74,6 +74,7 @@ lane   routed    closing run, 7cbcd50        +5.7       0.0       +3.8        0 
 top    routed    closing run, 7cbcd50        +13.2      0.0       +1.1        0         0    4,366.5     closure.rst
 lane   routed    release 1.1, 5d527bd        +5.7       0.0       +3.8        0         0    3,249.4     release_1_1.rst
 top    routed    release 1.1, 5d527bd        +13.2      0.0       +1.1        0         0    4,366.5     release_1_1.rst
+top    placed    PLL 40 x 30 um, 37c9244     +61.4      0.0       -13.8       -         -    3,377.5     pll_outline.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -150,6 +151,10 @@ of ``7cbcd50`` are the sign-off runs of its ``make signoff`` from an empty
 folder (section 21). The rows of release 1.1 are the sign-off runs of
 its ``make signoff`` from an empty folder, whose databases equal those of
 the closing run of ``7cbcd50`` (release_1_1.rst).
+
+The row of ``37c9244`` is the top placed with the 40 x 30 um PLL, with
+ideal clocks and placement parasitics; it failed the floorplan check
+(starting utilization 0.430 against 0.54) and went no further.
 
 Other records: synthesis.rst (cell counts and the choice of ``RF_DEPTH``),
 units.rst (stage depth of the adder and multiplier), function.rst

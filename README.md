@@ -17,6 +17,28 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 
 ## Status
 
+**Main is not signed off.** Since release 1.1 the RTL mends two defects
+(a micro-operation without a destination erased the hazard entry of an
+earlier write-back, and after a relock the ingress took a beat twice, each
+shown by a bench test that fails on the RTL of release 1.1),
+`make signoff` fails on a level that does not end in SIGNOFF PASS, and the
+PLL abstract has the clocking team's outline of 40 x 30 um. **The PLL site
+does not fit the clocking team's macro**: with that outline the top
+floorplan of `37c9244` gives a die of 331.40 x 157.68 um (52,255 um2
+against 51,950 um2) and a starting utilization of 0.430 against 0.54, and
+the flow stops at the floorplan check after placement. The top has not
+been laid out or signed off on the mended RTL
+([runs/pll_outline.rst](runs/pll_outline.rst); rows in
+[signoff/pending](signoff/pending)). The lane did not change; rebuilt from
+an empty folder on `37c9244` it repeated release 1.1's database, and
+its sign-off run on that build gave SIGNOFF PASS (29 checks passed, setup
++5.7 ps at SS, hold +3.8 ps at FF). On main the top's testbench (12
+runs, the two new tests inside them), coverage (99.5% lines, 99.2% branches) and mutants (30 of
+30, 20 of 20) pass in CI (local run on `cb4a4e7`), and the four-state
+simulation passes. The
+table and the picture below are of release 1.1, whose RTL has both
+defects and whose PLL abstract is 30 x 40 um.
+
 **Signed off, release 1.1 (`5d527bd`): one `make signoff` of the release
 commit on a fresh clone with an empty build folder gave SIGNOFF PASS for
 `wme_lane` and `wme_top`, and every project step in it passed**
@@ -85,7 +107,9 @@ in [runs/excerpts/release_1_1.txt](runs/excerpts/release_1_1.txt).
 
 ## Releases
 
-Release 1.1 is commit `5d527bd`, tag `release-1.1`: the signed-off block.
+Release 1.1 is commit `5d527bd`, tag `release-1.1`: the signed-off block,
+with the two RTL defects mended on main since, and a PLL abstract of 30 x 40
+um, not the clocking team's 40 x 30 um outline.
 `make signoff` on a fresh clone with an empty build folder gave SIGNOFF
 PASS at both levels with every project step passing, and `signoff run
 signoff/NAME.toml --release` gave SIGNOFF PASS at both levels as well. The commands, durations,
@@ -97,6 +121,11 @@ at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ### Closed
 
+- On main (`37c9244` and the bench commits after it): the scoreboard's
+  hazard entries are written only by a micro-operation with a destination,
+  and every handshake input passes the lock term, each mend shown by a bench
+  test that fails on the RTL of release 1.1 (`hazards`, `relock`); a level
+  of `make signoff` passes only on SIGNOFF PASS.
 - Specification, interface and integration notes, the review table with
   findings R1 to R19 and the review of the root-gate clock structure (C1 to
   C8), the planned size of the top by unit (21,445 cells).
@@ -163,6 +192,12 @@ at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ### Open
 
+- The PLL site does not fit the clocking team's 40 x 30 um macro. With it
+  the top's die is 52,255 um2 against 51,950 um2 and its starting
+  utilization 0.430 against 0.54, and no arrangement of the west strip's
+  SRAMs that meets both was found (runs/pll_outline.rst, section 4). The
+  top is not laid out or signed off on the RTL of `37c9244`; release 1.1's
+  databases hold the earlier RTL.
 - The closing rounds' 40 ps margin rests on the estimate-to-extraction gaps
   of one build (17 to 27 ps), and the closing run of `7cbcd50` wrote that
   build's databases again, so no other build has tested it; the repair
@@ -215,14 +250,14 @@ Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case regeneration, testbench, coverage and mutants, the lane through placement, the top's synthesis, early constraint checks of both levels and the floorplan targets (about 20 minutes) |
+| `make ci` | the test command: model self-checks, case regeneration, testbench, coverage and mutants, the lane through placement, the top's synthesis, early constraint checks of both levels, the floorplan targets and the sign-off gate's test (about 20 minutes) |
 | `make lane-place` | lane synthesis, scan swap, floorplan, power grid, placement and scan stitching |
 | `make lane-final` | lane clock tree, routing, fill and GDS |
 | `make lane-views` | lane ECO stage (repair on extracted parasitics, incremental routing of the changed nets), then LEF and Liberty from the routed lane, a corner a session, and the abstract's corridor |
 | `make top-place` | top synthesis with the lanes as black boxes, floorplan, placement and scan stitching |
 | `make top-final` | top clock tree, hold repair one corner a session in the functional and the scan modes, routing, fill and GDS with the lanes merged |
 | `make top-eco-final` | top ECO stage on the routed top (a repair round, a window round, a second repair round and a slew round on the extracted parasitics; a round whose incremental route leaves violations routes the whole top again and fails if violations remain), the west VSS bumps, then fill, final report and GDS of its ECO variant |
-| `make signoff` | both levels to GDS with their ECO stages, then `scripts/signoff.sh`: the lane's sign-off run beside the scan and four-state simulations, flat timing and `make handoff`, then the top's sign-off run, then `make signoff-checks` |
+| `make signoff` | both levels to GDS with their ECO stages, then `scripts/signoff.sh`: the lane's sign-off run beside the scan and four-state simulations, flat timing and `make handoff`, then the top's sign-off run, then `make signoff-checks`; a level passes only on SIGNOFF PASS (`scripts/signoff_verdict.sh`), and SIGNOFF OPEN fails it |
 | `make handoff` | hand-off views of both levels from their final databases, with a manifest |
 | `make signoff-checks` | the project's layout checks on both levels |
 | `make flat-timing` | flat timing of the top with its four lanes |
