@@ -190,7 +190,7 @@ TOP_FLOOR_HASH := $(call stage_hash,$(TOP_CHECK_HASH),\
                     $(FLOORPLAN_LIB) $(addprefix flow/wme_top/,setup.tcl floorplan.tcl pdn.tcl bumps.tcl bump_lib.tcl),\
                     $(TOP_CONFIG),Floorplan)
 TOP_PLACE_HASH := $(call stage_hash,$(TOP_FLOOR_HASH),\
-                    $(PLACE_LIB) $(addprefix flow/wme_top/,untimed.tcl place_report.tcl) \
+                    $(PLACE_LIB) $(addprefix flow/wme_top/,untimed.tcl place_report.tcl check_floorplan.tcl) \
                     scripts/check_floorplan.tcl,\
                     $(TOP_CONFIG),Placement)
 
@@ -218,7 +218,7 @@ top-place: top-floorplan
 	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/lib/scan_stitch.tcl \
 	             RUN_LOG_NAME_STEM=3_2_scan_stitch && \
 	  $(TOP) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
-	  $(TOP) run RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl \
+	  $(TOP) run RUN_SCRIPT=$(ROOT)/flow/wme_top/check_floorplan.tcl \
 	             RUN_LOG_NAME_STEM=3_6_check_floorplan)
 
 clean-top:

@@ -36,7 +36,7 @@ set lane_grid       0.432
 set central_channel 11.88
 set middle_channel  4.32
 set ingress_column  6.48
-set cluster_gap     [expr { 2 * $halo }]
+set cluster_gap     $halo
 set east_minimum    4.32
 
 set lane_width    [width_of [lindex $lanes 0]]
@@ -52,9 +52,14 @@ set core_height   [expr { 2 * $lane_height + $central_channel }]
 # which holds the aligner, the sequencer and the AXI4-Lite registers, and the
 # ingress registers lie along the west edge. No SRAM is turned, since an SRAM
 # pin on a horizontal edge has no access point.
+#
+# Halos keep cells out, so two macros' halos may overlap: the column east of
+# the PLL starts where the PLL's halo ends, and the lanes stand one SRAM halo
+# east of the column. The west strip then fits the 40 um wide PLL within the
+# die area limit (Requirements, Targets; the limit of the top's sign-off).
 set x_pll       [expr { 0.048 * ceil($margin / 0.048) }]
 set x_aligner_a [snap [expr { $margin + $ingress_column }] 0.054]
-set x_column_b  [expr { 0.054 * ceil(($x_pll + [width_of $pll] + $pll_halo + $halo) / 0.054) }]
+set x_column_b  [expr { 0.054 * ceil(($x_pll + [width_of $pll] + $pll_halo) / 0.054) }]
 set strip_east  [expr { $x_column_b + max($aligner_width, [width_of $oplist]) }]
 set x_cluster   [expr { $lane_grid * ceil(($strip_east + $cluster_gap) / $lane_grid) }]
 set x_east_lanes [expr { $lane_grid * ceil(($x_cluster + $lane_width + $middle_channel) / $lane_grid) }]
