@@ -114,14 +114,16 @@ place_macro -macro_name [[lindex $aligners 0] getName] -location [list $x_aligne
 # west end, and every net from the west strip to the channel turns round its
 # south-east corner. With SRAM b in the operation list's column, 2.16 um from
 # the lanes, detailed routing left 406 of its 490 violations in one 10 um
-# window at that corner. SRAM b stands west of the column by the width of a
-# street between it and the lanes; the column between the aligner SRAMs
+# window at that corner, and with 4.34 um there global routing overflowed
+# around it. SRAM b stands west of the column, with a street of at least
+# 6.48 um between it and the lanes; the column between the aligner SRAMs
 # narrows by as much, and the outline does not change.
-set street 3.24
+set street 6.48
+set x_aligner_b [snap_down [expr { $x_cluster - $street - [width_of [lindex $aligners 1]] }] 0.054]
 set y_aligner_b [snap_down [expr { $margin + $core_height - [height_of [lindex $aligners 1]] }] 0.048]
 place_macro -macro_name [$oplist getName] -location [list $x_column_b $margin] -orientation R0
 place_macro -macro_name [[lindex $aligners 1] getName] \
-  -location [list [expr { $x_column_b - $street }] $y_aligner_b] -orientation R0
+  -location [list $x_aligner_b $y_aligner_b] -orientation R0
 
 # --- East strip ----------------------------------------------------------------
 set halos [dict create default $halo wme_pll $pll_halo]
