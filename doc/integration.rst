@@ -29,7 +29,10 @@ run, it comes from the release run of release 1.1: ``make signoff`` of
 commit ``5d527bd`` on a fresh clone with an empty build folder, its
 sign-off, scan, four-state, flat timing, layout-check and hand-off steps,
 and the sessions run on its databases and hand-off views afterwards (run
-record "Release 1.1"). Timing figures rest on the kit's typical-only SRAM
+record "Release 1.1"). The top has since been laid out again with the
+40 x 30 um PLL and the mended RTL, but is not signed off on them; sections
+2 and 6 give the floorplan of that layout (commit ``1fc7ec8``), and the
+other figures remain those of release 1.1. Timing figures rest on the kit's typical-only SRAM
 model, and power and IR figures on the macros' own power figures, so all of
 them are estimates.
 
@@ -42,8 +45,9 @@ with names under one pattern in name order and buses in bit order, on the
 routing tracks of their layer, and each pin is four wire widths deep. The
 segments are listed in the following table (Baalbek-WME Waveform Math
 Engine, section 9.3), with the centres of each segment's first and last
-pins in the final database of the release run, on its die of 321.46 x
-157.68 um.
+pins in the placed database of commit ``1fc7ec8``, on its die of 329.24 x
+157.68 um, whose top is not signed off (run record "PLL site and top
+re-layout").
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +62,7 @@ pins in the final database of the release run, on its die of 321.46 x
      - M4
      - ``in_data``, ``in_last``, ``in_ready``, ``in_valid``
      - 131
-     - y = 47.5 to 155.7, above the PLL's halo
+     - y = 37.6 to 155.6, above the PLL's halo
    * - east
      - M4
      - ``out_data``, ``out_last``, ``out_ready``, ``out_tag``, ``out_valid``
@@ -69,17 +73,17 @@ pins in the final database of the release run, on its die of 321.46 x
      - ``pll_*``, ``rst_n``, ``axi_rst_n``, ``clk_out``, ``aclk_out``,
        ``test_mode``, ``scan_clk``, ``scan_enable``
      - 17
-     - x = 36.3 to 41.6, east of the PLL's halo
+     - x = 46.2 to 50.9, east of the PLL's halo
    * - south
      - M5
      - ``s_axi_*``
      - 106
-     - x = 41.8 to 55.0, west of the lane cluster
+     - x = 51.2 to 62.8, west of the lane cluster
    * - south
      - M5
      - ``scan_in``, ``scan_out``
      - 40
-     - x = 183.9 to 188.3, under the middle channel
+     - x = 191.7 to 196.0, under the middle channel
 
 The supply connections are bumps on M9 (section 7). The top routes signals
 on M2 to M7, and M8 and M9 carry power. The layout check ``pin_sides``, which
@@ -226,12 +230,13 @@ pins, ``VDDPLL`` and ``VSSPLL``, fed from two bumps of their own above the PLL
 by a grid that never meets the core grid. The PLL draws 3 mW, and its rails
 are held to a static IR drop of 2%.
 
-The PLL site of the present floorplan does not fit this outline. With the
-macro in the south-west corner, the west strip is 9.94 um wider than in the
-release run of release 1.1, whose PLL abstract was 30 um wide and 40 um
-tall, and the top's die is 331.40 x 157.68 um (52,255 um2), over its limit
-of 51,950 um2, with a starting utilization of 0.430 against 0.54. The
-positions and figures in these notes come from that release run.
+East of the PLL's halo, the operation-list SRAM stands where the halo ends,
+at x = 46.12 um, and the lanes start at x = 63.94 um. With this macro the
+west strip is 62.86 um wide and the die 329.24 x 157.68 um (51,914 um2,
+within its limit of 51,950 um2), and the top starts at 44.5% utilization
+against its 54% target, a miss that stands open, since the strip is set by
+the PLL and the three SRAMs rather than by the top's cells (floorplan report
+of commit ``1fc7ec8``).
 
 The constraints on the PLL pins are listed in the following table.
 

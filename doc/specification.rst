@@ -777,8 +777,10 @@ Interfaces, section 4.
 
 The die is a rectangle of about 2:1, long side west to east. The utilization
 of a level is its standard-cell area divided by the core area less the
-footprints and halos of partitions and macros, and it starts at 54% in each
-partition and at the top. The channels count as top area.
+footprints and halos of partitions and macros. Its target at the start is
+54% in each partition and at the top. The lane meets it; the top starts
+under it (9.3), since its west strip is set by the PLL with its halo and the
+three SRAMs rather than by the top's cells. The channels count as top area.
 
 The four lanes form a 2 x 2 cluster east of a west strip, numbered by column.
 The placement of the lanes is listed in the following table.
@@ -804,9 +806,14 @@ between those of lanes 2 and 3.
 The west strip holds the PLL in the south-west corner against the south edge,
 aligner SRAM 0 above it with its pins facing east, and, east of the PLL's
 halo, the operation-list SRAM against the south edge and aligner SRAM 1
-against the north edge, both with their pins facing west. The three SRAMs'
-pins face one column between them, which holds the aligner, the sequencer and
-the AXI4-Lite registers, and the ingress registers lie along the west edge.
+against the north edge, both with their pins facing west. Halos only keep
+cells out, so they may overlap: the operation-list SRAM stands where the
+PLL's halo ends, and one SRAM halo from the lanes, and aligner SRAM 1 stands
+further west, with a street of at least 6.48 um between it and the lanes for
+the nets that enter the central channel round its south-east corner. The
+three SRAMs' pins face one column between them, which holds the aligner, the
+sequencer and the AXI4-Lite registers, and the ingress registers lie along
+the west edge.
 No SRAM is turned on its side, since the kit's SRAM pins have no access point
 on a horizontal edge. A narrow east strip holds the egress buffer, the skid
 register and the east port registers.
@@ -837,7 +844,8 @@ and the units lie along the channel side.
 
 The floorplan figures are listed in the following table. They come from the
 floorplan reports of ``make lane-place`` (``RF_DEPTH`` = 12) and ``make
-top-place``, and the net count from the placed top, as recorded under runs/.
+top-place`` (commit ``1fc7ec8``), and the net count from the placed top, as
+recorded under runs/.
 
 ====================================================  ===========================
 Figure                                                Value
@@ -845,20 +853,21 @@ Figure                                                Value
 Lane die (core) size (um)                             127.71 x 71.82
                                                       (125.55 x 69.66)
 Lane aspect and starting utilization                  1.80, 0.540
-Top die (core) size (um)                              322.97 x 157.68
-                                                      (320.81 x 155.52)
-Top aspect and starting utilization                   2.05, 0.539
-West and east strip width (um)                        55.08, 5.83
+Top die (core) size (um)                              329.24 x 157.68
+                                                      (327.08 x 155.52)
+Top die area (um2)                                    51,914
+Top aspect and starting utilization                   2.09, 0.445
+West and east strip width (um)                        62.86, 4.32
 Central and middle channel width (um)                 11.88, 4.48
-Busiest cut, west-east nets against channel tracks    779 against 570 (placed)
+Busiest cut, west-east nets against channel tracks    849 against 570 (placed)
 Lane M6 corridor depth (um)                           36
 PLL halo (um)                                         5.0
 ====================================================  ===========================
 
 The busiest cut exceeds the channel's own tracks, and the west-east nets
-also cross over the lanes' M6 corridors. The global route of the top still
-ends with overflow around the west lanes' ``uop_word`` and ``carry_in``
-pins (run record "Top clock tree and central channel", section 9).
+also cross over the lanes' M6 corridors. On commit ``1fc7ec8`` the global
+route of the top ends without overflow (run record "PLL site and top
+re-layout", section 3).
 
 9.4 Planned size
 ----------------

@@ -75,6 +75,10 @@ top    routed    closing run, 7cbcd50        +13.2      0.0       +1.1        0 
 lane   routed    release 1.1, 5d527bd        +5.7       0.0       +3.8        0         0    3,249.4     release_1_1.rst
 top    routed    release 1.1, 5d527bd        +13.2      0.0       +1.1        0         0    4,366.5     release_1_1.rst
 top    placed    PLL 40 x 30 um, 37c9244     +61.4      0.0       -13.8       -         -    3,377.5     pll_outline.rst
+top    placed    shared halos, cb7bae1       +19.3      0.0       -14.2       131       389  3,428.1     pll_site.rst
+top    placed    street 6.48 um, 1fc7ec8     +75.7      0.0       -13.7       0         0    3,391.3     pll_site.rst
+top    route     1fc7ec8, ECO input          -41.1      -317.5    +1.4        0         0    4,489.3     pll_site.rst
+top    route     1fc7ec8, first ECO round    -43.7      -119.3    +1.7        0         0    -           pll_site.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -151,6 +155,14 @@ of ``7cbcd50`` are the sign-off runs of its ``make signoff`` from an empty
 folder (section 21). The rows of release 1.1 are the sign-off runs of
 its ``make signoff`` from an empty folder, whose databases equal those of
 the closing run of ``7cbcd50`` (release_1_1.rst).
+
+The rows of ``cb7bae1`` and ``1fc7ec8`` are the top laid out with the 40 x
+30 um PLL (pll_site.rst). Their placed rows give the global route's overflow
+and the detailed router's count of that placement (for ``cb7bae1`` after
+eight iterations, when the run was stopped). The route rows come from the
+ECO stage's timing on extracted parasitics, setup at SS and hold at FF,
+before and after its first round; the stage had not ended when they were
+recorded.
 
 The row of ``37c9244`` is the top placed with the 40 x 30 um PLL, with
 ideal clocks and placement parasitics; it failed the floorplan check

@@ -1,0 +1,158 @@
+.. ---------------------------------------------------------------------------
+.. pll_site.rst
+.. PLL site and top re-layout with the 40 x 30 um PLL
+.. ---------------------------------------------------------------------------
+
+=============================
+PLL site and top re-layout
+=============================
+
+With the clocking team's 40 x 30 um PLL the top floorplan of ``37c9244``
+missed the die area limit and the starting utilization (run record "Mends
+after release 1.1 and the PLL outline", section 4). Commits ``cb7bae1`` and
+``1fc7ec8`` give the top a floorplan within the die area limit, and the top
+was laid out on them with the mended RTL, through routing and into the ECO
+stage. **The top is not signed off**: the ECO stage had not ended when this
+record was written, and its figures so far miss setup at SS and the port
+register window (section 4). Every timing figure rests on the kit's
+typical-only SRAM model, so all of them are estimates.
+
+1 Shared halos (``cb7bae1``)
+============================
+
+A macro halo only keeps cells out, so two halos may overlap. The column of
+the operation-list SRAM and aligner SRAM 1 now starts where the PLL's 5 um
+halo ends (x = 46.12 um, was 47.20), and the lanes stand one SRAM halo east
+of that column (x = 63.94 um, was 66.10), where two halos stood before. No
+cell can stand in either gap, so no placement room is lost. The PLL keeps
+its 5 um halo free of cells; the operation-list SRAM stands exactly at its
+edge.
+
+======================  ======================  ======================  ==========
+Figure                  ``37c9244``             ``cb7bae1``             Limit
+======================  ======================  ======================  ==========
+Die (um)                331.40 x 157.68         329.24 x 157.68         about 2:1
+Die area (um2)          52,255                  51,914                  51,950
+West strip (um)         65.02                   62.86                   -
+East strip (um)         4.32 (minimum)          4.32 (minimum)          -
+Starting utilization    0.430                   0.445                   0.54
+======================  ======================  ======================  ==========
+
+The die area is now within its limit, and its row left signoff/pending. The
+starting utilization still misses: the west strip is set by the PLL with
+its halo and the three SRAMs, and the east strip stands at its minimum. The
+row ``pll_site`` of signoff/pending holds the miss.
+
+The shared floorplan check (``scripts/check_floorplan.tcl``) stops the flow
+on any failure. The top's place stage now runs it through
+``flow/wme_top/check_floorplan.tcl``, which lists the utilization failure as
+a miss that stands in signoff/pending and lets the flow go on; any other
+failure, or an error of the check itself, still stops it. The shared check
+did not change, so the lane's stage hashes stayed the same. The check's
+lines on ``cb7bae1`` (excerpts/pll_site.txt)::
+
+  FAIL starting utilization 0.445, target 0.54
+  LISTED MISS starting utilization 0.445, target 0.54 (signoff/pending, row pll_site)
+  Floorplan check passed but for 1 listed misses
+
+The same check on ``37c9244``, without the wrapper, stopped the flow on
+this failure (earlier record, section 4). The wrapper was not run on a
+placement with a second, unlisted failure.
+
+2 First layout: congestion at the central channel's west end
+============================================================
+
+``make top-eco-final`` on ``cb7bae1`` placed the top with +19.3 ps of setup
+at SS (ideal clocks, placement parasitics) and built the clock tree. Its
+global route ended with congestion::
+
+  Total          2454247        706756           28.80%            11 / 13 / 131
+  [WARNING GRT-0115] Global routing finished with congestion.
+
+68 of the 73 congested gcells in the congestion report lie within x = 40 to
+80 um and y = 60 to 80 um: at the south-east corner of aligner SRAM 1,
+where every net from the west strip turns into the central channel, and
+over the north-west corner of the south-west lane. The column east of the
+PLL had moved one halo closer to the lanes, and aligner SRAM 1, placed at a
+fixed 3.24 um west of that column, stood 4.34 um from the lanes, against
+5.47 um in release 1.1. Detailed routing was started by the flow and stood
+at 14,151, 2,474, 2,182, 525, 481, 474, 424 and 389 violations after its
+first eight iterations; the run was stopped there, since a second layout
+had already routed globally without overflow. The placed picture is
+``wme_top_pll_site_first_place.png`` beside this record.
+
+3 Second layout: a street of 6.48 um (``1fc7ec8``)
+==================================================
+
+Aligner SRAM 1 is now placed from the lanes, with a street of at least
+6.48 um between them (its east edge at x = 57.44 um, 6.50 um from the
+lanes). The column between the aligner SRAMs narrows from 16.4 to 14.3 um.
+The outline does not change.
+
+The second layout was built in a second checkout of the same commit, with
+the lane's build and the top's synthesis copied from the first: the stage
+hashes of the lane hold the checkout's path, so its stamps were written for
+the new path by hand, with the lane's databases unchanged (``6_final.odb``
+sha1 ``84d126c2cec3``, as in release 1.1). The lane's sign-off run in that
+checkout gave ``SIGNOFF PASS wme_lane: 28 passed`` (``lock`` not
+applicable there, since no lock folder stands beside it), setup +5.7 ps at
+SS and hold +3.8 ps at FF.
+
+==================================  ==============  ==============
+Figure                              ``cb7bae1``     ``1fc7ec8``
+==================================  ==============  ==============
+Placed setup at SS (ps)             +19.3           +75.7
+Placed hold (ps, before repair)     -14.2           -13.7
+Placed cell area (um2)              3,428.1         3,391.3
+Busiest cut, placed nets            841             849
+Global route overflow               131             0
+Global route wire length (um)       471,029         423,410
+Detailed route violations           389 (stopped)   0 (8 iterations)
+==================================  ==============  ==============
+
+The clock stage inserted 5,207 hold buffers, and the hold repair one corner
+and mode a session 1,212 more. The routed top (``5_route.odb``) has 4,489.3
+um2 of standard cells and 373,363 um of wire. Its picture is
+``wme_top_pll_site_route.png`` beside this record.
+
+4 ECO stage, as far as it ran
+=============================
+
+The ECO stage's timing of the routed top, on extracted parasitics (report
+``7_eco.rpt``, excerpts/pll_site.txt)::
+
+  before slow  setup   -41.1 ps  tns    -317.5 ps  hold    20.4 ps  ...  slew 5  cap 0
+  before fast  setup   158.5 ps  tns       0.0 ps  hold     1.4 ps  ...  slew 0  cap 0
+
+Its first repair round changed 128 nets (35 cells added, 26 resized); the
+incremental route ended without a violation, and the round read::
+
+  after  slow  setup   -43.7 ps  tns    -119.3 ps  hold    21.1 ps  ...  slew 0  cap 0
+  after  fast  setup   157.0 ps  tns       0.0 ps  hold     1.7 ps  ...  slew 0  cap 0
+
+The worst setup endpoint of the round's repair is the enable of the
+egress's output clock gate (``u_egress.port_load``, which ``out_ready``
+reaches through the ``lock_ok`` term), at the east end of the central
+channel. The window round that follows found 14 port registers late
+against the window of 53.3 ps, 7 of them over it: ``u_aligner.port_valid``
+at +59.5 ps and six ``u_aligner.ingress_data`` registers (bits 119 to 126)
+at +61.0 to +61.4 ps. The window round only delays early registers, so it
+changed nothing. These registers stand along the west edge, whose pins now
+start above the 30 um tall PLL's halo; a late port register is a matter of
+the clock stage.
+
+The second repair round, the slew round and the closing rounds had not run
+when this record was written, and the top's sign-off, scan simulation,
+flat timing, layout checks and hand-off were not run on this layout.
+
+5 Not run, and next work
+========================
+
+* The rest of the ECO stage, and every sign-off step of the top on
+  ``1fc7ec8``; ``signoff --record`` for the top, whose figures will move by
+  more than 2%.
+* The late ingress port registers need the clock stage to bring the west
+  edge's registers earlier (or the window measured on them after the
+  stage); the egress clock-gate enable needs repair or a shorter path from
+  ``out_ready``.
+* A run from an empty build folder in a single checkout.

@@ -13,7 +13,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the integration
 notes in [doc/integration.rst](doc/integration.rst) and the design review in
 [doc/design_review.rst](doc/design_review.rst). The runs are recorded in
-[runs/](runs/runs.rst); the latest is [runs/closure.rst](runs/closure.rst).
+[runs/](runs/runs.rst); the latest is [runs/pll_site.rst](runs/pll_site.rst).
 
 ## Status
 
@@ -22,22 +22,28 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 earlier write-back, and after a relock the ingress took a beat twice, each
 shown by a bench test that fails on the RTL of release 1.1),
 `make signoff` fails on a level that does not end in SIGNOFF PASS, and the
-PLL abstract has the clocking team's outline of 40 x 30 um. **The PLL site
-does not fit the clocking team's macro**: with that outline the top
-floorplan of `37c9244` gives a die of 331.40 x 157.68 um (52,255 um2
-against 51,950 um2) and a starting utilization of 0.430 against 0.54, and
-the flow stops at the floorplan check after placement. The top has not
-been laid out or signed off on the mended RTL
-([runs/pll_outline.rst](runs/pll_outline.rst); rows in
-[signoff/pending](signoff/pending)). The lane did not change; rebuilt from
-an empty folder on `37c9244` it repeated release 1.1's database, and
-its sign-off run on that build gave SIGNOFF PASS (29 checks passed, setup
-+5.7 ps at SS, hold +3.8 ps at FF). On main the top's testbench (12
-runs, the two new tests inside them), coverage (99.5% lines, 99.2% branches) and mutants (30 of
-30, 20 of 20) pass in CI (local run on `cb4a4e7`), and the four-state
-simulation passes. The
-table and the picture below are of release 1.1, whose RTL has both
-defects and whose PLL abstract is 30 x 40 um.
+PLL abstract has the clocking team's outline of 40 x 30 um. With that
+outline the top floorplan of `1fc7ec8` lets macro halos overlap and keeps a
+6.48 um street between aligner SRAM 1 and the lanes: the die is 329.24 x
+157.68 um (51,914 um2, within 51,950 um2), but **the top starts at 44.5%
+utilization against its 54% target**, since its west strip is set by the
+PLL and the three SRAMs (a listed miss, row `pll_site` of
+[signoff/pending](signoff/pending)). The top was laid out on `1fc7ec8`
+with the mended RTL: global route without overflow, detailed route with
+no violation, then the ECO stage, which had not ended when it was
+recorded; after its first round setup stood at -43.7 ps at SS (hold +1.7
+ps at FF), and 7 port registers of the ingress stood up to 61.4 ps late
+against the 53.3 ps window. **The top has not been signed off on the
+mended RTL** ([runs/pll_site.rst](runs/pll_site.rst)). The lane did not
+change; rebuilt from an empty folder on `37c9244` it repeated release
+1.1's database, and its sign-off runs on that build gave SIGNOFF PASS
+(setup +5.7 ps at SS, hold +3.8 ps at FF). On main the top's testbench (12
+runs, the two new tests inside them), coverage (99.5% lines, 99.2%
+branches) and mutants (30 of 30, 20 of 20) pass in CI (local run on
+`cb4a4e7`), and the four-state simulation passes. The table below is of
+release 1.1, whose RTL has both defects and whose PLL abstract is 30 x 40
+um; the picture above is of release 1.1, and the routed top of `1fc7ec8`
+is [runs/wme_top_pll_site_route.png](runs/wme_top_pll_site_route.png).
 
 **Signed off, release 1.1 (`5d527bd`): one `make signoff` of the release
 commit on a fresh clone with an empty build folder gave SIGNOFF PASS for
@@ -126,6 +132,10 @@ at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
   and every handshake input passes the lock term, each mend shown by a bench
   test that fails on the RTL of release 1.1 (`hazards`, `relock`); a level
   of `make signoff` passes only on SIGNOFF PASS.
+- The top floorplan with the 40 x 30 um PLL within the die area limit
+  (`1fc7ec8`: 51,914 um2, halos shared between neighbouring macros, a 6.48
+  um street at aligner SRAM 1); on it the top routed globally without
+  overflow and in detail without a violation.
 - Specification, interface and integration notes, the review table with
   findings R1 to R19 and the review of the root-gate clock structure (C1 to
   C8), the planned size of the top by unit (21,445 cells).
@@ -192,12 +202,18 @@ at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ### Open
 
-- The PLL site does not fit the clocking team's 40 x 30 um macro. With it
-  the top's die is 52,255 um2 against 51,950 um2 and its starting
-  utilization 0.430 against 0.54, and no arrangement of the west strip's
-  SRAMs that meets both was found (runs/pll_outline.rst, section 4). The
-  top is not laid out or signed off on the RTL of `37c9244`; release 1.1's
-  databases hold the earlier RTL.
+- The top's starting utilization is 44.5% against its 54% target: with the
+  40 x 30 um PLL the west strip is set by the PLL with its halo and the
+  three SRAMs, and the east strip is at its minimum (row `pll_site`); the
+  top's floorplan check reports it as a listed miss and lets the flow go on.
+- The top is not signed off on the RTL of `37c9244` or with the 40 x 30 um
+  PLL. Its layout on `1fc7ec8` routed clean, but its ECO stage had not
+  ended when recorded: setup -43.7 ps at SS after the first round, at the
+  egress output clock gate's enable (`out_ready` through the lock term),
+  and 7 ingress port registers up to 61.4 ps late against the 53.3 ps
+  window, which the window round cannot mend (runs/pll_site.rst, section
+  4). Its sign-off, scan simulation, flat timing, hand-off, `--record` and
+  a release were not run.
 - The closing rounds' 40 ps margin rests on the estimate-to-extraction gaps
   of one build (17 to 27 ps), and the closing run of `7cbcd50` wrote that
   build's databases again, so no other build has tested it; the repair
