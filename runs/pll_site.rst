@@ -141,8 +141,10 @@ changed nothing. These registers stand along the west edge, whose pins now
 start above the 30 um tall PLL's halo; a late port register is a matter of
 the clock stage.
 
-The second repair round, the slew round and the closing rounds had not run
-when this record was written, and the top's sign-off, scan simulation,
+The second repair round then read -45.2 ps of setup at SS on one endpoint
+(TNS -45.2 ps), hold +1.7 ps at FF, with no slew or capacitance miss
+(``7_eco.rpt``). The slew round and the closing rounds had not ended when
+this record was written, and the top's sign-off, scan simulation,
 flat timing, layout checks and hand-off were not run on this layout.
 
 5 Not run, and next work
