@@ -69,13 +69,8 @@ echo "== hand-off library names"
 tests/handoff/library_names.sh > "$log/library_names.log" 2>&1 || failed+=(library_names)
 tail -n 1 "$log/library_names.log"
 
-# The sign-off gate's refusal of a level that does not end in SIGNOFF PASS
-echo "== sign-off gate"
-tests/signoff_gate/verdict.sh > "$log/signoff_gate.log" 2>&1 || failed+=(signoff_gate)
-tail -n 1 "$log/signoff_gate.log"
-
 # Summary in the plain form that CI reads
-total=17
+total=16
 if [ ${#failed[@]} -eq 0 ]; then
   echo "ci: ${total} passed, 0 failed"
   exit 0

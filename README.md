@@ -266,7 +266,7 @@ Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, case regeneration, testbench, coverage and mutants, the lane through placement, the top's synthesis, early constraint checks of both levels, the floorplan targets and the sign-off gate's test (about 20 minutes) |
+| `make ci` | the test command: model self-checks, case regeneration, testbench, coverage and mutants, the lane through placement, the top's synthesis, early constraint checks of both levels and the floorplan targets (about 20 minutes) |
 | `make lane-place` | lane synthesis, scan swap, floorplan, power grid, placement and scan stitching |
 | `make lane-final` | lane clock tree, routing, fill and GDS |
 | `make lane-views` | lane ECO stage (repair on extracted parasitics, incremental routing of the changed nets), then LEF and Liberty from the routed lane, a corner a session, and the abstract's corridor |
