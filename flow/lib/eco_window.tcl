@@ -5,12 +5,16 @@
 # The round reads ECO_DATABASE with the parasitics that eco.tcl extracted from
 # it, at the slow corner alone, and writes 7_eco.odb. Each port register whose
 # clock arrives more than the window less ECO_WINDOW_MARGIN (ps) before its
-# clock's mean gets a chain of small buffers at its clock pin. Late registers
-# are listed only, since no leaf of the tree is earlier than their own by a
-# known amount.
+# clock's mean gets a chain of small buffers at its clock pin. The buffers of
+# the tree above a register that arrives more than the window less the margin
+# after the mean are sized up, one step at a time, while each step brings the
+# latest port register earlier and leaves no port register early beyond the
+# window less the margin. Clock gates whose enables miss setup get a copy of
+# the enable's gate (eco_gate_clone.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_lib.tcl]
 source [file join [file dirname [info script]] port_window.tcl]
+source [file join [file dirname [info script]] eco_gate_clone.tcl]
 if { ![env_var_exists_and_non_empty ECO_DATABASE] || $::env(CORNERS) != "slow" } {
   error "eco_window.tcl needs ECO_DATABASE and CORNERS = slow"
 }
@@ -63,5 +67,81 @@ foreach row [lsort -real -index 3 $rows] {
 }
 puts $report "window_buffers  $delayed"
 puts $report "late_port_registers  $late"
+
+# Late port registers
+# The sizes that a clock buffer of the tree may take, smallest first
+set buffer_sizes [lmap size {4f 6f 8 10 12 12f 16f 24} { expr { "BUFx${size}_ASAP7_75t_L" } }]
+
+# The buffers of the tree that drive a clock pin, nearest first, up to the
+# first cell that is not a buffer
+proc clock_buffers { pin } {
+  set found {}
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for { set depth 0 } { $depth < 16 && $net != "NULL" } { incr depth } {
+    set driver [clone_driver $net]
+    if { $driver == "" || ![clone_is_buffer $driver] } {
+      break
+    }
+    lappend found $driver
+    set net [[lindex [clone_buffer_pins $driver] 0] getNet]
+  }
+  return $found
+}
+
+# The latest and the earliest port register against its window less the margin
+# {excess pin} for the latest, and the earliest's deficit
+proc window_extremes { pins margin } {
+  set latest {-1e9 ""}
+  set earliest 1e9
+  foreach row [port_window $pins] {
+    lassign $row pin clock arrival offset
+    set limit [expr { [window_limit $clock] - $margin }]
+    if { $offset - $limit > [lindex $latest 0] } {
+      set latest [list [expr { $offset - $limit }] $pin]
+    }
+    set earliest [expr { min($earliest, $offset + $limit) }]
+  }
+  return [list {*}$latest $earliest]
+}
+
+set port_pins [port_register_pins]
+lassign [window_extremes $port_pins $margin] excess latest_pin earliest
+set resized 0
+set tried [dict create]
+while { $excess > 0 && $latest_pin != "" } {
+  set improved 0
+  foreach buffer [clock_buffers $latest_pin] {
+    set master [[$buffer getMaster] getName]
+    set step [lsearch -exact $buffer_sizes $master]
+    if { $step < 0 || $step == [llength $buffer_sizes] - 1 || [dict exists $tried [$buffer getName]] } {
+      continue
+    }
+    set larger [lindex $buffer_sizes [expr { $step + 1 }]]
+    replace_cell [$buffer getName] $larger
+    lassign [window_extremes $port_pins $margin] new_excess new_pin new_earliest
+    if { $new_excess < $excess - 0.5 && $new_earliest >= min(0.0, $earliest) } {
+      puts $report [format "  sized    %-40s %s to %s: latest %+6.1f ps beyond the window less the margin (was %+6.1f)" \
+        [$buffer getName] $master $larger $new_excess $excess]
+      lassign [list $new_excess $new_pin $new_earliest] excess latest_pin earliest
+      incr resized
+      set improved 1
+      break
+    }
+    replace_cell [$buffer getName] $master
+    dict set tried [$buffer getName] 1
+  }
+  if { !$improved } {
+    break
+  }
+}
+puts $report "clock_buffers_sized  $resized"
+puts $report [format "latest_port_register  %+.1f ps beyond the window less the margin%s" $excess \
+  [expr { $excess > 0 ? ", [get_full_name $latest_pin]" : "" }]]
+
+# Clock-gate enables
+set clone_margin [expr { [env_var_exists_and_non_empty ECO_CLONE_MARGIN] ? $::env(ECO_CLONE_MARGIN) : 0 }]
+foreach line [clone_enable_gates $block $clone_margin] {
+  puts $report $line
+}
 
 eco_finish

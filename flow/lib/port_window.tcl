@@ -50,12 +50,15 @@ proc mid_arrivals { pin } {
   return $found
 }
 
-# {pin clock arrival offset} of every port register, offset from its clock's
-# mean
-proc port_window { } {
+# {pin clock arrival offset} of every port register, or of the given clock
+# pins, offset from its clock's mean
+proc port_window { {pins ""} } {
+  if { $pins == "" } {
+    set pins [port_register_pins]
+  }
   set rows {}
   set means [dict create]
-  foreach pin [port_register_pins] {
+  foreach pin $pins {
     foreach {clock arrival} [mid_arrivals $pin] {
       if { ![dict exists $means $clock] } {
         dict set means $clock [mean_clock_arrival $clock]

@@ -155,10 +155,20 @@ TOP_SLEW_ROUND     := ECO_SLEW_MARGIN=1
 # than the window less 10 ps before their clock's mean, so that the repair
 # round after it sees the new arrivals (eco_window.tcl). The top r7 met every
 # other check with u_egress.credit_return 55.5 ps early against 53.3 ps.
+# The same round sizes up the clock buffers above port registers that arrive
+# more than the window less 10 ps after the mean, and gives a clock gate whose
+# enable misses setup a copy of the enable's gate at the clock gate
+# (eco_gate_clone.tcl). The routed top of 1fc7ec8 read u_aligner.ingress_data
+# [119..126] up to 61.4 ps late against 53.3 ps, and -45.2 ps of setup at SS
+# into the enable of the egress port registers' clock gate after two repair
+# rounds; on that database the round's session sized four buffers of the
+# aligner's branch, which put the latest port register 1.6 ps inside the
+# window less the margin, and its clone read +170.9 ps on placement estimates.
 TOP_WINDOW_ROUND   := ECO_WINDOW_MARGIN=10
 TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH) $(TOP_ECO_SETTINGS) $(TOP_SLEW_ROUND) $(TOP_WINDOW_ROUND),\
                         $(ECO_LIB) flow/lib/eco_slew.tcl flow/lib/slew_pins.tcl \
-                        flow/lib/eco_window.tcl flow/lib/port_window.tcl flow/lib/window_report.tcl)
+                        flow/lib/eco_window.tcl flow/lib/eco_gate_clone.tcl flow/lib/port_window.tcl \
+                        flow/lib/window_report.tcl)
 # Closing rounds. After the rounds above, while the last extracted figures
 # miss setup, hold, slew or capacitance at a corner (eco_met.sh), another
 # repair round and a slew round run on the result, up to TOP_CLOSING_ROUNDS
