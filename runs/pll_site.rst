@@ -12,9 +12,9 @@ missed the die area limit and the starting utilization (run record "Mends
 after release 1.1 and the PLL outline", section 4). Commits ``cb7bae1`` and
 ``1fc7ec8`` give the top a floorplan within the die area limit, and the top
 was laid out on them with the mended RTL, through routing and into the ECO
-stage. **The top is not signed off**: the ECO stage had not ended when this
-record was written, and its figures so far miss setup at SS and the port
-register window (section 4). Every timing figure rests on the kit's
+stage. **The top is not signed off**: the ECO stage did not end, and its
+figures miss setup at SS and the port register window (sections 4 and 5);
+``b41fc93`` adds a window round for both (section 6). Every timing figure rests on the kit's
 typical-only SRAM model, so all of them are estimates.
 
 1 Shared halos (``cb7bae1``)
@@ -147,14 +147,62 @@ The second repair round then read -45.2 ps of setup at SS on one endpoint
 this record was written, and the top's sign-off, scan simulation,
 flat timing, layout checks and hand-off were not run on this layout.
 
-5 Not run, and next work
+5 The two misses read on the routed database
+============================================
+
+The database after the second repair round was read again at SS on its
+extracted parasitics (a session of its own, outside the flow):
+
+* The enable of the egress port registers' clock gate (``_35904_/ENA``,
+  -45.2 ps). ``out_ready`` enters at 1,217.2 ps (the 533 ps input delay
+  from the mean arrival, 684.2 ps) and reaches the enable at 1,447.9 ps,
+  against a required time of 1,402.8 ps: the clock gate's own clock comes
+  at 448.9 ps, 235 ps before the registers that it clocks, and its setup
+  time is 77.8 ps. The path runs from the pin at (329.1, 152.0) um through
+  an input buffer at (194.0, 139.6) to the enable's AO21 at (203.7, 81.8),
+  in the central channel among its other loads, and back east to the clock
+  gate at (300.4, 82.1): 61.0 ps of wire into the input buffer and 21.9 ps
+  into the enable. The AO21's third input, ``lock_ok``, comes from the
+  clock and reset unit at (62, 69).
+* The late ingress registers hang on one branch of the register tree below
+  four buffers that drive long wires (``wire4866`` to ``wire4862``) to the
+  north end of the west edge.
+
+6 Window round with buffer sizing and enable clones (``b41fc93``)
+=================================================================
+
+The window round now also sizes up, one step at a time, the clock buffers
+above the latest port register, keeping a step only where it brings the
+latest port register earlier and leaves no port register early beyond the
+window less the margin, and gives each clock gate whose enable misses
+setup a copy of the enable's last gate, placed at the clock gate and fed
+from the sources of the original's inputs (``flow/lib/eco_gate_clone.tcl``).
+
+A session of the round's choices on the database after the second repair
+round, without routing, sized four buffers of the aligner's branch
+(``wire4865``, ``clkbuf_3_3_0_net311_regs``, ``held_clock_buffer_8``,
+``clkbuf_1_0_1_net311_regs``, each BUFx12 to BUFx12f), which put the
+latest port register 1.6 ps inside the window less its 10 ps margin, and
+cloned the AO21 (inputs ``lock_ok``'s net, the ``out_ready`` port net and
+the ``out_valid`` term), whose enable then read +170.9 ps on placement
+estimates for the new nets.
+
+The round's full form (sizing, clone, legalization, incremental routing)
+was then run as a trial on that database, outside the flow; its routed
+result had not been read when this record was written.
+
+The ECO stage of the flow was started on ``b41fc93`` and stopped after a
+minute: its rounds take 43 to 50 minutes each (the incremental detailed
+route's first iterations cover the whole top), and the stage would not
+have ended in the time left for this record.
+
+7 Not run, and next work
 ========================
 
-* The rest of the ECO stage, and every sign-off step of the top on
-  ``1fc7ec8``; ``signoff --record`` for the top, whose figures will move by
-  more than 2%.
-* The late ingress port registers need the clock stage to bring the west
-  edge's registers earlier (or the window measured on them after the
-  stage); the egress clock-gate enable needs repair or a shorter path from
-  ``out_ready``.
-* A run from an empty build folder in a single checkout.
+* The ECO stage of the flow on ``b41fc93`` (first repair round, window
+  round with sizing and clones, second repair round, slew round, closing
+  rounds), and every sign-off step of the top on it: sign-off, scan
+  simulation, flat timing, layout checks, hand-off; ``signoff --record``
+  for the top, whose figures will move by more than 2%.
+* ``make signoff`` of both levels and a run from an empty build folder in
+  a single checkout.

@@ -30,17 +30,22 @@ utilization against its 54% target**, since its west strip is set by the
 PLL and the three SRAMs (a listed miss, row `pll_site` of
 [signoff/pending](signoff/pending)). The top was laid out on `1fc7ec8`
 with the mended RTL: global route without overflow, detailed route with
-no violation, then the ECO stage, which had not ended when it was
-recorded; after its first round setup stood at -43.7 ps at SS (hold +1.7
-ps at FF), and 7 port registers of the ingress stood up to 61.4 ps late
-against the 53.3 ps window. **The top has not been signed off on the
+no violation, then the ECO stage, which did not end; after its second
+round setup stood at -45.2 ps at SS on one endpoint, the enable of the
+egress port registers' clock gate, and 7 ingress port registers stood up
+to 61.4 ps late against the 53.3 ps window. The window round of the ECO
+stage on `b41fc93` sizes up the clock buffers above late port registers
+and clones the gate of a clock-gate enable that misses setup at the clock
+gate; the ECO stage of the flow has not been run with it (trial on the
+routed database: [runs/pll_site.rst](runs/pll_site.rst), section 6).
+**The top has not been signed off on the
 mended RTL** ([runs/pll_site.rst](runs/pll_site.rst)). The lane did not
 change; rebuilt from an empty folder on `37c9244` it repeated release
 1.1's database, and its sign-off runs on that build gave SIGNOFF PASS
 (setup +5.7 ps at SS, hold +3.8 ps at FF). On main the top's testbench (12
 runs, the two new tests inside them), coverage (99.5% lines, 99.2%
 branches) and mutants (30 of 30, 20 of 20) pass in CI (local run on
-`cb4a4e7`), and the four-state simulation passes. The table below is of
+`b41fc93`, 16 of 16 steps), and the four-state simulation passes. The table below is of
 release 1.1, whose RTL has both defects and whose PLL abstract is 30 x 40
 um; the picture above is of release 1.1, and the routed top of `1fc7ec8`
 is [runs/wme_top_pll_site_route.png](runs/wme_top_pll_site_route.png).
@@ -207,13 +212,15 @@ at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
   three SRAMs, and the east strip is at its minimum (row `pll_site`); the
   top's floorplan check reports it as a listed miss and lets the flow go on.
 - The top is not signed off on the RTL of `37c9244` or with the 40 x 30 um
-  PLL. Its layout on `1fc7ec8` routed clean, but its ECO stage had not
-  ended when recorded: setup -43.7 ps at SS after the first round, at the
-  egress output clock gate's enable (`out_ready` through the lock term),
-  and 7 ingress port registers up to 61.4 ps late against the 53.3 ps
-  window, which the window round cannot mend (runs/pll_site.rst, section
-  4). Its sign-off, scan simulation, flat timing, hand-off, `--record` and
-  a release were not run.
+  PLL. Its layout on `1fc7ec8` routed clean, but its ECO stage did not
+  end: setup -45.2 ps at SS after the second round, at the egress port
+  registers' clock-gate enable (`out_ready` through the lock term), and 7
+  ingress port registers up to 61.4 ps late against the 53.3 ps window
+  (runs/pll_site.rst, sections 4 and 5). The window round of `b41fc93`
+  sizes clock buffers above late port registers and clones failing enable
+  gates; it has been tried on the routed database only, not run in the
+  flow's ECO stage (section 6). The top's sign-off, scan simulation, flat
+  timing, hand-off, `--record` and a release were not run.
 - The closing rounds' 40 ps margin rests on the estimate-to-extraction gaps
   of one build (17 to 27 ps), and the closing run of `7cbcd50` wrote that
   build's databases again, so no other build has tested it; the repair
@@ -272,7 +279,7 @@ Python 3 with pytest.
 | `make lane-views` | lane ECO stage (repair on extracted parasitics, incremental routing of the changed nets), then LEF and Liberty from the routed lane, a corner a session, and the abstract's corridor |
 | `make top-place` | top synthesis with the lanes as black boxes, floorplan, placement and scan stitching |
 | `make top-final` | top clock tree, hold repair one corner a session in the functional and the scan modes, routing, fill and GDS with the lanes merged |
-| `make top-eco-final` | top ECO stage on the routed top (a repair round, a window round, a second repair round and a slew round on the extracted parasitics; a round whose incremental route leaves violations routes the whole top again and fails if violations remain), the west VSS bumps, then fill, final report and GDS of its ECO variant |
+| `make top-eco-final` | top ECO stage on the routed top (a repair round, a window round that also sizes clock buffers above late port registers and clones failing clock-gate enable gates, a second repair round and a slew round on the extracted parasitics; a round whose incremental route leaves violations routes the whole top again and fails if violations remain), the west VSS bumps, then fill, final report and GDS of its ECO variant |
 | `make signoff` | both levels to GDS with their ECO stages, then `scripts/signoff.sh`: the lane's sign-off run beside the scan and four-state simulations, flat timing and `make handoff`, then the top's sign-off run, then `make signoff-checks`; a level passes only on SIGNOFF PASS (`scripts/signoff_verdict.sh`), and SIGNOFF OPEN fails it |
 | `make handoff` | hand-off views of both levels from their final databases, with a manifest |
 | `make signoff-checks` | the project's layout checks on both levels |
