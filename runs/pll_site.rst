@@ -188,8 +188,14 @@ the ``out_valid`` term), whose enable then read +170.9 ps on placement
 estimates for the new nets.
 
 The round's full form (sizing, clone, legalization, incremental routing)
-was then run as a trial on that database, outside the flow; its routed
-result had not been read when this record was written.
+was then run as a trial on that database, outside the flow: 12 nets
+changed (1 cell added, 4 resized), incremental route with 0 violations.
+On the extraction after it (``7_eco.rpt``): setup -11.7 ps at SS on one
+endpoint (was -45.2 ps), hold +3.6 ps at FF, 9 slew misses at SS and 1 at
+FF; the latest clk port register at SS read +58.3 ps
+(``u_aligner.ingress_data[122]``) against the 53.3 ps window, so the
+sizing that the placement-era parasitics judged sufficient fell short on
+the routed wires by about 16 ps. Both misses stay open.
 
 The ECO stage of the flow was started on ``b41fc93`` and stopped after a
 minute: its rounds take 43 to 50 minutes each (the incremental detailed
