@@ -5,9 +5,10 @@
 # The round reads ECO_DATABASE with the parasitics that eco.tcl extracted from
 # it, at the slow corner alone, and writes 7_eco.odb. Each port register whose
 # clock arrives more than the window less ECO_WINDOW_MARGIN (ps) before its
-# clock's mean gets a chain of small buffers at its clock pin. The buffers of
-# the tree above a register that arrives more than the window less the margin
-# after the mean are sized up, one step at a time, while each step brings the
+# clock's mean gets a chain of small buffers at its clock pin. A port register
+# that arrives more than the window less the margin after the mean takes its
+# clock from above its leaf buffer; where it is still late, the buffers of the
+# tree above it are sized up, one step at a time, while each step brings the
 # latest port register earlier and leaves no port register early beyond the
 # window less the margin. Clock gates whose enables miss setup get a copy of
 # the enable's gate (eco_gate_clone.tcl).
@@ -105,6 +106,51 @@ proc window_extremes { pins margin } {
 }
 
 set port_pins [port_register_pins]
+
+# A port register that arrives more than the window less the margin after the
+# mean, behind a leaf buffer, takes its clock from the leaf buffer's input
+# net, while that leaves it no earlier than the window less the margin before
+# the mean and moves no other port register out of it. On the top of 1fc7ec8
+# the round sized four buffers of the aligner's branch for an estimated 19.7
+# ps, and the routed result gained 3.1 ps: the incremental route lengthened
+# each changed clock net by 1.3 to 3.7 fF. A leaf buffer's delay is about 31
+# ps at the slow corner, so a move keeps its gain after routing. The new
+# connection is judged without wire capacitance, which puts the register
+# later, towards the mean, once it is routed.
+lassign [window_extremes $port_pins $margin] excess latest_pin earliest
+set moved 0
+foreach row [lsort -real -decreasing -index 3 [port_window $port_pins]] {
+  lassign $row pin clock arrival offset
+  set limit [window_limit $clock]
+  if { $offset <= $limit - $margin } {
+    continue
+  }
+  set name [get_full_name $pin]
+  set iterm [sta::sta_to_db_pin $pin]
+  set leaf_net [$iterm getNet]
+  set leaf [clone_driver $leaf_net]
+  if { $leaf == "" || ![clone_is_buffer $leaf] } {
+    puts $report [format "  kept     %-60s %+6.1f ps: its clock is not driven by a buffer" $name $offset]
+    continue
+  }
+  set upper_net [[lindex [clone_buffer_pins $leaf] 0] getNet]
+  $iterm disconnect
+  $iterm connect $upper_net
+  lassign [lindex [port_window [list $pin]] 0] pin clock new_arrival new_offset
+  lassign [window_extremes $port_pins $margin] new_excess new_pin new_earliest
+  if { $new_offset < -($limit - $margin) || $new_earliest < min(0.0, $earliest) } {
+    $iterm disconnect
+    $iterm connect $leaf_net
+    puts $report [format "  kept     %-60s %+6.1f ps: above %s it would read %+6.1f ps" \
+      $name $offset [$leaf getName] $new_offset]
+    continue
+  }
+  puts $report [format "  moved    %-60s %+6.1f ps to %+6.1f ps, from %s to %s" \
+    $name $offset $new_offset [$leaf_net getName] [$upper_net getName]]
+  lassign [list $new_excess $new_pin $new_earliest] excess latest_pin earliest
+  incr moved
+}
+puts $report "port_registers_moved  $moved"
 lassign [window_extremes $port_pins $margin] excess latest_pin earliest
 set resized 0
 set tried [dict create]

@@ -56,6 +56,9 @@ proc port_window { {pins ""} } {
   if { $pins == "" } {
     set pins [port_register_pins]
   }
+  # Arrivals are read from the timing graph, which an edit leaves stale
+  # until the next full update
+  sta::worst_slack_cmd max
   set rows {}
   set means [dict create]
   foreach pin $pins {

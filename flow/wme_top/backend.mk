@@ -155,15 +155,21 @@ TOP_SLEW_ROUND     := ECO_SLEW_MARGIN=1
 # than the window less 10 ps before their clock's mean, so that the repair
 # round after it sees the new arrivals (eco_window.tcl). The top r7 met every
 # other check with u_egress.credit_return 55.5 ps early against 53.3 ps.
-# The same round sizes up the clock buffers above port registers that arrive
-# more than the window less 10 ps after the mean, and gives a clock gate whose
-# enable misses setup a copy of the enable's gate at the clock gate
+# A port register that arrives more than the window less 10 ps after the
+# mean takes its clock from above its leaf buffer, and where that is not
+# enough the clock buffers above it are sized up. A clock gate whose enable
+# misses setup gets a copy of the enable's gate at the clock gate
 # (eco_gate_clone.tcl). The routed top of 1fc7ec8 read u_aligner.ingress_data
 # [119..126] up to 61.4 ps late against 53.3 ps, and -45.2 ps of setup at SS
 # into the enable of the egress port registers' clock gate after two repair
-# rounds; on that database the round's session sized four buffers of the
-# aligner's branch, which put the latest port register 1.6 ps inside the
-# window less the margin, and its clone read +170.9 ps on placement estimates.
+# rounds. On that database, sizing four buffers of the aligner's branch was
+# estimated to gain 19.7 ps and gained 3.1 ps once routed, since the
+# incremental route lengthened each changed clock net; the clone read
+# -11.7 ps once routed. Moving the registers above their leaf buffers put the
+# latest port register at +23.7 ps on the session's estimate, and the hold
+# it took from the moved registers' scan and data paths (-16.1 ps at FF) is
+# left to the repair round after it, which times scan paths with
+# scan_enable free.
 TOP_WINDOW_ROUND   := ECO_WINDOW_MARGIN=10
 TOP_ECO_HASH       := $(call stage_hash,$(TOP_FINAL_HASH) $(TOP_ECO_SETTINGS) $(TOP_SLEW_ROUND) $(TOP_WINDOW_ROUND),\
                         $(ECO_LIB) flow/lib/eco_slew.tcl flow/lib/slew_pins.tcl \
