@@ -103,10 +103,13 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
     }
     # A load (a cell's input or an output port) behind a driver that meets
     # the limit: the wire is the cause, which resizing cannot mend
+    # OpenSTA gives no net of a port, so an output port's net is the one
+    # that the database connects to its terminal
     if { $sta_pin == "" } {
-      set sta_pin [get_ports $pin]
+      set net [get_nets [[[ord::get_db_block] findBTerm $pin] getNet] getName]]
+    } else {
+      set net [get_nets -of_objects $sta_pin]
     }
-    set net [get_nets -of_objects $sta_pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if { $driver == "" || ![dict exists $violators [get_full_name $driver]] } {
       lappend unfixed "$pin (load on net [get_full_name $net], wire-limited, [format %.1f $slew] ps)"
