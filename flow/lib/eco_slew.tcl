@@ -106,7 +106,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
     # OpenSTA gives no net of a port, so an output port's net is the one
     # that the database connects to its terminal
     if { $sta_pin == "" } {
-      set net [get_nets [[[ord::get_db_block] findBTerm $pin] getNet] getName]]
+      set net [get_nets [[[[ord::get_db_block] findBTerm $pin] getNet] getName]]
     } else {
       set net [get_nets -of_objects $sta_pin]
     }
