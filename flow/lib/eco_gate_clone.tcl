@@ -60,6 +60,12 @@ proc clone_source_net { net } {
     if { $input == "" || [$input getNet] == "NULL" } {
       return $net
     }
+    # A port's own buffer stays between the port and the logic: on the top
+    # of 18b8270 a copy fed from the out_ready port net failed sign-off's
+    # check of a buffer at each port
+    if { [llength [[$input getNet] getBTerms]] > 0 } {
+      return $net
+    }
     set net [$input getNet]
   }
   return $net
