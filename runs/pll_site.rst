@@ -12,9 +12,10 @@ missed the die area limit and the starting utilization (run record "Mends
 after release 1.1 and the PLL outline", section 4). Commits ``cb7bae1`` and
 ``1fc7ec8`` give the top a floorplan within the die area limit, and the top
 was laid out on them with the mended RTL, through routing and into the ECO
-stage. **The top is not signed off**: the ECO stage did not end, and its
-figures miss setup at SS and the port register window (sections 4 and 5);
-``b41fc93`` adds a window round for both (section 6). Every timing figure rests on the kit's
+stage. **The top is not signed off**: its ECO stage met setup, hold and
+the port register window (section 7), but its sign-off run failed on a
+port without a buffer and on the VDD drop, and flat timing failed (section
+8). Every timing figure rests on the kit's
 typical-only SRAM model, so all of them are estimates.
 
 1 Shared halos (``cb7bae1``)
@@ -202,13 +203,71 @@ minute: its rounds take 43 to 50 minutes each (the incremental detailed
 route's first iterations cover the whole top), and the stage would not
 have ended in the time left for this record.
 
-7 Not run, and next work
+7 ECO stage with moved port registers (``18b8270``, ``1392955``)
+=================================================================
+
+The window round now first moves each port register that arrives more
+than the window less 10 ps after the mean to its leaf buffer's input net,
+where that leaves every port register inside the window less the margin;
+the buffer sizing of section 6 gained 3.1 ps once routed against 19.7 ps
+estimated, since the incremental route lengthened each changed clock net
+by 1.3 to 3.7 fF. ``make top-eco-final`` ran the ECO stage from
+``5_route``; its first round repeated section 4's figures. The window
+round (``7_eco.rpt``) moved 14 registers (bits 119, 120, 122, 125, 126 and
+``port_valid`` to ``net4859``, ``scan_lockup_16_0`` to ``net4871``, bits
+52 to 58, 65 and 66 to ``net4861``), sized no buffer and cloned the
+enable's AO21; 13 nets changed, incremental route with 0 violations.
+After it: setup -15.9 ps at SS, hold -6.5 ps at FF (the moved registers'
+scan and data paths), 9 slew misses at SS; a window report of its own on
+a copy of that database read the clk port registers from -34.7 to +37.2
+ps. The second repair round changed 24 nets and read setup +2.2 ps at SS,
+hold +1.7 ps at FF, no slew or capacitance miss.
+
+The slew round then stopped on two output ports over its aimed limit
+(``out_valid`` 415.8 ps, ``scan_out[19]`` 324.3 ps): OpenSTA gives no net
+of a port. ``d2079b2`` and ``1392955`` take the port's net from its
+terminal; the stage's remaining commands (slew round, its timing, the
+window reports) were then run from the saved database after the second
+round, and the stage's stamp written for the tree of ``1392955``. The slew
+round lists both ports as wire-limited and changed no net. The closing
+stage found every figure met and ran no round (``eco_met``: slow setup 2.2
+ps, hold 21.2 ps; fast setup 214.4 ps, hold 1.7 ps; slew 0, cap 0).
+Window at SS: clk -34.6 to +37.4 ps (``u_aligner.ingress_data[32]``),
+aclk -9.8 to +79.0 ps against 106.7 ps. The final top is
+``wme_top_pll_site_final.png`` beside this record.
+
+8 Sign-off of that layout
+=========================
+
+``scripts/signoff_verdict.sh signoff/wme_top.toml build/signoff/wme_top 10
+--record`` on the ECO result gave **SIGNOFF FAIL**, 27 checks passed, with
+two failures (excerpts/pll_site.txt):
+
+* ``electrical``: ``port_buffers``, out_ready meets logic with no buffer
+  between. The enable gate's copy took its input from the source net
+  ahead of every buffer, which here is the port net itself.
+  ``eco_gate_clone.tcl`` now stops at a port's own buffer; a session of
+  the window round without routing on the database of section 5 then fed
+  the copy from ``net11981``, the input buffer's output. Not laid out
+  again.
+* ``ir``: VDD drop 2.0167% against 2% (14.1 mV at ``u_lane2``, (260.0,
+  119.2) um); not traced.
+
+``slack`` passed (setup +2.2 ps, hold +1.7 ps), as did ``clocks`` with the
+port register window. ``--record`` wrote the run's 15 figures to
+runs/signoff.csv (setup +2.22 ps, hold +1.67 ps, wire 373,940 um,
+125.02 mW). Run beside it: scan simulation of the top, SCAN PASS; hand-off,
+PASS; flat timing, **FAIL**: setup -39.8 ps at SS in the functional mode
+(TNS -104.9 ps; across the lane boundary +5.3 ps, inside the lanes +5.7
+ps), hold -1.4 ps at FF in the shift and capture modes; the paths were not
+read. The lane's sign-off, the lane's scan simulation, the four-state
+simulation and the layout checks were not run on this build, and
+``make signoff`` was not run as one command.
+
+9 Not run, and next work
 ========================
 
-* The ECO stage of the flow on ``b41fc93`` (first repair round, window
-  round with sizing and clones, second repair round, slew round, closing
-  rounds), and every sign-off step of the top on it: sign-off, scan
-  simulation, flat timing, layout checks, hand-off; ``signoff --record``
-  for the top, whose figures will move by more than 2%.
+* The ECO stage again with the mended clone, and the paths of flat
+  timing's setup and hold misses and the VDD drop at ``u_lane2``.
 * ``make signoff`` of both levels and a run from an empty build folder in
   a single checkout.

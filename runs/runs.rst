@@ -79,6 +79,7 @@ top    placed    shared halos, cb7bae1       +19.3      0.0       -14.2       13
 top    placed    street 6.48 um, 1fc7ec8     +75.7      0.0       -13.7       0         0    3,391.3     pll_site.rst
 top    route     1fc7ec8, ECO input          -41.1      -317.5    +1.4        0         0    4,489.3     pll_site.rst
 top    route     1fc7ec8, first ECO round    -43.7      -119.3    +1.7        0         0    -           pll_site.rst
+top    routed    1fc7ec8, ECO end, 1392955   +2.2       0.0       +1.7        0         0    4,361.4     pll_site.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed

@@ -29,17 +29,17 @@ outline the top floorplan of `1fc7ec8` lets macro halos overlap and keeps a
 utilization against its 54% target**, since its west strip is set by the
 PLL and the three SRAMs (a listed miss, row `pll_site` of
 [signoff/pending](signoff/pending)). The top was laid out on `1fc7ec8`
-with the mended RTL: global route without overflow, detailed route with
-no violation, then the ECO stage, which did not end; after its second
-round setup stood at -45.2 ps at SS on one endpoint, the enable of the
-egress port registers' clock gate, and 7 ingress port registers stood up
-to 61.4 ps late against the 53.3 ps window. The window round of the ECO
-stage on `b41fc93` sizes up the clock buffers above late port registers
-and clones the gate of a clock-gate enable that misses setup at the clock
-gate; the ECO stage of the flow has not been run with it (trial on the
-routed database: [runs/pll_site.rst](runs/pll_site.rst), section 6).
-**The top has not been signed off on the
-mended RTL** ([runs/pll_site.rst](runs/pll_site.rst)). The lane did not
+with the mended RTL, and its ECO stage ran to its end with the window round of `18b8270` (late
+port registers moved above their leaf buffers, the failing clock-gate
+enable's gate cloned) and the slew round of `1392955`: setup +2.2 ps at SS, hold +1.7 ps at FF, no slew or
+capacitance miss, clk port registers from -34.6 to +37.4 ps against the
+53.3 ps window. **Its sign-off run gave SIGNOFF FAIL**: `electrical` (the
+enable gate's copy takes `out_ready` from the port net, ahead of its input
+buffer) and `ir` (VDD drop 2.0167% against 2%, at `u_lane2`); flat timing
+failed as well (setup -39.8 ps at SS in the functional mode, hold -1.4 ps
+at FF in the scan modes). The clone is mended in the tree since, and not
+laid out again ([runs/pll_site.rst](runs/pll_site.rst), sections 7 and 8).
+The lane did not
 change; rebuilt from an empty folder on `37c9244` it repeated release
 1.1's database, and its sign-off runs on that build gave SIGNOFF PASS
 (setup +5.7 ps at SS, hold +3.8 ps at FF). On main the top's testbench (12
@@ -212,15 +212,15 @@ at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
   three SRAMs, and the east strip is at its minimum (row `pll_site`); the
   top's floorplan check reports it as a listed miss and lets the flow go on.
 - The top is not signed off on the RTL of `37c9244` or with the 40 x 30 um
-  PLL. Its layout on `1fc7ec8` routed clean, but its ECO stage did not
-  end: setup -45.2 ps at SS after the second round, at the egress port
-  registers' clock-gate enable (`out_ready` through the lock term), and 7
-  ingress port registers up to 61.4 ps late against the 53.3 ps window
-  (runs/pll_site.rst, sections 4 and 5). The window round of `b41fc93`
-  sizes clock buffers above late port registers and clones failing enable
-  gates; it has been tried on the routed database only, not run in the
-  flow's ECO stage (section 6). The top's sign-off, scan simulation, flat
-  timing, hand-off, `--record` and a release were not run.
+  PLL. The ECO stage of its layout on `1fc7ec8` ended at setup +2.2 ps
+  (SS) and hold +1.7 ps (FF) with every port register inside the window,
+  but its sign-off run gave SIGNOFF FAIL on `electrical` (the cloned
+  enable gate reads the `out_ready` port net without the port's buffer;
+  `eco_gate_clone.tcl` keeps that buffer since, not yet laid out) and on
+  `ir` (VDD 2.0167% against 2% at `u_lane2`), and flat timing failed
+  (setup -39.8 ps at SS, hold -1.4 ps at FF in the scan modes), neither
+  traced yet (runs/pll_site.rst, sections 7 and 8). `make signoff` as one
+  run and a release were not run on this layout.
 - The closing rounds' 40 ps margin rests on the estimate-to-extraction gaps
   of one build (17 to 27 ps), and the closing run of `7cbcd50` wrote that
   build's databases again, so no other build has tested it; the repair
