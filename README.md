@@ -45,10 +45,10 @@ change; rebuilt from an empty folder on `37c9244` it repeated release
 (setup +5.7 ps at SS, hold +3.8 ps at FF). On main the top's testbench (12
 runs, the two new tests inside them), coverage (99.5% lines, 99.2%
 branches) and mutants (30 of 30, 20 of 20) pass in CI (local run on
-`b41fc93`, 16 of 16 steps), and the four-state simulation passes. The table below is of
+`d2079b2`, 16 of 16 steps), and the four-state simulation passes. The table below is of
 release 1.1, whose RTL has both defects and whose PLL abstract is 30 x 40
 um; the picture above is of release 1.1, and the routed top of `1fc7ec8`
-is [runs/wme_top_pll_site_route.png](runs/wme_top_pll_site_route.png).
+after its ECO stage is [runs/wme_top_pll_site_final.png](runs/wme_top_pll_site_final.png).
 
 **Signed off, release 1.1 (`5d527bd`): one `make signoff` of the release
 commit on a fresh clone with an empty build folder gave SIGNOFF PASS for
