@@ -305,6 +305,9 @@ Bump        Net         Position (um)                                       Pad 
 ==========  ==========  ==================================================  ========
 Core        ``VDD``     x = p/2 + k p, y = j p, on the nearest VDD strap    16 long
 Core        ``VSS``     x = k p, y = p/2 + j p, on the nearest VSS strap    16 long
+Lane        ``VDD``     on the VDD strap nearest each lane's centre, in     16 long
+                        the VDD row nearest it, where the row has no pad
+                        on that strap
 PLL supply  ``VDDPLL``  10 west of the PLL's centre, 13 above its south     8 long
                         edge
 PLL ground  ``VSSPLL``  10 east of the PLL's centre, 13 above its south     8 long
@@ -313,6 +316,10 @@ PLL ground  ``VSSPLL``  10 east of the PLL's centre, 13 above its south     8 lo
 
 Core bumps are left out over the PLL and within half a pitch of it. The
 pitch p is 30 um, and the VSS rows start at the west edge (k from 0). The
+static drop analysis of the top takes each lane's current in at the supply
+node nearest the lane's centre; the core VDD pads lie over the west lanes'
+centres, and a lane VDD bump puts one over each east lane's centre strap,
+8 um from the centre. The
 static IR drop of each rail is listed in the following table from the
 release run: the sign-off IR check of each level, and the layout check
 ``ir_drop``, which adds the two levels' drops. Of the 3% allowed over both

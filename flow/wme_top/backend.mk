@@ -213,7 +213,7 @@ TOP_CLOSING_REPAIR := ECO_SETUP_MARGIN=40 LAYER_PARASITICS_FILE=$(ROOT)/flow/lib
 TOP_ECO_CLOSE_HASH := $(call stage_hash,$(TOP_ECO_HASH) $(TOP_CLOSING_ROUNDS) $(TOP_CLOSING_REPAIR),\
                         flow/lib/eco_met.sh flow/lib/eco_rc.tcl flow/lib/eco_wire_rc.tcl)
 TOP_ECO_FINAL_HASH := $(call stage_hash,$(TOP_ECO_CLOSE_HASH),\
-                        $(addprefix flow/wme_top/,backend.mk bumps_west.tcl bump_lib.tcl))
+                        $(addprefix flow/wme_top/,backend.mk bumps_west.tcl bumps_lanes.tcl bump_lib.tcl))
 
 TOP_ECO_BACKEND = $(TOP_BACKEND) $(TOP_ECO_SETTINGS) NUM_CORES=$(TOP_ECO_CORES)
 
@@ -292,5 +292,7 @@ top-eco-final: top-eco-close
 	  cp $(call results,wme_top)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc && \
 	  $(TOP_ECO_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
 	    RUN_SCRIPT=$(ROOT)/flow/wme_top/bumps_west.tcl RUN_LOG_NAME_STEM=5_4_bumps_west && \
+	  $(TOP_ECO_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	    RUN_SCRIPT=$(ROOT)/flow/wme_top/bumps_lanes.tcl RUN_LOG_NAME_STEM=5_5_bumps_lanes && \
 	  $(TOP_ECO_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
 	  $(TOP_ECO_BACKEND) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds)

@@ -279,7 +279,7 @@ Python 3 with pytest.
 | `make lane-views` | lane ECO stage (repair on extracted parasitics, incremental routing of the changed nets), then LEF and Liberty from the routed lane, a corner a session, and the abstract's corridor |
 | `make top-place` | top synthesis with the lanes as black boxes, floorplan, placement and scan stitching |
 | `make top-final` | top clock tree, hold repair one corner a session in the functional and the scan modes, routing, fill and GDS with the lanes merged |
-| `make top-eco-final` | top ECO stage on the routed top (a repair round, a window round that also sizes clock buffers above late port registers and clones failing clock-gate enable gates, a second repair round and a slew round on the extracted parasitics; a round whose incremental route leaves violations routes the whole top again and fails if violations remain), the west VSS bumps, then fill, final report and GDS of its ECO variant |
+| `make top-eco-final` | top ECO stage on the routed top (a repair round, a window round that also sizes clock buffers above late port registers and clones failing clock-gate enable gates, a second repair round and a slew round on the extracted parasitics; a round whose incremental route leaves violations routes the whole top again and fails if violations remain), the west VSS bumps and the lanes' VDD bumps, then fill, final report and GDS of its ECO variant |
 | `make signoff` | both levels to GDS with their ECO stages, then `scripts/signoff.sh`: the lane's sign-off run beside the scan and four-state simulations, flat timing and `make handoff`, then the top's sign-off run, then `make signoff-checks`; a level passes only on SIGNOFF PASS (`scripts/signoff_verdict.sh`), and SIGNOFF OPEN fails it |
 | `make handoff` | hand-off views of both levels from their final databases, with a manifest |
 | `make signoff-checks` | the project's layout checks on both levels |
