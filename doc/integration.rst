@@ -481,7 +481,10 @@ record "Flat timing", section 5).
 Flat timing (``make flat-timing``) times the top's final netlist with the
 lanes' final netlist bound under each lane instance and each level's
 extracted parasitics, in one session for each mode and corner (run record
-"Flat timing", section 1). Its results in the release run are listed in the
+"Flat timing", section 1). Its port budgets count from the mean clock
+arrival at the top's own registers, as in the top's sign-off, which sees
+the lanes through their views: the lanes' registers are left out of that
+mean. Its results in the release run are listed in the
 following table in ps: the worst slack over all paths, over the paths
 across a lane boundary, and, in the last two columns, over the paths inside
 the lanes.

@@ -188,11 +188,47 @@ proc ::set_case_analysis {args} {
 
 # Constraints with the built tree
 # An object that the constraints name and the flat netlist lacks drops its
-# exception silently, so every such warning fails the run. The port budgets
-# count from the mean register arrival, which here includes the lane
-# registers that sign-off of the top sees only through the lane's view, so a
-# budget's reference register can differ from sign-off's.
+# exception silently, so every such warning fails the run.
 set ::clock_tree_built 1
+
+# Port budget reference
+# The budgets count from the mean clock arrival at the top's registers
+# (integration notes, section 3). Sign-off times the top with the lanes as
+# hardened blocks and leaves their registers out of that mean. In this flat
+# netlist the lanes' registers are leaf registers as well, 8,596 of 13,539,
+# and with their later arrival they would move the mean, and so every port
+# budget, later than sign-off's. So each time the constraints source the
+# budget procedures, their list of register arrivals drops the registers
+# inside a lane, and the budgets count from the same registers as
+# sign-off's. The run lists how many it dropped, and fails where it dropped
+# none.
+rename ::source ::flat_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" &&
+      [info commands ::clock_arrival::latencies] ne ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::flat_all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      set dropped 0
+      dict for {clock pins} [flat_all_latencies $skip] {
+        dict for {pin corners} $pins {
+          set name [sta::get_full_name $pin]
+          if {[lsearch -exact $::lanes [lindex [split $name /] 0]] >= 0} {
+            incr dropped
+            continue
+          }
+          dict set found $clock $pin $corners
+        }
+      }
+      set ::lane_registers_dropped $dropped
+      return $found
+    }
+  }
+  return $result
+}
+set lane_registers_dropped -1
+
 foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $role] {
   set ::$name $value
   set ::env($name) $value
@@ -208,6 +244,8 @@ foreach sdc $sdcs {
 }
 rename ::get_cells {}
 rename ::flat_get_cells ::get_cells
+rename ::source {}
+rename ::flat_source ::source
 foreach pattern $escaped {
   puts "flat_timing: note: cell pattern $pattern matched with escaped brackets"
 }
@@ -216,6 +254,10 @@ if {$sdc_failed} {
   fail "$sdc: $sdc_error"
 }
 puts -nonewline $sdc_messages
+if {$lane_registers_dropped <= 0} {
+  fail "the port budgets left out $lane_registers_dropped lane registers (-1: the constraints never measured the clock arrivals)"
+}
+puts "flat_timing: note: port budgets count from the top's registers, $lane_registers_dropped lane register arrivals left out"
 open_held_gates
 if {[llength $opened]} {
   puts "flat_timing: note: test enable set to 0 at [llength $opened] clock gates held open by it"
