@@ -264,8 +264,42 @@ read. The lane's sign-off, the lane's scan simulation, the four-state
 simulation and the layout checks were not run on this build, and
 ``make signoff`` was not run as one command.
 
-9 Not run, and next work
-========================
+9 The VDD drop and flat timing's misses traced (``b734c27``, ``76418cf``)
+========================================================================
+
+**VDD drop.** The top's drop analysis takes each lane's current in at the
+node of its supply pins nearest the lane's centre: the four lowest VDD
+nodes of section 8's run were the lanes' (``u_lane2`` 14.1 mV at (259.98,
+119.16) um, ``u_lane3`` 13.0 mV, ``u_lane0`` 8.9 mV, ``u_lane1`` 8.0
+mV). The core VDD rows pass through the lanes' centres, but at the 30 um
+pitch their pads lie on the strap at x = 127.98 um, 0.2 um from the west
+lanes' centres, and at x = 250.48 um, 9.5 um west of the east lanes'
+centres. ``bumps_lanes.tcl`` adds a VDD pad on the VDD strap nearest each
+lane's centre where the row has none: two pads, at x = 267.98 um, y = 30
+and 120 um. Added to a copy of section 8's final database,
+``signoff run signoff/wme_top.toml --only ir`` gave ir PASS: VDD 1.76%
+(12.3 mV, still at ``u_lane2``), VSS 1.44%. The pads join the final ECO
+step, after the west VSS bumps.
+
+**Flat timing.** Both misses of section 8 were port paths. Setup -39.8 ps
+at SS ran from ``out_ready`` to ``u_egress.out_tag[0]``; its budget
+counted from ``u_egress.buffer_entry[0][125]`` at 738.1 ps, while the
+top's sign-off took ``buffer_entry[0][88]`` and read +8.3 ps on the same
+path, with the same parasitics (19.7 fF on ``net11981`` in both). Hold
+-1.4 ps at FF in the scan modes ran from ``u_axi_slave.s_axi_rdata[29]``
+to its port, against a budget that counted from a register inside
+``u_lane3``. The budgets count from the mean clock arrival at the
+registers; sign-off sees the lanes through their views and leaves their
+registers out, while the flat session counted the lanes' 8,596 registers
+(of 13,539) as well. ``flat_timing.tcl`` now drops the registers under a
+lane instance from that mean, lists how many, and fails where it drops
+none (seen once, -1, with a constraint file that measures no arrival).
+Sessions on section 8's database: func SS setup +2.2 ps, equal to
+sign-off's; shift FF PASS. Paths across the lane boundary (+5.3 ps) and
+inside the lanes (+5.7 ps) read as before.
+
+10 Not run, and next work
+=========================
 
 * The ECO stage again with the mended clone, and the paths of flat
   timing's setup and hold misses and the VDD drop at ``u_lane2``.
