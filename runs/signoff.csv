@@ -15,16 +15,16 @@ wme_lane,timed_endpoints,9242
 wme_lane,wire_length_um,152525
 wme_top,bench_add_latency_cycles,10
 wme_top,bench_results_per_kcycle,4000
-wme_top,cell_area_um2,4361.43
+wme_top,cell_area_um2,4361.68
 wme_top,core_area_um2,50867.2
 wme_top,die_area_um2,51914.2
 wme_top,excepted_endpoints,110
 wme_top,exceptions,17
-wme_top,hold_slack_ns,0.001668
+wme_top,hold_slack_ns,0.001686
 wme_top,max_delays_ns,1.0667
 wme_top,period_ns,6.4
 wme_top,power_mw,125.017
-wme_top,setup_slack_ns,0.00222
+wme_top,setup_slack_ns,0.001537
 wme_top,synth_cells,21467
 wme_top,timed_endpoints,33710
-wme_top,wire_length_um,373938
+wme_top,wire_length_um,373922
