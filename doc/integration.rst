@@ -320,27 +320,27 @@ static drop analysis of the top takes each lane's current in at the supply
 node nearest the lane's centre; the core VDD pads lie over the west lanes'
 centres, and a lane VDD bump puts one over each east lane's centre strap,
 8 um from the centre. The
-static IR drop of each rail is listed in the following table from the
-release run: the sign-off IR check of each level, and the layout check
+static IR drop of each rail is listed in the following table from
+``make signoff`` of ``9f01e81``, with the 40 x 30 um PLL and the lane VDD
+bumps: the sign-off IR check of each level, and the layout check
 ``ir_drop``, which adds the two levels' drops. Of the 3% allowed over both
 levels, the lane takes 1% and the top 2%.
 
 ==========  ==============  ==========  ============================  ==========================================
-Rail        Level           Limit       Result                        Step of the release run
+Rail        Level           Limit       Result                        Step of ``make signoff`` of ``9f01e81``
 ==========  ==============  ==========  ============================  ==========================================
-``VDD``     top             2%          1.59% (11.2 mV)               sign-off of the top, ``ir``
-``VSS``     top             2%          1.52%                         layout check ``ir_drop``
-``VDDPLL``  top             2% at 3 mW  1.28%                         same
-``VSSPLL``  top             2% at 3 mW  0.72%                         same
-``VDD``     lane            1%          0.65%                         same
+``VDD``     top             2%          1.76% (12.3 mV)               sign-off of the top, ``ir``
+``VSS``     top             2%          1.44%                         layout check ``ir_drop``
+``VDDPLL``  top             2% at 3 mW  1.62%                         same
+``VSSPLL``  top             2% at 3 mW  1.28%                         same
+``VDD``     lane            1%          0.66%                         same
 ``VSS``     lane            1%          0.92%                         same
-``VDD``     lane and top    3%          2.25%                         same
-``VSS``     lane and top    3%          2.44%                         same
+``VDD``     lane and top    3%          2.41%                         same
+``VSS``     lane and top    3%          2.35%                         same
 ==========  ==============  ==========  ============================  ==========================================
 
-The top's sign-off in the release run gives 125.5 mW at TT on the workload,
-of which 114.3 mW are the lanes' and the macros' own figures; the lane's
-gives 23.8 mW.
+The top's sign-off in that run gives 125.0 mW at TT on the workload, of
+which each lane counts with the 23.8 mW of its own run.
 
 8 Lane partition budgets
 ========================

@@ -11,11 +11,13 @@ With the clocking team's 40 x 30 um PLL the top floorplan of ``37c9244``
 missed the die area limit and the starting utilization (run record "Mends
 after release 1.1 and the PLL outline", section 4). Commits ``cb7bae1`` and
 ``1fc7ec8`` give the top a floorplan within the die area limit, and the top
-was laid out on them with the mended RTL, through routing and into the ECO
-stage. **The top is not signed off**: its ECO stage met setup, hold and
-the port register window (section 7), but its sign-off run failed on a
-port without a buffer and on the VDD drop, and flat timing failed (section
-8). Every timing figure rests on the kit's
+was laid out on them with the mended RTL, through routing and its ECO
+stage. Its sign-off run gave SIGNOFF PASS (section 10), and ``make
+signoff`` of ``9f01e81`` gave SIGNOFF PASS at both levels with every
+project step passing but the layout check ``outline_top``: **the top starts
+at 0.445 utilization against 0.54, so the PLL site does not fit the
+clocking team's macro at the target, and the block is not signed off**
+(section 11). Every timing figure rests on the kit's
 typical-only SRAM model, so all of them are estimates.
 
 1 Shared halos (``cb7bae1``)
@@ -298,10 +300,69 @@ Sessions on section 8's database: func SS setup +2.2 ps, equal to
 sign-off's; shift FF PASS. Paths across the lane boundary (+5.3 ps) and
 inside the lanes (+5.7 ps) read as before.
 
-10 Not run, and next work
+10 ECO stage with the mended clone, and sign-off (``b734c27`` to ``95b810b``)
+============================================================================
+
+``make top-eco-final`` ran the ECO stage from ``5_route`` again, since the
+clone's script had changed (excerpts/pll_site.txt). The first round
+repeated section 7's figures (setup -43.7 ps at SS, hold +1.7 ps at FF).
+The window round again moved 14 port registers above their leaf buffers
+and sized no buffer, and cloned the enable's AO21 with A2 on ``net11981``,
+the output of the port's own buffer, where section 7's copy read the port
+net; 13 nets changed, incremental route with 0 violations. After it:
+setup -15.9 ps at SS, hold -7.3 ps at FF. The second repair round changed
+24 nets (7 cells added, 4 resized) and read setup +1.5 ps at SS, hold +1.7
+ps at FF, no slew or capacitance miss; the slew round found the two
+wire-limited output ports of section 7 and changed no net, and the closing
+stage ran no round (``eco_met``: met at both corners). Window at SS: clk
+-34.6 to +37.4 ps against 53.3 ps (``u_aligner.ingress_data[32]``), aclk
+-9.8 to +78.9 ps against 106.7 ps. The final step added the west VSS pads
+(48 to 51) and the two lane VDD pads (42 to 44). The stage ran about 2 h
+35 min at 6 threads.
+
+``scripts/signoff_verdict.sh signoff/wme_top.toml build/signoff/wme_top 10
+--record`` on that database gave **SIGNOFF PASS**, 29 checks passed, in
+about 28 min: ``slack`` setup +1.5 ps at SS, hold +1.7 ps at FF;
+``electrical`` passed with the port's buffer ahead of the copy; ``ir``
+VDD 1.76%, VSS 1.44%, VDDPLL 1.62%, VSSPLL 1.28%. ``--record`` wrote its
+15 figures to runs/signoff.csv (setup +1.54 ps, hold +1.69 ps, wire
+373,920 um, 125.02 mW). The picture ``wme_top_pll_site_final.png`` beside
+this record is of this database. Every timing figure rests on the kit's
+typical-only SRAM model, so all of them are estimates.
+
+11 ``make signoff`` of ``9f01e81``
+=================================
+
+``make signoff`` on that build (every stage up to date for the tree of
+``9f01e81``; ``SIGNOFF_THREADS=8``) ran for about 55 minutes and failed on
+one step (excerpts/pll_site.txt):
+
+===============  ==========================================================
+Step             Result
+===============  ==========================================================
+signoff_lane     SIGNOFF PASS, 29 checks (setup +5.7 ps at SS, hold +3.8 ps
+                 at FF)
+scan_lane        SCAN PASS
+scan_top         SCAN PASS (20 chains, 13,512 flip-flops)
+fourstate        FOURSTATE PASS, 200 samples
+flat_timing      PASS: setup +1.5 ps at SS, hold +1.7 ps at FF; across the
+                 lane boundary +5.3 ps and +6.5 ps; 0 slew pins at both
+                 levels
+handoff          PASS, 27 files
+signoff_top      SIGNOFF PASS, 30 checks, ``record`` included
+layout_checks    **FAIL**: ``outline_top``, starting utilization 0.445
+                 against 0.54; every other check passed, ``ir_drop`` VDD
+                 2.41% and VSS 2.35% over both levels against 3%
+===============  ==========================================================
+
+The miss is the row ``pll_site`` of signoff/pending: the west strip is set
+by the 40 x 30 um PLL with its halo and the three SRAMs, and the east strip
+is at its minimum. No other floorplan was tried in this run.
+
+12 Not run, and next work
 =========================
 
-* The ECO stage again with the mended clone, and the paths of flat
-  timing's setup and hold misses and the VDD drop at ``u_lane2``.
-* ``make signoff`` of both levels and a run from an empty build folder in
-  a single checkout.
+* A floorplan of the top that reaches the starting utilization with the
+  40 x 30 um PLL, or another place for the PLL.
+* ``make signoff`` from an empty build folder on a fresh clone, and
+  ``signoff run --release``.

@@ -80,6 +80,8 @@ top    placed    street 6.48 um, 1fc7ec8     +75.7      0.0       -13.7       0 
 top    route     1fc7ec8, ECO input          -41.1      -317.5    +1.4        0         0    4,489.3     pll_site.rst
 top    route     1fc7ec8, first ECO round    -43.7      -119.3    +1.7        0         0    -           pll_site.rst
 top    routed    1fc7ec8, ECO end, 1392955   +2.2       0.0       +1.7        0         0    4,361.4     pll_site.rst
+top    routed    1fc7ec8, ECO end, 9f01e81   +1.5       0.0       +1.7        0         0    4,361.7     pll_site.rst
+lane   routed    make signoff, 9f01e81       +5.7       0.0       +3.8        0         0    3,249.4     pll_site.rst
 =====  ========  ==========================  =========  ========  ==========  ========  ===  ==========  ===========================
 
 The overflow of the scan-stitched top comes from a global route of the placed
@@ -163,7 +165,9 @@ and the detailed router's count of that placement (for ``cb7bae1`` after
 eight iterations, when the run was stopped). The route rows come from the
 ECO stage's timing on extracted parasitics, setup at SS and hold at FF,
 before and after its first round; the stage had not ended when they were
-recorded.
+recorded. The rows of ``9f01e81`` are the sign-off runs of its ``make
+signoff`` (pll_site.rst, section 11), on the top whose ECO stage ran again
+with the mended clone (section 10).
 
 The row of ``37c9244`` is the top placed with the 40 x 30 um PLL, with
 ideal clocks and placement parasitics; it failed the floorplan check

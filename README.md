@@ -7,7 +7,7 @@ to the raw channels. The block runs at 937.5 MHz from an integrated PLL in
 ASAP7, as a top level (`wme_top`) with four identical hardened lane partitions
 (`wme_lane`) and 19 SRAMs.
 
-![Routed top of release 1.1 (make signoff of 5d527bd from an empty folder; the same databases as the closing run of 7cbcd50, whose picture this is), after its ECO stage (scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_final.png)
+![Routed top of main (the build of make signoff of 9f01e81: layout of 1fc7ec8 with the 40 x 30 um PLL in the south-west corner, after its ECO stage; scripts/layout_picture.py): four lanes, PLL, aligner and operation-list SRAMs in grey, top cells colored by unit](runs/wme_top_pll_site_final.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), the integration
@@ -17,38 +17,37 @@ notes in [doc/integration.rst](doc/integration.rst) and the design review in
 
 ## Status
 
-**Main is not signed off.** Since release 1.1 the RTL mends two defects
-(a micro-operation without a destination erased the hazard entry of an
-earlier write-back, and after a relock the ingress took a beat twice, each
-shown by a bench test that fails on the RTL of release 1.1),
-`make signoff` fails on a level that does not end in SIGNOFF PASS, and the
-PLL abstract has the clocking team's outline of 40 x 30 um. With that
-outline the top floorplan of `1fc7ec8` lets macro halos overlap and keeps a
-6.48 um street between aligner SRAM 1 and the lanes: the die is 329.24 x
-157.68 um (51,914 um2, within 51,950 um2), but **the top starts at 44.5%
-utilization against its 54% target**, since its west strip is set by the
-PLL and the three SRAMs (a listed miss, row `pll_site` of
-[signoff/pending](signoff/pending)). The top was laid out on `1fc7ec8`
-with the mended RTL, and its ECO stage ran to its end with the window round of `18b8270` (late
-port registers moved above their leaf buffers, the failing clock-gate
-enable's gate cloned) and the slew round of `1392955`: setup +2.2 ps at SS, hold +1.7 ps at FF, no slew or
-capacitance miss, clk port registers from -34.6 to +37.4 ps against the
-53.3 ps window. **Its sign-off run gave SIGNOFF FAIL**: `electrical` (the
-enable gate's copy takes `out_ready` from the port net, ahead of its input
-buffer) and `ir` (VDD drop 2.0167% against 2%, at `u_lane2`); flat timing
-failed as well (setup -39.8 ps at SS in the functional mode, hold -1.4 ps
-at FF in the scan modes). The clone is mended in the tree since, and not
-laid out again ([runs/pll_site.rst](runs/pll_site.rst), sections 7 and 8).
-The lane did not
-change; rebuilt from an empty folder on `37c9244` it repeated release
-1.1's database, and its sign-off runs on that build gave SIGNOFF PASS
-(setup +5.7 ps at SS, hold +3.8 ps at FF). On main the top's testbench (12
-runs, the two new tests inside them), coverage (99.5% lines, 99.2%
-branches) and mutants (30 of 30, 20 of 20) pass in CI (local run on
-`d2079b2`, 16 of 16 steps), and the four-state simulation passes. The table below is of
-release 1.1, whose RTL has both defects and whose PLL abstract is 30 x 40
-um; the picture above is of release 1.1, and the routed top of `1fc7ec8`
-after its ECO stage is [runs/wme_top_pll_site_final.png](runs/wme_top_pll_site_final.png).
+**Main is not signed off: `make signoff` of `9f01e81` gave SIGNOFF PASS
+for `wme_lane` and `wme_top`, and every project step passed but one, the
+layout check `outline_top`, which fails on the top's starting
+utilization (0.445 against 0.54, the listed miss `pll_site`)**: with the
+clocking team's 40 x 30 um PLL, the PLL site of this floorplan does not
+reach the utilization target ([runs/pll_site.rst](runs/pll_site.rst),
+section 11). Since release 1.1 the RTL mends two defects (a micro-operation
+without a destination erased the hazard entry of an earlier write-back,
+and after a relock the ingress took a beat twice, each shown by a bench
+test that fails on the RTL of release 1.1), `make signoff` fails on a
+level that does not end in SIGNOFF PASS, and the PLL abstract has the
+clocking team's outline of 40 x 30 um. The build of that run holds
+the lane of `37c9244` (unchanged since; rebuilt from an empty folder on
+`37c9244` it repeated release 1.1's database) and the top laid out on
+`1fc7ec8`, whose stages up to routing are unchanged since, with its ECO
+stage run again on this tree. Not run on main: `make signoff` from an
+empty build folder on a fresh clone, and `signoff run --release`.
+
+With the 40 x 30 um PLL the top floorplan lets macro halos overlap and
+keeps a 6.48 um street between aligner SRAM 1 and the lanes: the die is
+329.24 x 157.68 um (51,914 um2, within 51,950 um2), but **the top starts
+at 44.5% utilization against its 54% target**, since its west strip is set
+by the PLL and the three SRAMs (a listed miss, row `pll_site` of
+[signoff/pending](signoff/pending)). The top's ECO stage moved 14 late port
+registers above their leaf buffers and gave the failing clock-gate
+enable a copy of its gate behind the port's buffer: setup +1.5 ps at SS,
+hold +1.7 ps at FF, no slew or capacitance miss, clk port registers from
+-34.6 to +37.4 ps against the 53.3 ps window. A VDD bump over each east
+lane's centre brought the top's VDD drop from 2.02% to 1.76%. Flat timing
+counts the port budgets from the top's own registers, as the top's
+sign-off does. The picture above and the table below are of this build.
 
 **Signed off, release 1.1 (`5d527bd`): one `make signoff` of the release
 commit on a fresh clone with an empty build folder gave SIGNOFF PASS for
@@ -56,8 +55,9 @@ commit on a fresh clone with an empty build folder gave SIGNOFF PASS for
 ([runs/release_1_1.rst](runs/release_1_1.rst)). The run took 3 h 59 min
 at the pinned thread counts (GNU time 3:59:18, exit status 0), and its
 final databases are byte-identical to those of the closing run of
-`7cbcd50` (runs/closure.rst, section 21), so the build repeated and the
-layout picture of that run stands for it. `signoff run --release` gave
+`7cbcd50` (runs/closure.rst, section 21), so the build repeated and that
+run's layout picture, [runs/wme_top_final.png](runs/wme_top_final.png),
+stands for it. `signoff run --release` gave
 SIGNOFF PASS at both levels as well. The top's ECO stage ran its two repair rounds, the window
 round and the slew round to -6.1 ps of setup at SS, then one closing
 round, which estimates the changed nets with the wire capacitance scaled
@@ -86,35 +86,38 @@ incrementally without a violation.
 Every timing figure rests on the kit's typical-only SRAM model, so all of
 them are estimates.
 
-The table comes from the release run of release 1.1, `make signoff` of
-`5d527bd` from an empty folder (its sign-off runs, scan and four-state
-simulations, flat timing, layout checks and hand-off), with report lines
-in [runs/excerpts/release_1_1.txt](runs/excerpts/release_1_1.txt).
+The table's first column comes from `make signoff` of `9f01e81` on the
+build described above (its sign-off runs, scan and four-state simulations,
+flat timing, layout checks and hand-off), with report lines in
+[runs/excerpts/pll_site.txt](runs/excerpts/pll_site.txt); the second from
+the release run of release 1.1, `make signoff` of `5d527bd` from an empty
+folder, with report lines in
+[runs/excerpts/release_1_1.txt](runs/excerpts/release_1_1.txt).
 
-| Target | Limit | release run of release 1.1 (`5d527bd`) |
-|---|---|---|
-| Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 |
-| Add latency, west port to east port | at most 16 cycles | 10 |
-| Testbench runs, top and lane | all pass | pass at both levels |
-| Coverage, lines and branches | 90% | pass at both levels (top 99.5% and 99.2%, lane 99.3% and 99.0%) |
-| Mutants caught | 85% all, 70% control | top 30 of 30 and 20 of 20; lane 29 of 30 and 19 of 20, survivors equivalent in the top |
-| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks |
-| Lane setup and hold | met at every corner | +5.7 ps (SS), +3.8 ps (FF) |
-| Lane die area | at most 9,360 um2 | 9,172.1 um2 |
-| Lane IR drop | at most 1% | VSS 0.92%, VDD 0.65% |
-| Top cells | at most 45,000 | 21,437 |
-| Top die area | at most 51,950 um2 | 50,688 um2 |
-| Top routing, DRC, LVS | clean | clean |
-| Top setup, func, SS | met | +13.2 ps |
-| Top hold | met at SS and FF | +1.1 ps (FF) |
-| Top port registers off their mean | at most 53.3 ps | 42.3 ps (`u_aligner.ingress_data[5]`, SS) |
-| Slew at SS | at most 320 ps | 0 pins at both levels, lane pins included |
-| Top IR drop | at most 2% | VDD 1.59%, VSS 1.52%, VDDPLL 1.28%, VSSPLL 0.71% |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks, `record` included (wire length 367,030 um against 366,040 um recorded) |
-| Scan shift and capture, routed levels | every chain flushed | SCAN PASS at both levels (top: 20 chains, 13,512 flip-flops) |
-| Four-state simulation | pass | FOURSTATE PASS, 200 samples |
-| Flat timing, every mode and corner | met | **PASS**: setup +5.7 ps (SS), hold +1.1 ps (FF); across the levels setup +9.7 ps, hold +2.2 ps |
-| Layout checks and hand-off views | pass | PASS; hand-off PASS, 27 files, one library name per Liberty file |
+| Target | Limit | main, `make signoff` of `9f01e81` | release 1.1 (`5d527bd`) |
+|---|---|---|---|
+| Results per 1000 cycles, add and multiply workload | at least 3990 | 4000 | 4000 |
+| Add latency, west port to east port | at most 16 cycles | 10 | 10 |
+| Testbench runs, top and lane | all pass | pass at both levels | pass at both levels |
+| Coverage, lines and branches | 90% | top 99.5% and 99.2%, lane 99.3% and 99.0% | top 99.5% and 99.2%, lane 99.3% and 99.0% |
+| Mutants caught | 85% all, 70% control | top 100% and 100%; lane 96.7% and 95.0% | top 30 of 30 and 20 of 20; lane 29 of 30 and 19 of 20, survivors equivalent in the top |
+| Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks |
+| Lane setup and hold | met at every corner | +5.7 ps (SS), +3.8 ps (FF) | +5.7 ps (SS), +3.8 ps (FF) |
+| Lane die area | at most 9,360 um2 | 9,172.1 um2 | 9,172.1 um2 |
+| Lane IR drop | at most 1% | 0.92% (worst rail) | VSS 0.92%, VDD 0.65% |
+| Top cells | at most 45,000 | 21,467 | 21,437 |
+| Top die area | at most 51,950 um2 | 51,914 um2 | 50,688 um2 |
+| Top routing, DRC, LVS | clean | clean | clean |
+| Top setup, func, SS | met | +1.5 ps | +13.2 ps |
+| Top hold | met at SS and FF | +1.7 ps (FF) | +1.1 ps (FF) |
+| Top port registers off their mean | at most 53.3 ps | 37.4 ps (`u_aligner.ingress_data[32]`, SS, flow's window report) | 42.3 ps (`u_aligner.ingress_data[5]`, SS) |
+| Slew at SS | at most 320 ps | 0 pins at both levels, lane pins included (flat timing) | 0 pins at both levels, lane pins included |
+| Top IR drop | at most 2% | VDD 1.76%, VSS 1.44%, VDDPLL 1.62%, VSSPLL 1.28% | VDD 1.59%, VSS 1.52%, VDDPLL 1.28%, VSSPLL 0.71% |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks, `record` included | **SIGNOFF PASS**, 29 checks, `record` included (wire length 367,030 um against 366,040 um recorded) |
+| Scan shift and capture, routed levels | every chain flushed | SCAN PASS at both levels (top: 20 chains, 13,512 flip-flops) | SCAN PASS at both levels (top: 20 chains, 13,512 flip-flops) |
+| Four-state simulation | pass | FOURSTATE PASS, 200 samples | FOURSTATE PASS, 200 samples |
+| Flat timing, every mode and corner | met | **PASS**: setup +1.5 ps (SS), hold +1.7 ps (FF); across the levels setup +5.3 ps, hold +6.5 ps | **PASS**: setup +5.7 ps (SS), hold +1.1 ps (FF); across the levels setup +9.7 ps, hold +2.2 ps |
+| Layout checks and hand-off views | pass | **FAIL** on `outline_top` alone (starting utilization 0.445 against 0.54); hand-off PASS, 27 files | PASS; hand-off PASS, 27 files, one library name per Liberty file |
 
 ## Releases
 
@@ -132,6 +135,12 @@ at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ### Closed
 
+- On main, the build of `9f01e81`: `make signoff` gave SIGNOFF PASS at
+  both levels on the mended RTL and the 40 x 30 um PLL, and every project
+  step but the starting-utilization check passed (runs/pll_site.rst,
+  sections 10 and 11); the top's ECO stage keeps a port's own buffer ahead
+  of a cloned enable gate, and the final step adds a VDD bump over each
+  east lane's centre.
 - On main (`37c9244` and the bench commits after it): the scoreboard's
   hazard entries are written only by a micro-operation with a destination,
   and every handshake input passes the lock term, each mend shown by a bench
@@ -188,8 +197,8 @@ at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
 - The port-register window, measured in the flow as sign-off measures it
   (closing run of `7cbcd50`: 42.3 ps against 53.3 ps); the clock stage finds every end-of-chain lock-up latch through any run of
   buffers and checks their number against the top's chains.
-- Top IR drop (VDD 1.59%, VSS 1.52%, west VSS bumps added after the ECO
-  stage).
+- Top IR drop (build of `9f01e81`: VDD 1.76%, VSS 1.44%; west VSS bumps
+  and the east lanes' VDD bumps added after the ECO stage).
 - On the build of `e88a966` with the closing stage of `496ab26`: SIGNOFF
   PASS at both levels, with flat timing, the scan and four-state
   simulations, the layout checks and the hand-off passing.
@@ -207,26 +216,23 @@ at SIGNOFF FAIL ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ### Open
 
-- The top's starting utilization is 44.5% against its 54% target: with the
-  40 x 30 um PLL the west strip is set by the PLL with its halo and the
-  three SRAMs, and the east strip is at its minimum (row `pll_site`); the
-  top's floorplan check reports it as a listed miss and lets the flow go on.
-- The top is not signed off on the RTL of `37c9244` or with the 40 x 30 um
-  PLL. The ECO stage of its layout on `1fc7ec8` ended at setup +2.2 ps
-  (SS) and hold +1.7 ps (FF) with every port register inside the window,
-  but its sign-off run gave SIGNOFF FAIL on `electrical` (the cloned
-  enable gate reads the `out_ready` port net without the port's buffer;
-  `eco_gate_clone.tcl` keeps that buffer since, not yet laid out) and on
-  `ir` (VDD 2.0167% against 2% at `u_lane2`), and flat timing failed
-  (setup -39.8 ps at SS, hold -1.4 ps at FF in the scan modes), neither
-  traced yet (runs/pll_site.rst, sections 7 and 8). `make signoff` as one
-  run and a release were not run on this layout.
+- **The PLL site does not fit the clocking team's 40 x 30 um macro at the
+  utilization target**: the top's starting utilization is 44.5% against
+  its 54% target, since the west strip is set by the PLL with its halo and
+  the three SRAMs, and the east strip is at its minimum (row `pll_site`).
+  The flow's floorplan check reports it as a listed miss and lets the flow
+  go on; the layout check `outline_top` fails on it, and with it `make
+  signoff`.
+- Main is not a release: `make signoff` from an empty build folder on a
+  fresh clone and `signoff run --release` were not run on it, and
+  release 1.1 holds both RTL defects and the 30 x 40 um PLL abstract.
 - The closing rounds' 40 ps margin rests on the estimate-to-extraction gaps
   of one build (17 to 27 ps), and the closing run of `7cbcd50` wrote that
   build's databases again, so no other build has tested it; the repair
   still judges the nets that it changes by placement estimates, with no
-  routed or global-route parasitics. The top's setup at SS stands 13.2 ps
-  inside its limit, on estimates (typical-only SRAM model).
+  routed or global-route parasitics. On the build of `9f01e81` the top's
+  setup at SS stands 1.5 ps inside its limit, with no closing round run,
+  on estimates (typical-only SRAM model).
 - The incremental detailed route of the ECO rounds keeps every unchanged
   wire. On the placement of the closing run of `d440487` it stood at 633
   and 442 violations in the central channel; the full route that then runs
