@@ -33,7 +33,9 @@ the lane of `37c9244` (unchanged since; rebuilt from an empty folder on
 `37c9244` it repeated release 1.1's database) and the top laid out on
 `1fc7ec8`, whose stages up to routing are unchanged since, with its ECO
 stage run again on this tree. Not run on main: `make signoff` from an
-empty build folder on a fresh clone, and `signoff run --release`.
+empty build folder on a fresh clone, and `signoff run --release`. CI
+(`.ci/run` in a clean clone with an empty HOME) passed locally on
+`33943be`, 16 of 16 steps.
 
 With the 40 x 30 um PLL the top floorplan lets macro halos overlap and
 keeps a 6.48 um street between aligner SRAM 1 and the lanes: the die is
@@ -104,7 +106,7 @@ folder, with report lines in
 | Lane sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 28 checks |
 | Lane setup and hold | met at every corner | +5.7 ps (SS), +3.8 ps (FF) | +5.7 ps (SS), +3.8 ps (FF) |
 | Lane die area | at most 9,360 um2 | 9,172.1 um2 | 9,172.1 um2 |
-| Lane IR drop | at most 1% | 0.92% (worst rail) | VSS 0.92%, VDD 0.65% |
+| Lane IR drop | at most 1% | VSS 0.92%, VDD 0.66% | VSS 0.92%, VDD 0.65% |
 | Top cells | at most 45,000 | 21,467 | 21,437 |
 | Top die area | at most 51,950 um2 | 51,914 um2 | 50,688 um2 |
 | Top routing, DRC, LVS | clean | clean | clean |
